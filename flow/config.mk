@@ -1,6 +1,6 @@
 export DESIGN_NAME = papeete_lpm
 export PLATFORM = asap7
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # SOURCES
 export VERILOG_FILES = rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -55,17 +55,29 @@ proc wire_points { net } {
 }
 
 # UTILIZATION OF THE L
-# The outline is sized for 53% at synthesis. Buffers from placement may add up to three points.
+# The outline is sized for 53% at synthesis. Buffers from placement may add up to three points. The tree, repair
+# and fill cells of a routed database are later additions, so utilization is judged on the placed database only.
 set l_area [expr { double($die_width) * $die_height * 3 / 4 }]
-set used_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used_area [expr { $used_area + double([$master getWidth]) * [$master getHeight] }]
+if { [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) == "final" } {
+  puts "SKIP utilization: judged on the placed database, not on $block_file"
+} else {
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr { $used_area + double([$master getWidth]) * [$master getHeight] }]
+  }
+  set utilization [expr { 100.0 * $used_area / $l_area }]
+  report_item [expr { $utilization >= 50.0 && $utilization <= 56.0 }] utilization \
+    [format "%.1f%% of the L's %.0f um2 (53%% at the start, at most 56%% placed)" $utilization \
+      [expr { $l_area / $dbu / $dbu }]]
 }
-set utilization [expr { 100.0 * $used_area / $l_area }]
-report_item [expr { $utilization >= 50.0 && $utilization <= 56.0 }] utilization \
-  [format "%.1f%% of the L's %.0f um2 (53%% at the start, at most 56%% placed)" $utilization \
-    [expr { $l_area / $dbu / $dbu }]]
+
+# OUTLINE
+# The bounding box is about 1.3 to 1 and the notch is its northeast quarter.
+set aspect [expr { double($die_width) / $die_height }]
+report_item [expr { [$die xMin] == 0 && [$die yMin] == 0 && $aspect >= 1.25 && $aspect <= 1.35 }] outline \
+  [format "%s x %s um, %.3f to 1, bounding box %.0f um2" [microns $die_width] [microns $die_height] $aspect \
+    [expr { double($die_width) * $die_height / $dbu / $dbu }]]
 
 # EMPTY NOTCH
 set notch_items {}

@@ -1,0 +1,35 @@
+# FULL SIGN-OFF
+# From an empty flow folder to GDS, then the whole sign-off and the project's own checks on the final design.
+# Every check runs even after another has failed, and the target fails if any of them failed.
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorplan-selftest check-vt-final \
+	check-vt-selftest scan-sim scan-selftest four-state-final four-state-selftest
+
+.PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
+
+signoff:
+	rm -rf $(FLOW_WORK)
+	$(MAKE) route
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off run and every own check passed"
+
+# SIGNOFF OPEN exits 0 when every failing item is in signoff/pending.
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+check-floorplan-final: | flow-home
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_STAGE=final
+
+check-vt-final:
+	CHECK_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_share.tcl
+
+four-state-final:
+	scripts/four_state_sim.sh $(FLOW_RESULTS)/6_final.v $(FOUR_STATE_DIR)/final
