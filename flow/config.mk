@@ -50,8 +50,9 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# The tree is built from BUFx12 alone. The post-tree hook balances the gated branches, hangs the bank clocks on the
-# tree and then repairs timing.
+# The pre-tree hook builds the core_clk trunk to a tap in each street row, the result strip and the south band, and
+# lists for the tree builder only the tap nets, the gated nets and ring_clk. The post-tree hook balances the taps and
+# the gated branches, hangs the bank clocks on the tree and then repairs timing.
 export PRE_CTS_TCL = flow/scripts/cts.tcl
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -33,3 +33,15 @@ check-vt-final:
 
 four-state-final:
 	scripts/four_state_sim.sh $(FLOW_RESULTS)/6_final.v $(FOUR_STATE_DIR)/final
+
+# PICTURES
+# The final layout's cells and macros, and the load of each GCell from the global-route guides.
+IMAGE_DIR := build/images
+.PHONY: pictures
+
+pictures:
+	@mkdir -p $(IMAGE_DIR)
+	ODB=$(FINAL_ODB) SHAPES=$(IMAGE_DIR)/final.shapes openroad -no_init -exit scripts/layout_image.tcl
+	klayout -zz -r scripts/layout_image.py -rd shapes=$(IMAGE_DIR)/final.shapes -rd image=$(IMAGE_DIR)/final.png
+	ODB=$(FLOW_RESULTS)/5_1_grt.odb SHAPES=$(IMAGE_DIR)/congestion.shapes openroad -no_init -exit scripts/congestion_map.tcl
+	klayout -zz -r scripts/layout_image.py -rd shapes=$(IMAGE_DIR)/congestion.shapes -rd image=$(IMAGE_DIR)/congestion.png

@@ -59,6 +59,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - 27,755
      - not measured
+   * - 06
+     - ad5ec79 and the trunk hooks
+     - global route (trunk)
+     - +47
+     - 0
+     - +1.5
+     - 0
+     - not run
+     - 27,755
+     - not measured
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Timing at global
 placement uses ideal clocks and wires estimated from the placement. Hold is at the bank inputs
@@ -74,3 +84,4 @@ Records
    run02_scan_enable_exception
    run03_ci_placement
    run04_clock_tree
+   run06_clock_trunk

@@ -56,8 +56,9 @@ proc tree_nets { net } {
   return $found
 }
 
-# Register clock pins below a net, through the tree's buffers
-proc register_clock_pins { net } {
+# Register clock pins below a net, through the tree's buffers and through clock gates, with at most
+# per_gate registers from each gate (0 for all)
+proc register_clock_pins { net { per_gate 0 } } {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -68,7 +69,16 @@ proc register_clock_pins { net } {
     if { [regexp {^BUFx} [$master getName]] } {
       set output [[$inst findITerm Y] getNet]
       if { $output != "NULL" } {
-        lappend found {*}[register_clock_pins $output]
+        lappend found {*}[register_clock_pins $output $per_gate]
+      }
+    } elseif { [regexp {^ICG} [$master getName]] } {
+      set output [[$inst findITerm GCLK] getNet]
+      if { $output != "NULL" } {
+        set gated [register_clock_pins $output]
+        if { $per_gate > 0 } {
+          set gated [lrange $gated 0 [expr { $per_gate - 1 }]]
+        }
+        lappend found {*}$gated
       }
     } elseif { [$master isSequential] && [$iterm getMTerm] == [$master findMTerm CLK] } {
       lappend found "[$inst getName]/CLK"
@@ -77,87 +87,143 @@ proc register_clock_pins { net } {
   return $found
 }
 
+# A clock buffer placed ahead of an input pin
+proc insert_clock_buffer { iterm master prefix index location } {
+  set block [ord::get_db_block]
+  set upstream [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$index]
+  set net [odb::dbNet_create $block ${prefix}_$index]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Lowest and highest register clock arrival of core_clk, in ps
+proc report_register_latency { title } {
+  set pins [register_clock_pins [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  foreach scene {slow fast} {
+    set arrivals [lmap pin $pins { clock_arrival $pin $scene }]
+    puts [format "%s at %s: %d registers from %.1f to %.1f ps" $title $scene [llength $pins] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
+# A branch of the tree to balance: the input pin that takes the buffers, and the registers below it
+proc clock_branch { inst input register_pins } {
+  set pin "[$inst getName]/$input"
+  set branch [dict create pin $pin input $input registers $register_pins buffers 0]
+  foreach scene {slow fast} {
+    dict set branch mean_$scene [mean_arrival $register_pins $scene]
+    dict set branch start_$scene [clock_arrival $pin $scene]
+  }
+  return $branch
+}
+
+# An early branch gets a chain of buffers ahead of its input pin, until its registers arrive within allowance of
+# the latest branch at both corners (ps at SS, then FF). A buffer is added while at least half of it is still
+# wanted at both corners, and its delay is learned from the buffers added so far, first_step before the first.
+proc balance_branches { branches allowance prefix first_step } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach scene {slow fast} scene_allowance $allowance {
+    set latest [tcl::mathfunc::max {*}[lmap name [dict keys $branches] { dict get $branches $name mean_$scene }]]
+    set target($scene) [expr { $latest - $scene_allowance }]
+  }
+  puts [format "Balance of %d branches (%s): target %.1f ps at SS and %.1f ps at FF" [dict size $branches] $prefix \
+    $target(slow) $target(fast)]
+
+  set index 0
+  for { set round 1 } { $round <= 10 } { incr round } {
+    set inserted 0
+    foreach name [dict keys $branches] {
+      set branch [dict get $branches $name]
+      set wanted 1e9
+      foreach scene {slow fast} guess $first_step {
+        set added [expr { [clock_arrival [dict get $branch pin] $scene] - [dict get $branch start_$scene] }]
+        set step [expr { [dict get $branch buffers] > 0 ? $added / [dict get $branch buffers] : $guess }]
+        set remaining [expr { $target($scene) - [dict get $branch mean_$scene] - $added }]
+        set wanted [expr { min($wanted, $remaining / $step) }]
+      }
+      if { $wanted < 0.5 } {
+        continue
+      }
+      set inst [$block findInst $name]
+      insert_clock_buffer [$inst findITerm [dict get $branch input]] $master $prefix $index [$inst getLocation]
+      dict set branches $name buffers [expr { [dict get $branch buffers] + 1 }]
+      incr index
+      incr inserted
+    }
+    if { $inserted == 0 } {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
+  foreach scene {slow fast} {
+    set means [lmap name [dict keys $branches] { mean_arrival [dict get $branches $name registers] $scene }]
+    puts [format "Balance of %s at %s: %d buffers, branch means from %.1f to %.1f ps" $prefix $scene $index \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+  return $branches
+}
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+report_register_latency "Register latency after the tree"
+
+# TRUNK BALANCE
+# The taps' trees differ in size and depth, so their registers arrive apart. Each tap is balanced on up to 16
+# registers from each of its clock gates and on its ungated registers, with buffers ahead of its tap buffer.
+set trunk_balance_allowance {10 5}
+set taps {}
+foreach inst [$block getInsts] {
+  if { [string match core_clk_tap_* [$inst getName]] } {
+    dict set taps [$inst getName] [clock_branch $inst A [register_clock_pins [[$inst findITerm Y] getNet] 16]]
+  }
+}
+set taps [balance_branches $taps $trunk_balance_allowance trunk_balance {24.0 14.0}]
+foreach name [dict keys $taps] {
+  puts [format "  %-28s %2d buffers, mean %.1f ps at SS and %.1f ps at FF" $name [dict get $taps $name buffers] \
+    [mean_arrival [dict get $taps $name registers] slow] [mean_arrival [dict get $taps $name registers] fast]]
+}
 
 # CLOCK GATE BALANCE
 # The tree builder leaves the gated branches of core_clk up to 140 ps apart at SS, while the registers of one
-# branch lie within a few ps. A branch that is early gets a chain of buffers ahead of its clock gate, until its
-# registers arrive within gate_balance_allowance of the latest branch at both corners (ps at SS, then FF).
+# branch lie within a few ps. An early branch gets buffers ahead of its clock gate.
 set gate_balance_allowance {20 10}
-set gate_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-
 set gates {}
 foreach inst [$block getInsts] {
   if { ![regexp {^ICG} [[$inst getMaster] getName]] } {
     continue
   }
-  set gate_pin "[$inst getName]/CLK"
-  if { [clock_arrival $gate_pin slow] == "" } {
+  if { [clock_arrival "[$inst getName]/CLK" slow] == "" } {
     continue
   }
   set register_pins [lrange [register_clock_pins [[$inst findITerm GCLK] getNet]] 0 15]
-  if { [llength $register_pins] == 0 } {
-    continue
+  if { [llength $register_pins] > 0 } {
+    dict set gates [$inst getName] [clock_branch $inst CLK $register_pins]
   }
-  set gate [dict create pin $gate_pin registers $register_pins buffers 0]
-  foreach scene {slow fast} {
-    dict set gate mean_$scene [mean_arrival $register_pins $scene]
-    dict set gate start_$scene [clock_arrival $gate_pin $scene]
-  }
-  dict set gates [$inst getName] $gate
 }
-foreach scene {slow fast} allowance $gate_balance_allowance {
-  set latest [tcl::mathfunc::max {*}[lmap name [dict keys $gates] { dict get $gates $name mean_$scene }]]
-  set gate_target($scene) [expr { $latest - $allowance }]
-}
-puts [format "Clock gates on core_clk: %d, branch target %.1f ps at SS and %.1f ps at FF" \
-  [dict size $gates] $gate_target(slow) $gate_target(fast)]
 
-# A buffer is added while at least half of it is still wanted at both corners.
-set gate_buffer_index 0
-for { set round 1 } { $round <= 10 } { incr round } {
-  set inserted 0
-  foreach name [dict keys $gates] {
-    set gate [dict get $gates $name]
-    set wanted 1e9
-    foreach scene {slow fast} {
-      set added [expr { [clock_arrival [dict get $gate pin] $scene] - [dict get $gate start_$scene] }]
-      set step [expr { [dict get $gate buffers] > 0 ? $added / [dict get $gate buffers] : ($scene == "slow" ? 30.0 : 16.0) }]
-      set remaining [expr { $gate_target($scene) - [dict get $gate mean_$scene] - $added }]
-      set wanted [expr { min($wanted, $remaining / $step) }]
-    }
-    if { $wanted < 0.5 } {
-      continue
-    }
-    set inst [$block findInst $name]
-    set clock_iterm [$inst findITerm CLK]
-    set upstream [$clock_iterm getNet]
-    set buffer [odb::dbInst_create $block $gate_buffer_master gate_clock_buffer_$gate_buffer_index]
-    set net [odb::dbNet_create $block gate_clock_$gate_buffer_index]
-    $net setSigType CLOCK
-    $clock_iterm disconnect
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $clock_iterm connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    dict set gates $name buffers [expr { [dict get $gate buffers] + 1 }]
-    incr gate_buffer_index
-    incr inserted
+# The tree builder gives each tap's ungated registers a subtree of their own (the tap net's name with _regs), which
+# arrives about one clock gate's delay ahead of the gated branches. Its root buffer is balanced like a gate.
+foreach tap_name [dict keys $taps] {
+  set tap_net [[[$block findInst $tap_name] findITerm Y] getNet]
+  set register_net [$block findNet "[$tap_net getName]_regs"]
+  if { $register_net != "NULL" } {
+    set root [[$register_net getFirstOutput] getInst]
+    dict set gates [$root getName] [clock_branch $root A [register_clock_pins $register_net]]
   }
-  if { $inserted == 0 } {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
 }
-foreach scene {slow fast} {
-  set branch_means [lmap name [dict keys $gates] { mean_arrival [dict get $gates $name registers] $scene }]
-  puts [format "Clock gate balance at %s: %d buffers, branch means from %.1f to %.1f ps" $scene $gate_buffer_index \
-    [tcl::mathfunc::min {*}$branch_means] [tcl::mathfunc::max {*}$branch_means]]
-}
+set gates [balance_branches $gates $gate_balance_allowance gate_clock {30.0 16.0}]
+report_register_latency "Register latency after the branch balance"
 
 set candidates [tree_nets [[$block findBTerm core_clk] getNet]]
 puts "Ungated core_clk tree nets: [llength $candidates]"
@@ -231,7 +297,11 @@ foreach inst_name [dict keys $banks] {
 }
 
 # Each round chooses a tree net from the expected arrival, connects, measures, and learns the buffer's own delay.
-# The arrivals at the candidates' drivers are read again every round, since bank loads move them.
+# The arrivals at the candidates' drivers are read again every round, since bank loads move them. A net that is
+# too early gets buffer stages ahead of the bank pin (bank_stage_delay each at FF), and each stage counts 2 ps
+# against its net, so that a net which needs fewer stages wins. Only the trunk's nets are early enough for some
+# banks, since the branch balance delays the ungated subtrees.
+set bank_stage_delay 10.0
 for { set round 1 } { $round <= 6 } { incr round } {
   set driver_arrivals {}
   foreach candidate $candidates {
@@ -257,43 +327,33 @@ for { set round 1 } { $round <= 6 } { incr round } {
       }
       lassign [dict get $driver_arrivals $driver_pin] arrival_slow arrival_fast
       set expected [expr { [dict get $bank mean_fast] - $arrival_fast - [dict get $bank delay_fast] }]
-      set error [expr { abs($expected - $bank_clock_offset) }]
+      set stages [expr { max(0, round(($expected - $bank_clock_offset) / $bank_stage_delay)) }]
+      set error [expr { abs($expected - $stages * $bank_stage_delay - $bank_clock_offset) + $stages * 2.0 }]
       if { $error < $best_error } {
         set best_error $error
         set best $net
         set best_driver $driver_pin
+        set best_stages $stages
       }
     }
-    if { $best == "" } {
+    if { $best == "" || ([dict get $bank tree_net] == [$best getName] && $best_stages == 0) } {
       continue
     }
 
-    # A bank that stays early on its best tree net gets one more buffer stage ahead of its pin.
-    if { [dict get $bank tree_net] == [$best getName] } {
-      if { [dict get $bank offset_fast] > [lindex $bank_clock_window 1] } {
-        set iterm [[$block findInst $inst_name] findITerm clk]
-        set upstream [$iterm getNet]
-        set stage [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
-        set net [odb::dbNet_create $block bank_clock_$index]
-        $net setSigType CLOCK
-        $iterm disconnect
-        [$stage findITerm A] connect $upstream
-        [$stage findITerm Y] connect $net
-        $iterm connect $net
-        $stage setLocation {*}[[dict get $bank buffer] getLocation]
-        $stage setPlacementStatus PLACED
-        incr index
-        set changed 1
+    if { [dict get $bank tree_net] != [$best getName] } {
+      set input [[dict get $bank buffer] findITerm A]
+      if { [$input getNet] != "NULL" } {
+        $input disconnect
       }
-      continue
+      $input connect $best
+      dict set banks $inst_name tree_net [$best getName]
+      dict set banks $inst_name driver $best_driver
     }
-    set input [[dict get $bank buffer] findITerm A]
-    if { [$input getNet] != "NULL" } {
-      $input disconnect
+    for { set stage 0 } { $stage < $best_stages } { incr stage } {
+      insert_clock_buffer [[$block findInst $inst_name] findITerm clk] $bank_buffer_master bank_clock $index \
+        [[dict get $bank buffer] getLocation]
+      incr index
     }
-    $input connect $best
-    dict set banks $inst_name tree_net [$best getName]
-    dict set banks $inst_name driver $best_driver
     set changed 1
   }
   if { !$changed } {
@@ -378,6 +438,7 @@ foreach inst [$block getInsts] {
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 puts "Cells added by repair: [expr { [llength [$block getInsts]] - $cells_before }], hold buffers: $hold_buffers"
 report_corners "Timing after repair:"
+report_register_latency "Register latency after repair"
 puts "Bank clock offsets after repair (ps):"
 report_bank_clocks $banks
 # report_clock_skew fails with -clocks in this release, so every clock is reported.
