@@ -46,6 +46,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# Repair leaves margins at both checks, since sign-off times extracted parasitics and may read up to about
+# 25 ps worse than the flow's estimates.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 

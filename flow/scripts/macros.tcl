@@ -58,11 +58,15 @@ foreach street {A B C} {
 # ROWS IN Y
 # Four bank rows in the west leg leave three equal bands: south (ingress, update unit), middle (the turn
 # from level 11 to 12) and north (result output, ring node). Streets B and C share the two lower rows of A.
-set band [expr { ($die_height - 2 * $margin - 4 * $bank_height) / 3.0 }]
+# Stacked banks stand stack_gap apart, because rd_out[0] lies 48 nm above a bank's lower edge on M4 and
+# would break the M4 spacing to the obstruction of an abutting bank below (eight such errors were left
+# after detailed routing).
+set stack_gap 0.864
+set band [expr { ($die_height - 2 * $margin - 4 * $bank_height - 2 * $stack_gap) / 3.0 }]
 set row_y(0) [expr { $margin + $band }]
-set row_y(1) [expr { $row_y(0) + $bank_height }]
-set row_y(2) [expr { $die_height - $margin - $band - 2 * $bank_height }]
-set row_y(3) [expr { $row_y(2) + $bank_height }]
+set row_y(1) [expr { $row_y(0) + $bank_height + $stack_gap }]
+set row_y(2) [expr { $die_height - $margin - $band - 2 * $bank_height - $stack_gap }]
+set row_y(3) [expr { $row_y(2) + $bank_height + $stack_gap }]
 puts [format "Macros: bands of %.2f um, bank rows at y %.2f %.2f %.2f %.2f" \
   $band $row_y(0) $row_y(1) $row_y(2) $row_y(3)]
 if { $band < 10.0 || $row_y(1) + $bank_height > $core_notch_y } {
