@@ -360,6 +360,18 @@ dict for {chain members} $chains {
     set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous_net
   }
+
+  # Buffer on scan_in
+  # The flow buffers the ports before the chains exist, so each scan input gets its buffer here. It is kept
+  # from repair, whose unbuffering otherwise left four ports wired straight to an SI pin.
+  regsub {^SDFHx[0-9]+} [[[lindex $members 0] getMaster] getName] BUFx2 buffer_cell
+  set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] scan_in_buffer_$chain]
+  [$input_buffer findITerm A] connect $previous_net
+  set previous_net [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$input_buffer findITerm Y] connect $previous_net
+  $input_buffer setLocation $anchor_x $anchor_y
+  $input_buffer setPlacementStatus PLACED
+  $input_buffer setDoNotTouch 1
   foreach flop $members {
     set si [$flop findITerm SI]
     $si disconnect
