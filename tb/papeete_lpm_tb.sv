@@ -379,7 +379,8 @@ module papeete_lpm_tb;
     result_outputs = {rs_value, rs_hit, rs_len, rs_tag, rs_error};
 
     // Hold while valid is low, from the first valid after a reset
-    if (model.core_in_reset) begin
+    // A valid before the first reset comes from the power-up state and arms nothing.
+    if (!model.core_defined || model.core_in_reset) begin
       result_outputs_seen = 1'b0;
       completion_epoch_held = 1'b0;
     end
@@ -631,7 +632,7 @@ module papeete_lpm_tb;
     ring_response_t response;
     ring_outputs = {ring_out_op, ring_out_hop, ring_out_addr, ring_out_data};
 
-    if (model.ring_in_reset) begin
+    if (!model.ring_defined || model.ring_in_reset) begin
       ring_output_seen = 1'b0;
     end
     if (ring_out_valid === 1'b1) begin
