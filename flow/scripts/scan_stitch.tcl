@@ -362,8 +362,8 @@ dict for {chain members} $chains {
   }
 
   # Buffer on scan_in
-  # The flow buffers the ports before the chains exist, so each scan input gets its buffer here. It is kept
-  # from repair, whose unbuffering otherwise left four ports wired straight to an SI pin.
+  # The flow buffers the ports before the chains exist, so each scan input gets its buffer here. It is not
+  # marked dont_touch, since hold repair then finds no load to buffer on the port net and stops (RSZ-3009).
   regsub {^SDFHx[0-9]+} [[[lindex $members 0] getMaster] getName] BUFx2 buffer_cell
   set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] scan_in_buffer_$chain]
   [$input_buffer findITerm A] connect $previous_net
@@ -371,7 +371,6 @@ dict for {chain members} $chains {
   [$input_buffer findITerm Y] connect $previous_net
   $input_buffer setLocation $anchor_x $anchor_y
   $input_buffer setPlacementStatus PLACED
-  $input_buffer setDoNotTouch 1
   foreach flop $members {
     set si [$flop findITerm SI]
     $si disconnect
