@@ -198,11 +198,36 @@ second rows and turns north up street A around the notch corner. Over the
 banks only M6 runs east and west, since M1 to M4 are blocked there and M5 and
 M7 are vertical.
 
+Banks that are stacked in one column stand 0.864 um apart. The lowest read
+data pin (``rd_out[0]``) lies 48 nm above a bank's lower edge on M4, and with
+abutting banks it broke the M4 spacing to the obstruction of the bank below
+(run 05).
+
 The two result banks stand in the west strip with a result channel between
 them, R180 on the west and MX on the east, so that their read data pins face
 north towards the result output registers. The ingress and the update unit
 sit in the southwest band, the result output registers and the ring unit in
 the northwest band.
+
+Clock tree
+----------
+
+``core_clk`` enters on the south edge at x = W/2 and feeds a root buffer, from which a
+trunk of four BUFx12 stages reaches ten taps: one in the channel of each
+street row (four in street A, two each in B and C), one in the result channel
+and one in the south band. The northwest band has no tap of its own, because
+its registers lie within 30 um of the top tap of street A. Every register and
+clock gate is moved to its nearest tap, and the tree builder grows only the
+tap nets, the 96 gated nets and ``ring_clk``. After the tree, buffers ahead of
+the taps and the clock gates bring every branch to within 10 ps (SS) of the
+latest tap and 20 ps of the latest gated branch.
+
+The bank clock pins are taken off the net before the tree and hung on it
+afterwards, each on the tree net that puts the pin about 20 ps (FF) ahead of
+the registers that drive the bank, within a window of 14 to 32 ps. The early
+pin covers the fakeram's 50 ps input hold at FF with the clock rather than
+with delay cells, and the D paths at SS pay for it (see the timing budget).
+Run 06 compares this tree with the stock tree on the same placement.
 
 Size
 ----
@@ -212,8 +237,37 @@ The requirements estimated about 50,000 cells and the plan about 9,300 flops. Th
 architecture allows. No setting of ``LEVELS`` comes nearer the estimate, so the planned size is corrected to about
 28,000 cells, and the design is neither padded nor cut. The cell area is 3,926 um², or 4,795 um² once the flops are
 scan flops. With 18,009 um² of macros at 53% the L needs 43,029 um², which gives a box of 275.616 by 211.680 um on the
-site grid (1.30:1), with the notch above x = 137.808 um and y = 105.840 um. The floorplan script derives these
-figures from the netlist on every run until the outline is fixed at RTL freeze.
+site grid (1.30:1), with the notch above x = 137.808 um and y = 105.840 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit fb449a8, which every later run has synthesized unchanged. The
+full sign-off build of commit eb315c1 (run 07) measured the figures that fix the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 27,755, among them 7,881 flops and 96 clock gates
+   * - Synthesized cell area, flops counted as scan flops, clock gates included
+     - 4,795.4 um²
+   * - Macro area
+     - 18,009.8 um²
+   * - L area at 53% starting utilization
+     - 43,028.8 um²
+   * - Bounding box, W by H
+     - 275.616 by 211.680 um (1.30:1)
+   * - Bounding-box die area
+     - 58,342.4 um²
+   * - Notch
+     - above x = 137.808 um and y = 105.840 um
+
+The floorplan script keeps this box. It still derives the box from the netlist and warns when the two differ, so that
+a later change whose cells no longer fit the frozen outline is seen at the floorplan. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Power grid
 ----------

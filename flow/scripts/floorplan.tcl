@@ -33,6 +33,17 @@ set x_step 0.864
 set y_step 2.16
 set die_height [expr { $y_step * ceil(sqrt($box_area / $aspect_ratio) / $y_step) }]
 set die_width [expr { $x_step * ceil($aspect_ratio * $die_height / $x_step) }]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze. A netlist that derives another box is reported, and the frozen box is kept.
+set frozen_width 275.616
+set frozen_height 211.680
+if { abs($die_width - $frozen_width) > 1e-6 || abs($die_height - $frozen_height) > 1e-6 } {
+  utl::warn FLW 915 [format "The netlist gives a box of %.3f x %.3f um, and the frozen %.3f x %.3f um is kept." \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+set die_width $frozen_width
+set die_height $frozen_height
 set notch_x [expr { $die_width / 2.0 }]
 set notch_y [expr { $die_height / 2.0 }]
 
