@@ -20,7 +20,10 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off run and every own check passed"
 
-# SIGNOFF OPEN exits 0 when every failing item is in signoff/pending.
+# SIGNOFF OPEN exits 0 when every failing item is in signoff/pending. The run's figures go to runs/signoff.csv,
+# which is committed with the run's record.
+SIGNOFF_ARGS ?= --record
+
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
