@@ -62,10 +62,56 @@ failed aside)::
     FAIL gatesim  final/test=directed (and every other run) from seed2: cp_epoch changed while cp_valid is low
                   (45 to 32), core cycle 1, in the power-up reset
 
+Worst paths of each mode and corner, from the run's report (``scripts/slack_table.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - +70.1
+     - ``up_valid to u_update.u_command_gate.u_icg/ENA``
+     - -8.0
+     - ``scan_in[8] to g_level[8].u_level.internal_c[3]$_DFF_P_/SI``
+   * - func, TT
+     - +190.6
+     - ``up_valid to u_update.u_command_gate.u_icg/ENA``
+     - -1.4
+     - ``scan_in[8] to g_level[8].u_level.internal_c[3]$_DFF_P_/SI``
+   * - func, FF
+     - +257.5
+     - ``up_valid to u_update.u_command_gate.u_icg/ENA``
+     - -15.5
+     - ``u_result.word_t[13]$_DFF_P_/QN to u_result.u_bank1.u_ram/wd_in[13]``
+   * - shift, SS
+     - +297.9
+     - ``u_ring.payload_count[0][7]$_DFFE_PP_/QN to u_ring.counter[0][31]$_SDFF_PP0_/D``
+     - -8.0
+     - ``scan_in[8] to g_level[8].u_level.internal_c[3]$_DFF_P_/SI``
+   * - shift, TT
+     - +477.7
+     - ``u_ring.payload_count[0][7]$_DFFE_PP_/QN to u_ring.counter[0][31]$_SDFF_PP0_/D``
+     - -1.4
+     - ``scan_in[8] to g_level[8].u_level.internal_c[3]$_DFF_P_/SI``
+   * - shift, FF
+     - +570.8
+     - ``u_ring.payload_count[0][0]$_DFFE_PP_/QN to u_ring.counter[0][31]$_SDFF_PP0_/D``
+     - -15.5
+     - ``u_result.word_t[13]$_DFF_P_/QN to u_result.u_bank1.u_ram/wd_in[13]``
+
 Setup met in both modes at every corner. Hold missed in both modes by the same paths, since the shift mode keeps
 the functional paths. Structure, equivalence, crossings, placement, macros, grid, antennas, LVS (traced to the cell
 pins, since the kit has no LVS deck), power, IR drop, parasitics, corners, SDC, constraints, exceptions, bench,
 coverage and mutants passed.
+
+Other figures of the run: power 136.1 mW at SS on the workload's activity (112.0 mW of it the banks at the
+specification's 3 and 5 mW each, 8.2 mW clock), static IR drop 7.5 mV or 1.19% of 0.63 V against 3% (the whole
+drop, grid above and below M7 together), clock skew 83 ps and port skew 45 ps at SS, 0 DRC violations in the 124
+sampled windows of 616, 4,002 + 192 hold buffers, 34,165 placed instances.
 
 Causes and fixes:
 

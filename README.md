@@ -7,33 +7,34 @@ changes the tries by copy-on-write commits on an update port and learns through 
 be reused. A register ring at 250 MHz carries status, error counters and epochs. The block is hardened flat in ASAP7 at
 943 ps (1.06 GHz) as an L-shaped macro whose northeast quarter is left to the packet buffer.
 
-![Placement of run 03](runs/images/run03_placement.png)
+![Final layout of run 05](runs/images/run05_layout.png)
 
-The picture shows run 03 at global placement: node banks and result banks in grey, flops in orange, other cells in
-blue. The notch is empty.
+The picture shows the routed database of run 05: node banks and result banks in grey, flops in orange, other cells
+in blue. The notch is empty on every layer.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are complete at full size, and
-the flow reaches global placement in CI. A first clock tree and global route (run 04) show no routing overflow, but
-the reset path into two clock-gate enables misses setup by 117 ps after the tree. Detailed routing, GDS and the whole
-`signoff` run are still to come; every check that needs them stands in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see the specification, RTL freeze) and the flow goes from a clean
+checkout to GDS with `make signoff`, which also runs the whole `signoff` and the project's own checks. The first full
+pass (run 05) met setup in both modes at every corner and passed structure, equivalence, crossings, placement, grid,
+antennas, DRC on the sampled windows, LVS, power and IR drop. Its misses and their fixes are in the run record, and
+every item that still fails stands in `signoff/pending` with its figure.
 
-| Target (from the requirements) | Measured | Run, commit |
+| Target (from the requirements) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps at SS with 5% OCV, setup | +48 ps worst at global placement, ideal clocks, estimated wires | run 03, 3a86531 |
-| Hold at FF | −9 ps at the bank inputs with ideal clocks; passes with the bank clock 30 ps early | run 03, 3a86531 |
-| Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | bench, f731ccc |
-| One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | bench, f731ccc |
+| Core clock 943 ps at SS with 5% OCV, setup | met in `func` and `shift` at SS, TT and FF | run 05 |
+| Hold at FF | −15.5 ps at `u_result.u_bank1` write data (bank clock late), 12 endpoints | run 05 |
+| Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | run 05 |
+| One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | run 05 |
 | 3 cycles per level | 3 by construction (R, C, D) | RTL |
-| SLVT at most 32% of cells | 8.3% at global placement | run 03, 3a86531 |
-| Outline L, 1.3:1, 53% start | 275.616 x 211.680 um box (1.30:1), 52.6% of the L at placement | run 03, 3a86531 |
-| Pins on their edges | all 382 on their edges (floorplan check) | run 03, 3a86531 |
-| Static IR drop at most 3% per rail | not measured yet (no routed database) | |
-| Size about 50,000 cells | 27,755 cells at synthesis with `LEVELS` = 16, the largest allowed | run 03, 3a86531 |
-| Setup after the clock tree | −117 ps on the reset into a clock-gate enable, other functional paths met | run 04, b2e86b2 |
-| Global route overflow | 0, 7.8% usage | run 04, b2e86b2 |
-| Detailed routing, DRC, LVS, antennas | not run yet | |
+| SLVT at most 32% of cells | 8.3% at placement, passes on the final database (`make check-vt-final`) | run 05 |
+| Outline L, 1.3:1, 53% start | 275.616 x 211.680 um box (1.30:1), frozen; 52.6% of the L at placement | run 05 |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch on the final database | run 05 |
+| Signals on M2 to M7, M8 and M9 for the grid | no signal wire above M7, supply pins on M9 | run 05 |
+| Static IR drop at most 3% per rail | passes (`signoff` ir) | run 05 |
+| Size about 50,000 cells | 27,755 cells at synthesis with `LEVELS` = 16, the largest allowed | run 05 |
+| Routing | 0 overflow; 8 M4 spacing errors at stacked banks, fixed by a 0.864 um gap | run 05 |
+| Clock edges at register clock pins | 75.7 ps at TT on one leaf, against sign-off's 60 ps | run 05 |
 
 ## Use
 
@@ -52,6 +53,15 @@ which is the project's sign-off.
 | `make scan-sim` | A shift through all seventeen chains of the placed netlist |
 | `make four-state` | A four-state Icarus run of the synthesized netlist: no control output unknown after reset |
 | `make check-vt` | The SLVT share of the placed database |
+| `make route` | The flow from synthesis to GDS in `build/flow` |
+| `make signoff` | From an empty `build/flow` to GDS, then the whole `signoff run` (with `--record`) and the own checks on the final database: floorplan and scan (placed and final), SLVT share, scan shift on the final netlist, four-state reset on the final netlist, each with its run on a broken input |
+| `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
+
+The targets that `signoff` does not measure are held by the project's own checks, each with a run on a broken
+input that must fail: the SLVT share, the outline, utilization, notch, pin edges, routing layers and scan chains
+(`check-floorplan`), a shift through every chain of the final netlist and a four-state reset run of the final netlist.
+The SDC sets no slew limit on clock paths, so no clock-slew measurement of the project's own is needed; `signoff`'s
+clocks check reads the slew at every register clock pin at each corner.
 
 CI (`.ci/run`) runs `make ci`: the test command, the flow through global placement, the early sign-off run, the
 floorplan, Vt and four-state checks, and for each of the project's own checks a run on a broken input that must fail.
