@@ -59,6 +59,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - 27,755
      - not measured
+   * - 05
+     - 4790a0c
+     - GDS, whole sign-off run
+     - +70.1
+     - 0
+     - −15.5
+     - 0
+     - 8 (router), 0 (deck, sampled)
+     - 27,755
+     - 5,576
    * - 06
      - ad5ec79 and the trunk hooks
      - global route (trunk)
@@ -70,7 +80,9 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 27,755
      - not measured
 
-Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Timing at global
+Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 and later give
+the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
+final database. Timing at global
 placement uses ideal clocks and wires estimated from the placement. Hold is at the bank inputs
 before the clock tree, whose 30 ps early bank clock removes it (see run 01). Cells are the synthesized count; placement adds
 buffers and taps (28,258 instances at run 03).
@@ -84,4 +96,5 @@ Records
    run02_scan_enable_exception
    run03_ci_placement
    run04_clock_tree
+   run05_first_full_pass
    run06_clock_trunk
