@@ -79,6 +79,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - 27,755
      - not measured
+   * - 07
+     - eb315c1
+     - detailed routing, not finished
+     - +23.7 (global route)
+     - 0
+     - +3.4 (tree step)
+     - 0
+     - not finished
+     - 27,755
+     - not measured
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 and later give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -98,3 +108,4 @@ Records
    run04_clock_tree
    run05_first_full_pass
    run06_clock_trunk
+   run07_make_signoff

@@ -1,0 +1,81 @@
+Run 07: make signoff with the trunk and the fixes of run 05
+==========================================================
+
+``make signoff`` in a fresh clone of commit eb315c1, from an empty ``build/flow``, at eight threads. It carries the
+trunk of run 06 and the fixes that run 05 called for: a 0.864 um gap between stacked banks, a buffer on each scan
+input and a 20 ps setup margin in repair. While the flow ran, the clone was moved to later commits that change only
+the testbench's hold rule (2130d1b), ``signoff/pending``, the documents and the default ``--record`` of
+``mk/signoff.mk``, so that its sign-off run uses them. The flow files that the run read are those of eb315c1, apart
+from the freeze guard in ``floorplan.tcl`` (620426a), which gives the same box for this netlist.
+
+Three earlier starts of the same target were stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stopped in
+     - Why
+   * - 59e5fc0
+     - detailed routing
+     - run 05 showed the stacked-bank spacing errors, which this floorplan would repeat
+   * - d4eb5be
+     - global routing
+     - run 05's sign-off showed the unbuffered scan inputs
+   * - 88fec40
+     - the tree step, by the tool
+     - ``RSZ-3009 insert_buffer failed on drvr_pin 'scan_in[1]'``: the new scan-input buffers were dont_touch, so
+       hold repair found no load to buffer on the port net. The buffers are now left free.
+
+Flow
+----
+
+The frozen netlist gives the same outline as before::
+
+    Outline: cells 4795.4 um2 (scan flops counted), macros 18009.8 um2
+    Outline: L area 43028.8 um2 at 53%, box 275.616 x 211.680 um, notch above x 137.808 and y 105.840
+    Macros: bands of 12.54 um, bank rows at y 14.70 57.57 112.11 154.98
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 05 (stock tree)
+     - Run 07 (trunk)
+   * - register latency at SS after the tree step
+     - 389.5 to 490.3 ps
+     - 407.3 to 482.1 ps
+   * - register latency at FF after the tree step
+     - 214.4 to 283.6 ps
+     - 245.7 to 282.3 ps
+   * - setup at SS after the tree step
+     - +60.2 ps
+     - +20.0 ps (repair margin 20 ps)
+   * - hold at SS / FF after the tree step
+     - +10.3 / +9.9 ps
+     - +10.8 / +3.4 ps
+   * - hold buffers, tree step and global route
+     - 4,002 and 192
+     - 4,034 and 151
+   * - node bank offsets at FF
+     - 17.7 to 34.9 ps
+     - 15.6 to 24.0 ps, and 37.0 ps at level 0 (above the 32 ps window; 77.4 ps at SS)
+   * - result bank offsets at FF
+     - 22.3 and −5.1 ps
+     - 15.3 and 22.5 ps
+   * - global route
+     - overflow 0, 7.87%, 257,946 um
+     - overflow 0, 7.83%, 257,349 um
+   * - setup at SS after global-route repair
+     - met
+     - +23.7 ps
+
+The trunk has five stages from the root to each tap on this floorplan (four in run 06), and the northwest band again
+has no tap of its own (``Trunk: no north tap, since its sinks' median lies 15.8 um from another tap``).
+
+Status
+------
+
+Detailed routing was still in its first passes when this record was written (3,783 violations at 80% of the first
+pass, 27 minutes in), so the routed figures, the GDS, the whole sign-off run and the project's own checks of this run
+are not in this record. ``signoff/pending`` keeps the misses of run 05 until they are.

@@ -18,7 +18,9 @@ The design is **not signed off**. The RTL is frozen (see the specification, RTL 
 checkout to GDS with `make signoff`, which also runs the whole `signoff` and the project's own checks. The first full
 pass (run 05) met setup in both modes at every corner and passed structure, equivalence, crossings, placement, grid,
 antennas, DRC on the sampled windows, LVS, power and IR drop. Its misses and their fixes are in the run record, and
-every item that still fails stands in `signoff/pending` with its figure.
+every item that still fails stands in `signoff/pending` with its figure. A `make signoff` build with the trunk and
+those fixes (run 07) had passed global routing with no overflow and +23.7 ps of setup at SS when its record was
+written, and its routed and sign-off figures are still to come.
 
 | Target (from the requirements) | Measured | Run |
 |---|---|---|
