@@ -27,8 +27,9 @@ note), and layout runs by their record under ``runs/``.
      - The bank clock arrives slightly before the registers that drive it,
        sized at FF for the 50 ps hold and at SS for the D setup; the masked
        popcounts and the external-bit select moved from D to C.
-     - Hold at FF in both modes from ``signoff run``, with the hold-buffer
-       count in the clock-tree run record (open until routed)
+     - Hold at FF in both modes from ``signoff run`` (run 05: 4,194 hold
+       buffers, every bank input held except those of the one bank whose
+       clock ended late, fixed by the trunk of run 06; run 07 to confirm)
    * - R2
      - With status in the core and a ring-side snapshot, a W1C followed by a
        read returns the bit still set, and a second W1C during the clear
@@ -67,8 +68,8 @@ note), and layout runs by their record under ``runs/``.
      - serious
      - Every clock gate opens while its domain is in reset.
      - Gate-level simulation from random starts (``signoff run`` gatesim)
-       and ``make four-state``, both passing on the synthesized netlist; the
-       final netlist is still to come
+       and the four-state run, both on the final netlist of run 05 (gatesim
+       after a testbench fix, see the run record)
    * - R7
      - A synchronous reset on every flop adds about 8,800 cells and a reset
        net of 9,300 loads.
@@ -81,7 +82,8 @@ note), and layout runs by their record under ``runs/``.
      - serious
      - The grid is sized for the total power, with the 3% split between the
        layers above M7 and those below.
-     - ``signoff run`` ir on the routed block (open until routed)
+     - ``signoff run`` ir on the routed block: 1.19% (7.5 mV) in run 05, the
+       whole drop above and below M7 together
    * - R9
      - Sums modulo the bank size wrap a result block at 2,048.
      - minor
