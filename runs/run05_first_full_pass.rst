@@ -113,6 +113,11 @@ specification's 3 and 5 mW each, 8.2 mW clock), static IR drop 7.5 mV or 1.19% o
 drop, grid above and below M7 together), clock skew 83 ps and port skew 45 ps at SS, 0 DRC violations in the 124
 sampled windows of 616, 4,002 + 192 hold buffers, 34,165 placed instances.
 
+The project's own checks on the final database all passed, and each failed on its broken input: the floorplan
+and scan check on the placed and the final database, the SLVT share, a shift through all 17 chains of the final
+netlist (``SCAN SHIFT PASS: 17 chains, 730 shift cycles``) and the four-state run of the final netlist (``FOUR STATE
+PASS: 5 control outputs known for 500 core and 100 ring cycles after reset``).
+
 Causes and fixes:
 
 - ``u_result.u_bank1`` was the one bank whose clock pin ended late (5.1 ps at FF), so its write data missed the
