@@ -29,7 +29,7 @@ written, and its routed and sign-off figures are still to come.
 | Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | run 05 |
 | One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | run 05 |
 | 3 cycles per level | 3 by construction (R, C, D) | RTL |
-| SLVT at most 32% of cells | 8.3% at placement, passes on the final database (`make check-vt-final`) | run 05 |
+| SLVT at most 32% of cells | 7.9% of 34,165 cells on the final database (`make check-vt-final`) | run 05 |
 | Outline L, 1.3:1, 53% start | 275.616 x 211.680 um box (1.30:1), frozen; 52.6% of the L at placement | run 05 |
 | Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch on the final database | run 05 |
 | Signals on M2 to M7, M8 and M9 for the grid | no signal wire above M7, supply pins on M9 | run 05 |
