@@ -25,7 +25,7 @@ written, and its routed and sign-off figures are still to come.
 | Target (from the requirements) | Measured | Run |
 |---|---|---|
 | Core clock 943 ps at SS with 5% OCV, setup | met in `func` and `shift` at SS, TT and FF | run 05 |
-| Hold at FF | −15.5 ps at `u_result.u_bank1` write data (bank clock late), 12 endpoints | run 05 |
+| Hold at FF | −15.5 ps at `u_result.u_bank1` write data (bank clock late), 12 endpoints; the trunk puts that bank 22.5 ps ahead (run 07, tree step) | run 05 |
 | Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | run 05 |
 | One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | run 05 |
 | 3 cycles per level | 3 by construction (R, C, D) | RTL |
@@ -33,9 +33,9 @@ written, and its routed and sign-off figures are still to come.
 | Outline L, 1.3:1, 53% start | 275.616 x 211.680 um box (1.30:1), frozen; 52.6% of the L at placement | run 05 |
 | Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch on the final database | run 05 |
 | Signals on M2 to M7, M8 and M9 for the grid | no signal wire above M7, supply pins on M9 | run 05 |
-| Static IR drop at most 3% per rail | passes (`signoff` ir) | run 05 |
+| Static IR drop at most 3% per rail | 1.19% (7.5 mV) at 136 mW (`signoff` ir) | run 05 |
 | Size about 50,000 cells | 27,755 cells at synthesis with `LEVELS` = 16, the largest allowed | run 05 |
-| Routing | 0 overflow; 8 M4 spacing errors at stacked banks, fixed by a 0.864 um gap | run 05 |
+| Routing | 0 overflow; 8 M4 spacing errors at stacked banks, which now stand 0.864 um apart (not yet confirmed) | run 05 |
 | Clock edges at register clock pins | 75.7 ps at TT on one leaf, against sign-off's 60 ps | run 05 |
 
 ## Use
