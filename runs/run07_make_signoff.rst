@@ -73,6 +73,18 @@ The frozen netlist gives the same outline as before::
 The trunk has five stages from the root to each tap on this floorplan (four in run 06), and the northwest band again
 has no tap of its own (``Trunk: no north tap, since its sinks' median lies 15.8 um from another tap``).
 
+Clock edges
+-----------
+
+Run 05's clock-edge miss was read again on its own global route with ``scripts/leaf_slew.tcl`` (slow corner,
+global-route parasitics). The estimate finds the same leaf that sign-off found at 75.7 ps at TT, at 81.6 ps, so it
+ranks the leaves as sign-off does. On run 07 the same estimate gives 95.3 ps at ``g_level[9].u_level.slot_out[77]``
+and 65 register clock pins over 80 ps (run 05: 12). That leaf is a BUFx12 below the clock gate of ``payload_d`` at
+x 149.7, y 103.4 um, 35 um east and 13 um north of its 20 registers. The tree builder grows the gated nets as small
+trees over the whole spread of each gate's registers and leaves some leaf buffers away from the registers they
+drive, so the trunk run will miss the 60 ps bar again. Moving each leaf buffer to its registers, or splitting such
+leaves, is the next change to the tree.
+
 Status
 ------
 
