@@ -89,6 +89,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not finished
      - 27,755
      - not measured
+   * - 08
+     - e07e39f and the leaf step
+     - global route
+     - +26.7
+     - 0
+     - +9.4 (tree step)
+     - 0
+     - not run
+     - 27,755
+     - not measured
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 and later give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -109,3 +119,4 @@ Records
    run05_first_full_pass
    run06_clock_trunk
    run07_make_signoff
+   run08_leaf_buffers

@@ -82,8 +82,7 @@ ranks the leaves as sign-off does. On run 07 the same estimate gives 95.3 ps at 
 and 65 register clock pins over 80 ps (run 05: 12). That leaf is a BUFx12 below the clock gate of ``payload_d`` at
 x 149.7, y 103.4 um, 35 um east and 13 um north of its 20 registers. The tree builder grows the gated nets as small
 trees over the whole spread of each gate's registers and leaves some leaf buffers away from the registers they
-drive, so the trunk run will miss the 60 ps bar again. Moving each leaf buffer to its registers, or splitting such
-leaves, is the next change to the tree.
+drive, so the trunk run will miss the 60 ps bar again. Run 08 moves each such leaf buffer to its registers.
 
 Status
 ------

@@ -178,6 +178,56 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 report_register_latency "Register latency after the tree"
 
+# LEAF BUFFERS
+# The tree builder leaves some leaf buffers of the gated trees up to 40 um from the registers they drive, which
+# gave clock edges of 75 ps at TT at those registers. Each leaf buffer that drives only registers and stands more
+# than leaf_reach from their median is moved to it. The tree builder's dummy loads (clkload) stay where they are.
+set leaf_reach [expr { 8 * $micron }]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^BUFx} [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set sink [$iterm getInst]
+    if { [string match clkload* [$sink getName]] } {
+      continue
+    }
+    if { ![[$sink getMaster] isSequential] } {
+      set leaf 0
+      break
+    }
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { !$leaf || [llength $xs] == 0 } {
+    continue
+  }
+  set median_x [lindex [lsort -integer $xs] [expr { [llength $xs] / 2 }]]
+  set median_y [lindex [lsort -integer $ys] [expr { [llength $ys] / 2 }]]
+  lassign [$inst getLocation] x y
+  if { abs($x - $median_x) + abs($y - $median_y) > $leaf_reach } {
+    $inst setLocation $median_x $median_y
+    incr moved_leaves
+  }
+}
+puts "Leaf buffers moved to their registers: $moved_leaves"
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+report_register_latency "Register latency after the leaf moves"
+
 # TRUNK BALANCE
 # The taps' trees differ in size and depth, so their registers arrive apart. Each tap is balanced on up to 16
 # registers from each of its clock gates and on its ungated registers, with buffers ahead of its tap buffer.

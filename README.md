@@ -20,7 +20,8 @@ pass (run 05) met setup in both modes at every corner and passed structure, equi
 antennas, DRC on the sampled windows, LVS, power and IR drop. Its misses and their fixes are in the run record, and
 every item that still fails stands in `signoff/pending` with its figure. A `make signoff` build with the trunk and
 those fixes (run 07) had passed global routing with no overflow and +23.7 ps of setup at SS when its record was
-written, and its routed and sign-off figures are still to come.
+written, and its routed and sign-off figures are still to come. Run 08 then moved the tree's leaf buffers to their
+registers, which cuts the register clock pins over 60 ps in the global-route estimate from 140 to 18.
 
 | Target (from the requirements) | Measured | Run |
 |---|---|---|
@@ -36,7 +37,7 @@ written, and its routed and sign-off figures are still to come.
 | Static IR drop at most 3% per rail | 1.19% (7.5 mV) at 136 mW (`signoff` ir) | run 05 |
 | Size about 50,000 cells | 27,755 cells at synthesis with `LEVELS` = 16, the largest allowed | run 05 |
 | Routing | 0 overflow; 8 M4 spacing errors at stacked banks, which now stand 0.864 um apart (not yet confirmed) | run 05 |
-| Clock edges at register clock pins | 75.7 ps at TT on one leaf, against sign-off's 60 ps | run 05 |
+| Clock edges at register clock pins | 75.7 ps at TT on one leaf, against sign-off's 60 ps; leaf buffers now move to their registers (run 08, not yet confirmed) | run 05 |
 
 ## Use
 
