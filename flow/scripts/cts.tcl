@@ -116,11 +116,12 @@ foreach {tap_name patterns} {
 }
 
 # TAP BUFFERS
-# Each register and clock gate on core_clk moves to the net of its nearest tap.
+# Each register and clock gate on core_clk moves to the net of its nearest tap. Buffers and nets take different
+# names, since Verilog cannot hold an instance and a wire of one name.
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set tap_nets [dict create]
 dict for {tap_name location} $trunk_taps {
-  set buffer [odb::dbInst_create $block $trunk_master core_clk_tap_$tap_name]
+  set buffer [odb::dbInst_create $block $trunk_master core_clk_tap_buffer_$tap_name]
   set net [odb::dbNet_create $block core_clk_tap_$tap_name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -156,7 +157,7 @@ set pin_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set root_y [expr { [[$block getCoreArea] yMin] + $micron }]
 
-set root [odb::dbInst_create $block $trunk_master core_clk_trunk_root]
+set root [odb::dbInst_create $block $trunk_master core_clk_trunk_root_buffer]
 set root_net [odb::dbNet_create $block core_clk_trunk_root]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $core_clk_net
@@ -186,7 +187,7 @@ dict for {tap_name location} $trunk_taps {
       set x $tap_x
       set y [expr { $root_y + round(($along - abs($run_x)) * ($run_y < 0 ? -1 : 1)) }]
     }
-    set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_${tap_name}_$stage]
+    set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_buffer_${tap_name}_$stage]
     set net [odb::dbNet_create $block core_clk_trunk_${tap_name}_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upstream
@@ -195,7 +196,7 @@ dict for {tap_name location} $trunk_taps {
     $buffer setPlacementStatus PLACED
     set upstream $net
   }
-  [[$block findInst core_clk_tap_$tap_name] findITerm A] connect $upstream
+  [[$block findInst core_clk_tap_buffer_$tap_name] findITerm A] connect $upstream
   puts [format "Trunk: tap %-14s at %6.1f %6.1f um, %5.1f um from the root, %4d sinks" $tap_name \
     [expr { double($tap_x) / $micron }] [expr { double($tap_y) / $micron }] [expr { double($length) / $micron }] \
     [dict get $tap_sinks $tap_name]]

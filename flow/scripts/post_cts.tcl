@@ -234,7 +234,7 @@ report_register_latency "Register latency after the leaf moves"
 set trunk_balance_allowance {10 5}
 set taps {}
 foreach inst [$block getInsts] {
-  if { [string match core_clk_tap_* [$inst getName]] } {
+  if { [string match core_clk_tap_buffer_* [$inst getName]] } {
     dict set taps [$inst getName] [clock_branch $inst A [register_clock_pins [[$inst findITerm Y] getNet] 16]]
   }
 }
