@@ -84,9 +84,36 @@ x 149.7, y 103.4 um, 35 um east and 13 um north of its 20 registers. The tree bu
 trees over the whole spread of each gate's registers and leaves some leaf buffers away from the registers they
 drive, so the trunk run will miss the 60 ps bar again. Run 08 moves each such leaf buffer to its registers.
 
+Routing and sign-off
+--------------------
+
+The flow finished in 128 minutes (detailed routing 96 minutes), with no violation left after detailed routing: the
+gap between stacked banks removed the errors of run 05. The whole sign-off run started then and was still running
+when this record was written. Its first results::
+
+    PASS  placement    4 of 4 items passed
+    ERROR equiv        0 of 1 items passed: yosys exited with 1: final.v:96102: ERROR: Cannot add cell
+                       `\core_clk_tap_result' because a signal with the same name was already created
+    PASS  grid         7 of 7 items passed
+    ERROR power, ir    the same Yosys error
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   every item (the scan inputs now have buffers)
+    FAIL  parasitics   SS, TT, FF: 51 of 35009 loaded nets have no or partial parasitics: core_clk_trunk_row0_street0_3,
+                       core_clk_trunk_row0_street0_2, core_clk_tap_row3_street0, core_clk_tap_row0_street1,
+                       core_clk_trunk_root and 46 more
+    PASS  corners      11 of 11 items passed
+    FAIL  slack        hold/func/FF: -31.1 ps, u_result.word_t[20]$_DFF_P_/QN to u_result.u_bank1.u_ram/wd_in[20],
+                       69 of 17142 endpoints; hold/func/SS: -33.7 ps, scan_in[4] to g_level[3]...internal_c[10]/SI
+
+The trunk hook gave each trunk buffer the name of the net it drives. A Verilog netlist cannot hold an instance and
+a wire of one name, so every check that reads the final netlist stopped, and the 51 nets of that kind (ten taps, the
+root and 40 trunk stages) read as having no parasitics. With the trunk's wire delay missing, the clock arrivals
+behind it and so the hold figures of this run are not trustworthy. The buffers now have names of their own
+(bf927e1), and the tree step ran through with them on this placement. Setup met at every corner in the items read.
+
 Status
 ------
 
-Detailed routing was still in its first passes when this record was written (3,783 violations at 80% of the first
-pass, 27 minutes in), so the routed figures, the GDS, the whole sign-off run and the project's own checks of this run
-are not in this record. ``signoff/pending`` keeps the misses of run 05 until they are.
+The rest of this run's sign-off (DRC, gate-level runs, mutants, clocks) and its own checks were still running at
+this record, and its netlist checks cannot pass with the name clash. ``signoff/pending`` keeps the misses of run 05,
+less the electrical item that this run passed, until a whole run on the current commit confirms them.
