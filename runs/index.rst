@@ -81,12 +81,12 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not measured
    * - 07
      - eb315c1
-     - detailed routing, not finished
+     - GDS; sign-off partly read (netlist checks stopped)
      - +23.7 (global route)
      - 0
-     - +3.4 (tree step)
+     - −31.1 (trunk nets unextracted)
      - 0
-     - not finished
+     - 0 (router)
      - 27,755
      - not measured
    * - 08

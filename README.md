@@ -19,8 +19,9 @@ checkout to GDS with `make signoff`, which also runs the whole `signoff` and the
 pass (run 05) met setup in both modes at every corner and passed structure, equivalence, crossings, placement, grid,
 antennas, DRC on the sampled windows, LVS, power and IR drop. Its misses and their fixes are in the run record, and
 every item that still fails stands in `signoff/pending` with its figure. A `make signoff` build with the trunk and
-those fixes (run 07) had passed global routing with no overflow and +23.7 ps of setup at SS when its record was
-written, and its routed and sign-off figures are still to come. Run 08 then moved the tree's leaf buffers to their
+those fixes (run 07) routed with no violation and passed placement, grid, LVS, electrical and corners, but the trunk
+had given its buffers the names of their nets, which stopped every check that reads the final netlist. That is
+fixed, and a whole run on the current commit is still to come. Run 08 then moved the tree's leaf buffers to their
 registers, which cuts the register clock pins over 60 ps in the global-route estimate from 140 to 18.
 
 | Target (from the requirements) | Measured | Run |
