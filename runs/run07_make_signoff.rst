@@ -109,7 +109,8 @@ The trunk hook gave each trunk buffer the name of the net it drives. A Verilog n
 a wire of one name, so every check that reads the final netlist stopped, and the 51 nets of that kind (ten taps, the
 root and 40 trunk stages) read as having no parasitics. With the trunk's wire delay missing, the clock arrivals
 behind it and so the hold figures of this run are not trustworthy. The buffers now have names of their own
-(bf927e1), and the tree step ran through with them on this placement. Setup met at every corner in the items read.
+(bf927e1), and the tree step ran through with them on this placement. Its netlist, written after the tree step,
+reads in Yosys without error, while run 07's final netlist stops there with the error above. Setup met at every corner in the items read.
 
 Status
 ------
