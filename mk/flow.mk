@@ -11,26 +11,45 @@ flow-home:
 	@test -n "$(FLOW_HOME)" -a -f "$(FLOW_HOME)/Makefile" || { echo "FLOW_HOME must name the flow folder of OpenROAD-flow-scripts"; exit 1; }
 
 # STALE RESULTS
-# The flow's own rules do not see the hooks or the settings, so a change to them clears the later stages. The ECO
-# script runs after the flow (mk/eco.mk) and clears nothing.
-$(FLOW_WORK)/synth.inputs: flow/config.mk | flow-home
-	$(ORFS) clean_synth
-	@mkdir -p $(@D) && touch $@
+# The flow's own rules see neither the hooks nor the settings. Each stage is keyed on the content of its own inputs:
+# the hooks that it sources and its sections of flow/config.mk. A changed key clears that stage, and the flow's rules
+# then redo every later one, since their inputs are newer. The post-route repair runs after the flow and is not keyed.
+STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/papeete_lpm_func.sdc
+STAGE_SECTIONS_synth := SOURCES MACROS LIBRARIES SYNTHESIS
+STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
+	flow/scripts/pdn.tcl
+STAGE_SECTIONS_floorplan := FLOORPLAN
+STAGE_INPUTS_place := flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl
+STAGE_SECTIONS_place := PLACEMENT
+STAGE_INPUTS_cts := flow/scripts/cts.tcl flow/scripts/post_cts.tcl
+STAGE_SECTIONS_cts := CLOCK
+STAGE_INPUTS_route :=
+STAGE_SECTIONS_route := ROUTING
+STAGE_INPUTS_finish := flow/scripts/final_report.tcl
+STAGE_SECTIONS_finish := FINAL
 
-$(FLOW_WORK)/floorplan.inputs: flow/config.mk $(filter-out flow/scripts/eco.tcl,$(wildcard flow/scripts/*.tcl)) \
-		$(wildcard flow/sdc/*.sdc) | flow-home
-	$(ORFS) clean_floorplan clean_place
-	@mkdir -p $(@D) && touch $@
+# A section of flow/config.mk runs from its capitalized heading to the next one.
+config_sections = awk -v names='$(1)' 'BEGIN { n = split(names, list, " "); for (i = 1; i <= n; i++) want[list[i]] = 1 } \
+	/^\# [A-Z]+( [A-Z]+)*$$/ { keep = ($$2 in want) } keep' flow/config.mk
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_WORK)/%.key: FORCE | flow-home
+	@mkdir -p $(@D)
+	@{ $(if $(STAGE_INPUTS_$*),sha256sum $(STAGE_INPUTS_$*);) $(call config_sections,$(STAGE_SECTIONS_$*)); } > $@.new
+	@if ! cmp -s $@.new $@; then echo "Stage $*: inputs changed, its results are cleared"; \
+	  $(ORFS) clean_$*; mv $@.new $@; else rm $@.new; fi
 
 # STAGES
-synth: $(FLOW_WORK)/synth.inputs
+synth: $(FLOW_WORK)/synth.key
 	$(ORFS) synth
 
-floorplan: synth $(FLOW_WORK)/floorplan.inputs
+floorplan: synth $(FLOW_WORK)/floorplan.key
 	$(ORFS) floorplan
 	$(ORFS) run RUN_SCRIPT=$(FLOW_WORK)/stage_check.tcl RUN_LOG_NAME_STEM=2_check CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb
 
-place: floorplan
+place: floorplan $(FLOW_WORK)/place.key
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(FLOW_WORK)/stage_check.tcl RUN_LOG_NAME_STEM=3_check CHECK_ODB=$(PLACED_ODB)
 

@@ -2,11 +2,11 @@
 # Each continues from the placed database in $(FLOW_WORK).
 .PHONY: cts grt route
 
-cts: place
+cts: place $(FLOW_WORK)/cts.key
 	$(ORFS) cts
 
-grt: cts
+grt: cts $(FLOW_WORK)/route.key
 	$(ORFS) grt
 
-route: grt
+route: grt $(FLOW_WORK)/finish.key
 	$(ORFS) finish

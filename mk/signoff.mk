@@ -1,8 +1,8 @@
 # FULL SIGN-OFF
-# From an empty flow folder to GDS, the ECO on the routed database (mk/eco.mk), then the whole sign-off and the
-# project's own checks on the final design, which is the ECO variant's. Every check runs even after another has
+# From an empty flow folder to GDS, the post-route repair (mk/postroute.mk), then the whole sign-off and the
+# project's own checks on the final design, which is the variant postroute. Every check runs even after another has
 # failed, and the target fails if any of them failed.
-FINAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/eco
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorplan-selftest check-vt-final \
 	check-vt-selftest scan-sim scan-selftest four-state-final four-state-selftest
@@ -10,9 +10,9 @@ SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorp
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
 
 signoff:
-	rm -rf $(FLOW_WORK) $(ECO_DIR)
+	rm -rf $(FLOW_WORK) $(REPAIR_DIR)
 	$(MAKE) route
-	$(MAKE) eco
+	$(MAKE) postroute-repair
 	$(MAKE) signoff-checks
 
 signoff-checks:

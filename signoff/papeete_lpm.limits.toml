@@ -108,3 +108,7 @@ max = 0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 53
+
+[[goal]]
+figure = "die_area_um2"
+max = 58343

@@ -2,10 +2,10 @@ include = "signoff/papeete_lpm.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final design is the ECO variant, written by the ECO on the routed base design (mk/eco.mk); that ECO reads
+# The final design is the variant postroute, written by the post-route repair of the routed base design, which reads
 # sign-off's parasitics of the base variant, by -D variant=base.
 [vars]
-variant = "eco"
+variant = "postroute"
 
 [files]
 synth = "build/flow/results/asap7/papeete_lpm/base/1_2_yosys.v"

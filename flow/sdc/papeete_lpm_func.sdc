@@ -25,8 +25,9 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # MODE
-# Sign-off holds scan_en low in this mode. The flow keeps its hold paths so that the shift paths get hold repair, and
-# drops its setup paths, which sign-off never times and which otherwise hide the real misses from the repair.
+# Sign-off holds scan_en low in this mode and times it in mode shift, where it changes at the test clock. The flow
+# has only this mode, so it keeps the hold paths from scan_en, and with them the hold repair of the shift paths, and
+# drops their setup paths at the functional clock, which would otherwise hide the real misses from the repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
@@ -79,6 +80,14 @@ set_output_delay {*}$core_outside -max 470 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$ring_outside -max 470 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
+
+# The first register of a chain can be clocked 30 ps or more after the mean arrival, and the flow's estimate of that
+# path read about 15 ps better than extraction did, so the flow repairs hold on the scan inputs with 25 ps more
+# margin than sign-off asks for.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core_outside -min -25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+    set_input_delay {*}$ring_outside -min -25 [get_ports {scan_in[16]}]
+}
 set_output_delay {*}$ring_outside -max 470 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 

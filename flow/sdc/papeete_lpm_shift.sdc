@@ -25,8 +25,8 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # MODE
-# Every scan flop shifts in this mode, so scan_en is held high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so this mode times shift and capture at the test clock, and the scan_en tree into every scan
+# enable and clock-gate test enable against it.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell $driver -pin Y [all_inputs]
@@ -65,7 +65,7 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# Chains 0 to 15 shift on core_clk and chain 16 on ring_clk. scan_en is held high in this mode.
+# Chains 0 to 15 shift on core_clk and chain 16 on ring_clk.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_outside -max 4000 $core_scan_inputs

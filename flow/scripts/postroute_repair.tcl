@@ -1,22 +1,6 @@
-# ECO ON THE ROUTED DATABASE
-# One round of timing repair on the routed design, timed with the parasitics that sign-off extracted from it. First
-# threshold-voltage swaps, which keep every wire: faster clock buffers where a register or bank clock pin has a slow
-# edge, slower data cells on paths that miss hold. Then, only for what is left, larger clock buffers and repair_timing
-# (hold, and setup should it cost any), legalization of the new and resized cells alone, new routes for their nets and
-# the fill put back. The result is written as the fill stage of the ECO variant, from which the flow's final report
-# and GDS steps go on.
-# Run by mk/eco.mk through the flow's 'run' target, with
-#   ECO_IN_ODB       the routed database (the base variant's 6_final.odb, fill included)
-#   ECO_SPEF_DIR     the folder of SS.spef, TT.spef and FF.spef
-#   ECO_OUT_ODB      where to write the result
-#   ECO_HOLD_MARGIN  hold margin of the repair, in ps
-#   ECO_CLOCK_SLEW   the clock-pin slew at typical, in ps, above which a clock buffer is made faster
-#   ECO_SWAP_SETUP   the setup slack, in ps, that a cell must keep to be swapped to a slower threshold voltage
-#   ECO_ADD_CELLS    1 to add and resize cells where swaps are not enough, 0 to stop after the swaps
-#   PROJECT_SDC_FILE the project's constraints, read with the tree built
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_IN_ODB)
+read_db $::env(REPAIR_IN_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -25,9 +9,9 @@ set spef_of_corner { slow SS typ TT fast FF }
 proc read_parasitics {} {
   global spef_of_corner
   foreach corner $::env(CORNERS) {
-    set file "$::env(ECO_SPEF_DIR)/[dict get $spef_of_corner $corner].spef"
+    set file "$::env(REPAIR_SPEF_DIR)/[dict get $spef_of_corner $corner].spef"
     if { ![file exists $file] } {
-      error "ECO: no parasitics for corner $corner: $file"
+      error "Repair: no parasitics for corner $corner: $file"
     }
     read_spef -corner $corner $file
   }
@@ -46,18 +30,18 @@ proc report_corners { title } {
   foreach corner $::env(CORNERS) {
     set scene_object [sta::find_scene $corner]
     foreach side {max min} {
-      puts [format "ECO %s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner \
+      puts [format "Repair %s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner \
         [expr { $side == "max" ? "setup" : "hold" }] \
         [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
     }
   }
-  puts [format "ECO endpoints below 0 at some corner: setup %d, hold %d" \
+  puts [format "Repair endpoints below 0 at some corner: setup %d, hold %d" \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
 sta::worst_slack_cmd max
-report_corners "Timing of the routed design with sign-off's parasitics, before the ECO:"
+report_corners "Timing of the routed design with sign-off's parasitics, before the repair:"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 
@@ -74,7 +58,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK EDGES
 # Sign-off bounds the slew at every register and bank clock pin at the typical corner. A clock buffer that drives
-# such a pin with a slower edge than ECO_CLOCK_SLEW (ps, at typical, a margin under the limit) takes the next
+# such a pin with a slower edge than REPAIR_CLOCK_SLEW (ps, at typical, a margin under the limit) takes the next
 # larger buffer of its threshold voltage; its new arrival is timed by the hold and setup repair that follows.
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 # The banks' Liberty models them as registers, so their clock pins are among these.
@@ -90,22 +74,22 @@ proc slow_clock_pins {} {
   set pins {}
   foreach pin [clock_sink_pins] {
     set slew [typical_slew $pin]
-    if { $slew > $::env(ECO_CLOCK_SLEW) } { lappend pins [list $pin $slew] }
+    if { $slew > $::env(REPAIR_CLOCK_SLEW) } { lappend pins [list $pin $slew] }
   }
   return $pins
 }
 
 if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 0 \
   && [sta::endpoint_violation_count max] == 0 } {
-  puts "ECO: no clock edge over the margin and no endpoint misses setup or hold at any corner; the routed design is written unchanged"
-  write_db $::env(ECO_OUT_ODB)
+  puts "Repair: no clock edge over the margin and no endpoint misses setup or hold at any corner; the routed design is written unchanged"
+  write_db $::env(REPAIR_OUT_ODB)
   exit
 }
 
 # THRESHOLD-VOLTAGE SWAPS
 # A cell of another threshold voltage has the same footprint and pins in this kit, so a swap changes no wire and
 # needs no routing. Clock buffers behind a slow clock pin go to SLVT first; on hold-missing paths the data cells and
-# the launching register go one step slower (SLVT to LVT, LVT to RVT) while the cell keeps ECO_SWAP_SETUP ps of setup
+# the launching register go one step slower (SLVT to LVT, LVT to RVT) while the cell keeps REPAIR_SWAP_SETUP ps of setup
 # slack at every corner.
 # Only what swaps leave over is repaired with new and larger cells, which need routing.
 set vt_order {SL L R}
@@ -130,7 +114,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set inst [sta::sta_to_db_inst [$driver instance]]
     set faster [vt_swapped_master [[$inst getMaster] getName] -1]
     if { $faster == "" } { continue }
-    puts [format "ECO clock edge: %s %s -> %s (%.1f ps at %s)" [$inst getName] [[$inst getMaster] getName] \
+    puts [format "Repair clock edge: %s %s -> %s (%.1f ps at %s)" [$inst getName] [[$inst getMaster] getName] \
       [$faster getName] $slew [get_full_name $pin]]
     $inst swapMaster $faster
     incr swapped
@@ -143,14 +127,14 @@ for { set round 1 } { $round <= 4 } { incr round } {
   sta::worst_slack_cmd max
   # The paths are read out before any swap, since a timing update frees them.
   set work {}
-  foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 2000 \
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) -group_path_count 2000 \
     -endpoint_path_count 1 -sort_by_slack] {
     set pins {}
     foreach pin [lreverse [[$end path] pins]] {
       if { [sta::is_clock $pin] || ![$pin is_driver] || [$pin is_top_level_port] } { continue }
       lappend pins $pin
     }
-    lappend work [list [expr { $::env(ECO_HOLD_MARGIN) - [sta::time_sta_ui [$end slack]] }] $pins]
+    lappend work [list [expr { $::env(REPAIR_HOLD_MARGIN) - [sta::time_sta_ui [$end slack]] }] $pins]
   }
   set swapped 0
   foreach item $work {
@@ -161,7 +145,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
       if { [[$inst getMaster] isBlock] } { continue }
       set slower [vt_swapped_master [[$inst getMaster] getName] 1]
       if { $slower == "" } { continue }
-      if { [get_property $pin slack_max] < $::env(ECO_SWAP_SETUP) } { continue }
+      if { [get_property $pin slack_max] < $::env(REPAIR_SWAP_SETUP) } { continue }
       set hold_before [get_property $pin slack_min]
       $inst swapMaster $slower
       incr swapped
@@ -170,27 +154,27 @@ for { set round 1 } { $round <= 4 } { incr round } {
     }
   }
   incr vt_swaps $swapped
-  puts "ECO hold swaps, round $round: [llength $work] endpoints under the margin, $swapped cells swapped"
+  puts "Repair hold swaps, round $round: [llength $work] endpoints under the margin, $swapped cells swapped"
   if { $swapped == 0 } { break }
 }
-puts "ECO: $vt_swaps threshold-voltage swaps"
+puts "Repair: $vt_swaps threshold-voltage swaps"
 report_corners "Timing after the threshold-voltage swaps:"
 
 if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 0 \
   && [sta::endpoint_violation_count max] == 0 } {
-  puts "ECO: swaps alone met every corner; no cell is added and no net is routed again"
-  write_db $::env(ECO_OUT_ODB)
+  puts "Repair: swaps alone met every corner; no cell is added and no net is routed again"
+  write_db $::env(REPAIR_OUT_ODB)
   exit
 }
 
 # New cells need detailed routing on the routed design, which stopped with DRT-1231 (a pin without access point,
-# on a net that the ECO had not touched) after 80 minutes in run 10. Until that is solved the ECO stops here, with
+# on a net that the repair had not touched) after 80 minutes in run 10. Until that is solved the repair stops here, with
 # what the swaps leave.
-if { !$::env(ECO_ADD_CELLS) } {
-  puts "ECO: cells are not added (ECO_ADD_CELLS = 0); what the swaps leave stands"
+if { !$::env(REPAIR_ADD_CELLS) } {
+  puts "Repair: cells are not added (REPAIR_ADD_CELLS = 0); what the swaps leave stands"
   report_checks -path_delay min -group_path_count 10 -format end
   report_checks -path_delay min
-  write_db $::env(ECO_OUT_ODB)
+  write_db $::env(REPAIR_OUT_ODB)
   exit
 }
 
@@ -212,35 +196,35 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set inst [sta::sta_to_db_inst [$driver instance]]
     dict set drivers [$inst getName] [format "%.1f ps at %s" $slew [get_full_name $pin]]
   }
-  puts "ECO clock edges, round $round: $slow_pins sink pins over $::env(ECO_CLOCK_SLEW) ps at typical, [dict size $drivers] drivers"
+  puts "Repair clock edges, round $round: $slow_pins sink pins over $::env(REPAIR_CLOCK_SLEW) ps at typical, [dict size $drivers] drivers"
   if { [dict size $drivers] == 0 } { break }
   dict for {name why} $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt] } {
-      puts "ECO clock edges: $name ($master) is no buffer and stays: $why"
+      puts "Repair clock edges: $name ($master) is no buffer and stays: $why"
       continue
     }
     set index [lsearch -exact $buffer_sizes $size]
     if { $index < 0 || $index == [llength $buffer_sizes] - 1 } {
-      puts "ECO clock edges: $name is already the largest buffer: $why"
+      puts "Repair clock edges: $name is already the largest buffer: $why"
       continue
     }
     set bigger [[ord::get_db] findMaster "[lindex $buffer_sizes [expr { $index + 1 }]]_ASAP7_75t_$vt"]
     if { $bigger == "NULL" } {
-      puts "ECO clock edges: no larger buffer than $master in the kit for $name"
+      puts "Repair clock edges: no larger buffer than $master in the kit for $name"
       continue
     }
-    puts "ECO clock edges: $name $master -> [$bigger getName]: $why"
+    puts "Repair clock edges: $name $master -> [$bigger getName]: $why"
     $inst swapMaster $bigger
     incr upsized
   }
 }
-puts "ECO clock edges: $upsized buffers upsized"
+puts "Repair clock edges: $upsized buffers upsized"
 
 # Hold repair may use the kit's delay cells, as after the tree.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 if { [sta::endpoint_violation_count max] > 0 } {
   repair_timing -setup -verbose
 }
@@ -256,7 +240,7 @@ foreach inst [$block getInsts] {
     dict set changed_names $name 1
   }
 }
-puts "ECO: [llength $changed] instances new or resized, which are placed and routed again"
+puts "Repair: [llength $changed] instances new or resized, which are placed and routed again"
 
 # Only the new and resized cells move in legalization: every other placed cell is locked around it.
 set locked {}
@@ -290,10 +274,10 @@ dict for {name net} $nets {
     incr unrouted
   }
 }
-puts "ECO: [dict size $nets] nets touched, $unrouted of them unrouted"
+puts "Repair: [dict size $nets] nets touched, $unrouted of them unrouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -301,5 +285,5 @@ check_placement
 # The flow's own extraction, one set for every corner, for this report only; sign-off extracts the result again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_corners "Timing after the ECO (the flow's extraction at every corner, not sign-off's):"
-write_db $::env(ECO_OUT_ODB)
+report_corners "Timing after the repair (the flow's extraction at every corner, not sign-off's):"
+write_db $::env(REPAIR_OUT_ODB)

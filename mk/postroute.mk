@@ -1,0 +1,32 @@
+# POST-ROUTE REPAIR
+# Sign-off extracts the routed base design, and flow/scripts/postroute_repair.tcl repairs what those parasitics show.
+# It writes the fill stage of the variant 'postroute', from which the flow's final report and GDS steps make the
+# final design that sign-off reads. A design with nothing to repair goes through unchanged.
+REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
+REPAIR_DIR := build/postroute
+REPAIR_HOLD_MARGIN ?= 5
+# Clock-pin slew at typical above which a clock buffer is made faster: 3 ps under the limit of 60 ps.
+REPAIR_CLOCK_SLEW ?= 57
+# Setup slack that a cell keeps at every corner to be swapped to a slower threshold voltage for hold.
+REPAIR_SWAP_SETUP ?= 30
+# Adding cells needs routing on the routed design, which stopped with DRT-1231 in run 10, so the repair stops after
+# the threshold-voltage swaps.
+REPAIR_ADD_CELLS ?= 0
+# The typical corner joins the session so that the report shows it too. Its Liberty is the platform's TT set with
+# the same threshold voltages as the other two, and the macros' single view.
+REPAIR_CORNERS := slow typ fast
+
+.PHONY: postroute-repair postroute-parasitics
+
+postroute-parasitics:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
+
+postroute-repair: postroute-parasitics | flow-home
+	mkdir -p $(REPAIR_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/
+	$(ORFS) FLOW_VARIANT=postroute run RUN_SCRIPT=flow/scripts/postroute_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  CORNERS="$(REPAIR_CORNERS)" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' \
+	  REPAIR_IN_ODB=$(FLOW_RESULTS)/6_final.odb REPAIR_SPEF_DIR=$(REPAIR_DIR)/signoff/parasitics \
+	  REPAIR_OUT_ODB=$(REPAIR_RESULTS)/6_1_fill.odb REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	  REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_ADD_CELLS)
+	$(ORFS) FLOW_VARIANT=postroute do-6_final.sdc do-6_report do-gds
