@@ -12,9 +12,12 @@ status, counters and epochs.
 This note gives everything that is seen at the ports and registers. All cycle
 numbers count rising edges of ``core_clk``: "cycle n" is the clock period that
 ends with rising edge n, and a transfer takes place in cycle n when valid and
-ready are both high in it. The trie depth ``LEVELS`` is 16 in this revision.
-Where a figure depends on it, the rule for any depth from 12 to 16 is given
-too.
+ready are both high in it. The trie depth ``LEVELS`` is 16. Where a figure
+depends on it, the rule for any depth from 12 to 16 is given too.
+
+The block is built in two revisions. The base revision is the frozen design,
+and the poison revision is made from it by the functional ECO. They behave
+alike except where the section Poison revision says otherwise.
 
 Ports
 -----
@@ -177,7 +180,7 @@ Hamming code.
      - Index of the first result in the result table
    * - [51]
      - poison
-     - Spare, ignored in this revision
+     - Spare, ignored in the base revision (see Poison revision)
    * - [56:52]
      - reserved
      - Written as zero, ignored
@@ -448,8 +451,8 @@ ignore writes, and their requests are still answered.
      - ``STATUS``
      - W1C
      - Sticky events: [0] node corrected, [1] node uncorrectable, [2] result
-       corrected, [3] result uncorrectable, [4] poisoned node (reserved, zero
-       in this revision)
+       corrected, [3] result uncorrectable, [4] poisoned node (poison
+       revision only, zero in the base revision)
    * - 0x02
      - ``LOOKUPS``
      - WC
@@ -584,3 +587,211 @@ Test
 Mode ``shift`` holds ``scan_en`` high and runs both clocks at 100 MHz. Chains 0
 to 15 hold the core flops by location and chain 16 the ring flops. In
 functional mode ``scan_en`` must be low. The banks are not in the chains.
+
+Poison revision
+---------------
+
+Everything in this section holds for the poison revision only. In the base
+revision bit 51 of a node is ignored and ``STATUS[4]`` reads zero and ignores
+writes. Ports, node format, commands, latencies and reset lengths are the same
+in both revisions.
+
+Firmware sets bit 51 (poison) in every node that it frees. A lookup that reads
+a poisoned node fails as if the node word were uncorrectable, and the ring
+records the event in ``STATUS[4]``.
+
+Poisoned reads
+~~~~~~~~~~~~~~
+
+A node read by a walk is poisoned when bit 51 of its corrected word is set.
+The word is first decoded by the syndrome table under Errors, and the test is
+made on the result. A triple error that the code miscorrects is therefore
+tested on the miscorrected word. A word with a double error is not tested.
+
+The rule is the same at every level from 0 to LEVELS − 1. Level 0 holds the
+node that a map root points to, and it is tested like any other node. The map
+roots themselves have no poison bit, and a lookup on a map whose root is not
+valid reads no node, so it returns a miss without ``rs_error``.
+
+A poisoned read ends the walk in the same way as an uncorrectable node word.
+The later banks and the result table are not read, and any match found at an
+earlier level is dropped. The lookup still gives its result in cycle t + 53,
+as a miss with the error flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Value for a lookup that read a poisoned node
+   * - ``rs_valid``
+     - High in cycle t + 53, as for every lookup
+   * - ``rs_hit``, ``rs_len``, ``rs_value``
+     - Zero
+   * - ``rs_tag``
+     - The lookup's tag
+   * - ``rs_error``
+     - 1
+
+The outcome of one node read depends on its errors and on bit 51 as follows.
+Counts are per result and add to the count in ``LOOKUPS`` that every result
+makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 24 20
+
+   * - Node word read
+     - Walk
+     - Counted in
+     - STATUS bits set
+   * - No error, bit 51 clear
+     - Goes on
+     - None
+     - None
+   * - Single error anywhere, corrected bit 51 clear (also when the error is in
+       bit 51 of an unpoisoned node)
+     - Goes on
+     - ``NODE_CORRECTED``
+     - [0]
+   * - No error, bit 51 set
+     - Ends, miss with ``rs_error``
+     - ``NODE_FAILED``
+     - [1], [4]
+   * - Single error anywhere, corrected bit 51 set (also when the error is in
+       bit 51 of a poisoned node)
+     - Ends, miss with ``rs_error``
+     - ``NODE_CORRECTED``, ``NODE_FAILED``
+     - [0], [1], [4]
+   * - Double error, whatever bit 51 holds
+     - Ends, miss with ``rs_error``
+     - ``NODE_FAILED``
+     - [1]
+
+A poisoned read thus counts in ``NODE_FAILED`` and sets ``STATUS[1]`` like a
+double error, and ``STATUS[4]`` is the only sign that tells the two apart. A
+walk ends at its first poisoned node, so a lookup makes at most one poison
+event.
+
+The poison event of a lookup accepted in cycle t that finds a poisoned node
+at level L takes place in cycle t + 3 + 3L (the C cycle of that level). Only
+reads of a lookup make an event. A walk that ended earlier passes the later
+levels without a read, and update slots read no node.
+
+Writes of a poisoned word are not checked. A node write or node commit whose
+word has bit 51 set, encoded or raw, is written like any other word and makes
+no event. The lookups order against it by its issue cycle as in Ordering
+cases, so a lookup accepted after the issue cycle reads the poisoned word and
+fails.
+
+STATUS in the poison revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 10 50
+
+   * - Bit
+     - Name
+     - Reset
+     - Access
+     - Set by
+   * - [0]
+     - node corrected
+     - 0
+     - W1C
+     - A result whose walk corrected a node word
+   * - [1]
+     - node uncorrectable
+     - 0
+     - W1C
+     - A result whose walk ended on a node word with a double error or a
+       poisoned node
+   * - [2]
+     - result corrected
+     - 0
+     - W1C
+     - A result whose result word was corrected
+   * - [3]
+     - result uncorrectable
+     - 0
+     - W1C
+     - A result whose result word was uncorrectable
+   * - [4]
+     - poisoned node
+     - 0
+     - W1C
+     - A poison event
+   * - [31:5]
+     - reserved
+     - 0
+     - RO
+     - Nothing, reads zero
+
+The reset values are taken at a ring reset. A core reset does not change
+``STATUS``. Writing 1 to bit 4 clears it, and writing 0 leaves it. The rule
+for a W1C and an event at the same edge (see Registers) holds for bit 4: a W1C
+of bit 4 at the ring edge at which a poison event arrives leaves the bit set.
+
+A poison event is sent to the ring with the other core events, in the next
+transfer of the handshake. Several events between two transfers set the bit
+once. ``STATUS[4]`` reads 1 at a ring edge no later than 10 ``ring_clk``
+periods plus 8 ``core_clk`` periods after the end of the cycle of the event
+(47.544 ns in mode ``func``), unless a W1C or a reset clears it after that
+edge. A read request that enters the input register at that edge or later
+returns bit 4 set.
+
+The event is taken in the C cycle of the level and not when the result
+leaves, so ``STATUS[4]`` can be set before the lookup's result is presented
+and before ``STATUS[1]`` and ``NODE_FAILED`` count it. Either order can be
+seen.
+
+Resets and poison events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write B for the bound above (10 ``ring_clk`` plus 8 ``core_clk`` periods).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect on poison events
+   * - Core reset alone
+     - Lookups in flight are dropped without results, whether or not they read
+       a poisoned node. No node is read in the reset, so no event is made from
+       its first cycle on. An event whose cycle ended at least B before the
+       first cycle of the reset has set ``STATUS[4]``. A later event may set
+       it or may be dropped with the other core events not yet sent, so
+       ``STATUS[4]`` can read 1 for a lookup that never gave a result and
+       never counted in ``NODE_FAILED``. The reset does not change
+       ``STATUS[4]``. The banks keep their contents, so a lookup after the
+       reset that reaches a poisoned node fails again.
+   * - Ring reset alone
+     - ``STATUS[4]`` clears with the other status bits. The lookups go on,
+       and a poisoned read still gives a miss with ``rs_error``. An event
+       whose cycle ended at least B before the first ring edge of the reset
+       does not set ``STATUS[4]`` again. A later event, or one made during the
+       reset, sets it no later than B after the later of the end of its cycle
+       and the ring edge at which the reset ends.
+   * - Both
+     - Both of the above.
+
+Firmware
+~~~~~~~~
+
+- Firmware sets bit 51 in a node when it frees it, by a node write, once the
+  epoch of the commit that replaced the node has returned. A node poisoned
+  before that can still be read by lookups accepted before the commit, and
+  they would fail.
+- Before a freed node is used again, firmware writes it with bit 51 clear, and
+  only then links it by a node or root commit. The write is issued before the
+  commit, so no lookup can reach the node while it is still poisoned.
+- The reserved bits [56:52] stay zero in poisoned nodes too.
+- Firmware reads ``STATUS`` over the ring. Bit 4 set means that a lookup
+  reached a freed node since the bit was last cleared. Firmware clears it by
+  writing 1 to bit 4. While bit 4 is set, ``NODE_FAILED`` and ``STATUS[1]``
+  may include poisoned reads, and they do not show whether a double error
+  took place as well.
+- The base revision walks poisoned nodes as ordinary nodes, so the same
+  firmware runs on both revisions. ``ID`` reads the same in both, and there is
+  no register that names the revision.

@@ -301,8 +301,189 @@ the routed design with ``signoff run --only parasitics`` and times it with that
 SPEF at SS, TT and FF in the project's constraints. It then swaps threshold
 voltages, which keeps every footprint and wire: a clock buffer that gives a
 clock pin an edge over 57 ps at TT goes to SLVT, and the data cells of a path
-that misses hold go one step slower while they keep 30 ps of setup. What is
-left takes larger clock buffers and ``repair_timing`` (5 ps hold margin), and
-only those cells are legalized and their nets routed again. The result is the
-variant ``eco``, which sign-off reads.
+that misses hold go one step slower while they keep 30 ps of setup. A further
+step can give what is left larger clock buffers and ``repair_timing`` (5 ps
+hold margin), legalizing only those cells and routing their nets again, but
+it is off by default because routing on the routed design stopped with
+DRT-1231 in run 10. ``make postroute-repair`` runs the repair, and its result
+is the variant ``postroute``, which sign-off reads.
 
+Poison revision
+---------------
+
+The poison revision is the second revision of the block, made from the frozen
+base revision by the functional ECO. Firmware sets bit 51 of the node word,
+the spare poison bit, in every node that it frees. A lookup that reads a node
+whose corrected word has the bit set fails as if the word were uncorrectable,
+and the ring gains a sticky poison bit, ``STATUS[4]``. What is seen at the
+ports and registers is in the interface note, section Poison revision. This
+section gives the plan of the change, its reasons and its verification.
+Nothing of it applies to the base revision.
+
+The base revision's RTL, scripts and database stay as they are, so that make
+still rebuilds the base design. The RTL and testbench changes are a patch that
+the build applies to a copy, and the layout change is a script on the routed
+base database. Macros, pins, power grid and clock tree are frozen. The ECO adds
+cells and moves at most 300 placed cells, and its flops join existing clock
+leaves and scan chains.
+
+Hardware
+~~~~~~~~
+
+In the base revision the C stage of a level registers only the word fields
+that the decode uses (the two bitmaps, the child and result bases, the
+syndrome halves and the overall parity), so bit 51 of the bank output has no
+load. Each level therefore needs one more flop for it, beside the gates that
+the design review (R14) counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 10 10
+
+   * - Place
+     - Change
+     - Cells
+     - Flops
+   * - Each level, R to C
+     - ``poison_c``, bit 51 of the bank output, registered on the level's C
+       word clock with the other fields. It has no reset, because ``read_c``
+       qualifies every use.
+     - 0
+     - 1
+   * - Each level, C
+     - The corrected bit 51, which is ``poison_c`` inverted by the single-error
+       select of its code position 58 (``parity_c``, ``syndrome_high_c[7]``
+       and ``syndrome_low_c[2]``), as ``correct_field`` does for the other
+       fields
+     - 2
+     - 0
+   * - Each level, C
+     - The node-uncorrectable flag, the double-error flag ORed with the
+       corrected bit 51. It takes the place of the double-error flag in
+       ``live``, ``hit``, ``node_failed``, ``read_good`` and ``clear_d``.
+     - 1
+     - 0
+   * - Each level, C
+     - The output ``poison_hit``, which is ``read_c`` and the corrected bit 51
+       and not the double-error flag
+     - 1
+     - 0
+   * - Top
+     - ``event_poison``, the OR of the sixteen hits, to the ring unit
+     - 5
+     - 0
+   * - Ring, core side
+     - ``poison_pending``, set by ``event_poison``, cleared when a transfer
+       starts and by a core reset, in the same way as the event accumulators
+     - 2
+     - 1
+   * - Ring, core side
+     - ``payload_poison``, loaded with the payload when a transfer starts,
+       without reset like the rest of the payload
+     - 1
+     - 1
+   * - Ring, ring side
+     - ``STATUS[4]``, set when the ring takes a payload with
+       ``payload_poison`` high, cleared by a W1C of bit 4 and by a ring reset,
+       and bit 4 of the read multiplexer
+     - 3
+     - 1
+
+The planned total is about 75 cells and 19 flops, plus the buffers that the
+wires of ``event_poison`` need. These figures are counted from the planned
+logic, not synthesized. They are above the requirements' estimate of about 50
+gates and a few flops, because of the sixteen ``poison_c`` flops. Each of them
+is a data flop on an existing gated clock and joins the scan chain of its
+level.
+
+No synchronizer is added. The poison flag crosses in the payload of the
+existing four-phase handshake, whose request and acknowledge already pass the
+two ``lpm_sync`` instances of the ring unit. A level through a synchronizer of
+its own would need a clear from the ring, and only the acknowledge crosses
+back to the core. A one-cycle pulse is shorter than a ring period and would be
+missed, and a toggle loses two events that fall within one ring period. The
+handshake delivers every event exactly once, and ``payload_poison`` is a
+qualified crossing like the counts. The poison event therefore has the same
+delivery bound as every other core event, 10 ring periods plus 8 core periods
+from the C cycle of the poisoned read, and the same reset behaviour. The
+minimum reset lengths do not change, because the loop that sets them does not
+change.
+
+Timing
+~~~~~~
+
+``poison_c`` is loaded straight from the bank output, which is shorter than
+the syndrome trees beside it in R. In C, the corrected bit is two gates from
+the C registers and the OR one more, and its loads (the control registers,
+the match select and the clear) lie off the popcount paths that limit C. The
+longest new path is ``event_poison``, which runs from the levels of street C
+to ``poison_pending`` in the northwest band, up to about 450 um of wire on the
+outline. It starts a few gates after the C edge and has the rest of the
+915 ps. These are estimates until the ECO's own sign-off times the changed
+database at every corner and mode, to the same targets as the base revision.
+
+Decisions
+~~~~~~~~~
+
+- The poison bit is tested on the corrected word. A single error in a freed
+  node, bit 51 included, must not let a lookup through, and a single error that
+  sets bit 51 of a live node must not fail one.
+- A double error wins over the poison bit. The corrected word of a double
+  error is unknown, so its bit 51 means nothing. The lookup fails either way,
+  and only ``STATUS[4]`` differs, which stays clear.
+- A poisoned read counts in ``NODE_FAILED`` and sets ``STATUS[1]``. The
+  requirements treat it as an uncorrectable ECC error, and the slot carries a
+  single node failure flag to the result stage, where the counts are made. A
+  separate count would need a new slot bit through every stage of every level
+  and the result stage, about 50 flops, and ``STATUS[4]`` already tells a
+  poisoned read from a double error.
+- A W1C of ``STATUS[4]`` at the edge at which a poison event arrives leaves
+  the bit set, as for the other status bits. The W1C answers a read made
+  before it, and the new event is later than that read, so clearing it would
+  lose the report. Leaving it costs firmware one more read and clear.
+- Writes are not checked. Firmware writes poisoned words on purpose, and only
+  the read of a lookup shows that a freed node is still linked.
+
+Verification
+~~~~~~~~~~~~
+
+The poison revision is verified with the base testbench and reference model. A
+bench define, which only the poison revision's design description sets,
+switches the model's poison rule on. Every base run is kept and run on the
+changed RTL. The directed paths, the error sweep and its empty neighbour nodes
+set bit 51 at random today, and the runs check their lookups against their
+own account of the map as well as against the model. Under the define these
+nodes are built with bit 51 clear, because that account takes the bit as
+ignored. The random maps keep bit 51 in about one node in eight, so under the
+poison rule they give poisoned reads among racing lookups, node writes,
+commits and ring W1C traffic. The model bounds ``STATUS[4]`` from the C cycle
+of each poisoned read, as it bounds the other status bits.
+
+One run is added, ``+test=poison``, which brings the bench to twelve runs. It
+takes each case below at levels 0, 7 and 15 and checks the result, the
+counters and ``STATUS`` after each:
+
+- a poisoned node with no error, under a walk that has matches at the earlier
+  levels, so that the dropped match is seen;
+- a poisoned node with a single error in a data bit, a check bit, the parity
+  bit and bit 51 itself, and an unpoisoned node with a single error in bit 51;
+- a poisoned node with a double error, with bit 51 in the pair and without;
+- a walk that ends above the poisoned level, a lookup on an invalid root, and
+  update slots that pass the poisoned level;
+- node writes and commits of poisoned words against lookups of the node in
+  both orders, and a node cleared and linked again;
+- a lone poisoned lookup with back-to-back reads of ``STATUS``, which must show
+  bit 4 within the bound;
+- poison events on every core cycle with 40 W1C writes of bit 4, one of which
+  must meet an event at the same edge and leave the bit set;
+- a core reset and a ring reset, each alone, swept over the cycles around a
+  poisoned read, with the cases of the interface note's reset table.
+
+The ECO's own sign-off configuration keeps the base limits and adds a
+``[frozen]`` table for what the ECO must not move. The changed database is
+proved equivalent to the changed RTL, and ``payload_poison`` joins the
+qualified crossing of the payload. Gate-level runs, mutants and coverage are
+judged on the changed RTL and netlists with the bench above.
+
+None of this has been built or run yet. The base revision and its sign-off
+are unchanged.
