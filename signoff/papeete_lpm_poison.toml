@@ -41,7 +41,7 @@ reason = "reserved bits of the update command, written as zero by firmware and r
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each reset pin is asynchronous and reaches only the two-flop synchronizer of its own domain"
 
 

@@ -96,13 +96,18 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 # than timed against a clock. The zero input delay only gives the timer a start point.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# Asynchronous reset pins, bounded
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# No hold check on asynchronous resets
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CORE TO RING CROSSING
 # The request and acknowledge pass two-flop synchronizers and the payload is held stable while the request is high,
 # so each path between the clocks only needs a bound well inside one ring cycle of synchronizer settling.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Ring to core crossing, bounded
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -72,6 +72,14 @@ set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+# scan_en also enables the ring clock's scan flops, so it is timed against both clocks. Each clock's registers see it
+# as their own input and not as a crossing, so the bound between the clocks does not apply to it.
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+# scan_en seen by ring registers against the core clock
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# scan_en seen by core registers against the ring clock
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
@@ -82,13 +90,18 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 # than timed against a clock. The zero input delay only gives the timer a start point.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# Asynchronous reset pins, bounded
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# No hold check on asynchronous resets
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CORE TO RING CROSSING
 # The request and acknowledge pass two-flop synchronizers and the payload is held stable while the request is high,
 # so each path between the clocks only needs a bound well inside one ring cycle of synchronizer settling.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Ring to core crossing, bounded
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -15,10 +15,10 @@ in blue. The notch is empty on every layer.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification, RTL freeze). `make signoff` of the
-current flow (run 11) goes from a clean checkout to GDS, applies the scripted ECO on the routed database, and runs
+current flow (run 11) goes from a clean checkout to GDS, applies the scripted timing repair on the routed database, and runs
 the whole `signoff` in both modes and the project's own checks. Every check passed but `slack`: hold misses by
 5.8 ps at SS and 2.5 ps at TT and FF on two scan inputs, whose first registers are clocked 30 ps or more after the
-mean arrival that the input delay counts from. The ECO mends such misses only by swapping threshold voltages, since
+mean arrival that the input delay counts from. The post-route repair mends such misses only by swapping threshold voltages, since
 its routing of new cells stopped with DRT-1231 (run 10). Run 09 found static IR drop on VDD of 3.25% on one rail
 under a bank row that the core straps did not reach; the bank grid's smaller halo fixed it (1.18% in run 11). The
 miss stands in `signoff/pending` with its figure.
@@ -60,8 +60,8 @@ which is the project's sign-off.
 | `make four-state` | A four-state Icarus run of the synthesized netlist: no control output unknown after reset |
 | `make check-vt` | The SLVT share of the placed database |
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
-| `make eco` | The ECO on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/eco.tcl` swaps threshold voltages and then adds or resizes cells where sign-off's parasitics show a hold miss or a slow clock edge, routes the changed nets again, and the flow writes the final report and GDS of the variant `eco`, which is the design that sign-off reads |
-| `make signoff` | From an empty `build/flow` to GDS, the ECO, then the whole `signoff run` (with `--record`) and the own checks on the final database: floorplan and scan (placed and final), SLVT share, scan shift on the final netlist, four-state reset on the final netlist, each with its run on a broken input |
+| `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
+| `make signoff` | From an empty `build/flow` to GDS, the post-route repair, then the whole `signoff run` (with `--record`) and the own checks on the final database: floorplan and scan (placed and final), SLVT share, scan shift on the final netlist, four-state reset on the final netlist, each with its run on a broken input |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
 
 The targets that `signoff` does not measure are held by the project's own checks, each with a run on a broken
