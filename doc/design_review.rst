@@ -160,3 +160,131 @@ note), and layout runs by their record under ``runs/``.
      - minor
      - The specification gives the measured size. Nothing was padded or cut.
      - Run 01
+
+Poison revision
+---------------
+
+The plan of the poison revision (the sections Poison revision of the
+specification and of the interface note) was reviewed in the same way, by a
+reviewer who had no part in it and saw only the requirements and the plan. The
+severities are the reviewer's. The fixes are in the plan, and nothing of the
+revision has been built yet, so every covering test is planned. The cases
+named below are those of ``+test=poison`` and of the model's checks in the
+specification's verification plan for the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - A lookup hits a poisoned node at level 0. Its poison event is made in
+       cycle t + 3 and its ``NODE_FAILED`` count at the result stage in
+       t + 53, so the two mostly cross in different transfers. Firmware that
+       reads and clears ``STATUS`` between them sees bit 1 alone afterwards
+       and reports a double error.
+     - high
+     - The result stage makes the event in the cycle of the count, so both
+       leave in one transfer and set bits 1 and 4 at one ring edge. The level
+       marks a poisoned walk by setting bits 6 and 0 of its best length, which
+       no real match has, and the result stage decodes them. The OR of sixteen
+       levels is gone.
+     - The lone poisoned lookup at levels 0, 7 and 15 with back-to-back reads
+       of ``STATUS``, and the model's check that bits 1 and 4 and the count
+       move at one edge (planned)
+   * - F2
+     - An event taken just before a ring reset is cleared by it and never
+       sent again, while the ring reset row said that it sets ``STATUS[4]``
+       after the reset. An event made during a ring reset is dropped by an
+       overlapping core reset, which that row did not allow.
+     - medium
+     - The ring reset row gives three cases: an event at least B before the
+       reset does not set the bit again, one less than B before may set it,
+       and a later one sets it within B of the later of its cycle and the
+       reset's end unless a core reset drops it first.
+     - Reset sweeps and both resets at minimum length (planned)
+   * - F3
+     - The reset tests swept each reset alone around a poisoned read, but ran
+       neither both resets together nor a reset over every cycle of a
+       transfer that carries the poison flag.
+     - medium
+     - Both added to the plan.
+     - Both resets at minimum length from random starts, and each reset
+       swept over every cycle of one handshake loop with the flag in the
+       payload (planned)
+   * - F4
+     - The plan gave neither the priority of set and clear of
+       ``poison_pending`` nor what ``payload_poison`` loads, so an event in a
+       start cycle could be lost or sent twice unseen.
+     - medium
+     - ``poison_pending`` follows the event accumulators: the payload loads
+       pending OR event at a start, and pending clears then and loads
+       pending OR event at every other edge.
+     - The lone-event sweep over every core cycle of one loop with a W1C
+       before each, and the model's check in every run that bit 4 is never
+       set without a cause (planned)
+   * - F5
+     - The poison test was not tied to a lookup's read. The fakeram reads the
+       old word on a write, so a reuse write to a freed node could make a
+       false event.
+     - medium
+     - The test is made only when ``read_c`` is high, which needs a valid,
+       live lookup slot that reads its bank. The C word clock does not load
+       the word of a write.
+     - The reuse write after a W1C of bit 4 (planned)
+   * - F6
+     - The ECO limits were tied to no check. ``clock_tree`` fails on the
+       added flops and ``placement`` on any moved start cell.
+     - medium
+     - Start cells are locked in legalization and the goal bounds
+       ``cells_moved`` at 300. ``[frozen]`` keeps ports, pins, pin order,
+       outline, the clock tree with the new flops under ``except``, and the
+       layers M8, V8 and M9. The lower grid is left to the grid and drop
+       checks.
+     - The ECO's sign-off run (planned)
+   * - F7
+     - With bit 51 in one node of eight, random walks end early and rarely
+       reach the deep levels or the result banks, which would starve power,
+       drop, coverage and mutants if the workload used such maps.
+     - medium
+     - The workload keeps every linked node unpoisoned and gives the power
+       activity. The random maps poison about one node in 128, and dense
+       poisoning stays in ``+test=poison``.
+     - ``+test=workload`` and ``+test=random`` under the bench define, with
+       reads per bank printed in both revisions (planned)
+   * - F8
+     - The triple error that the code miscorrects into bit 51 was stated but
+       not tested.
+     - low
+     - Added: check bits 0 and 1 and data bit 50 inverted give s = 58 and
+       e = 1.
+     - The triple error and its mirror on a poisoned node (planned)
+   * - F9
+     - The reason given for the bound 10 T\ :sub:`ring` + 8 T\ :sub:`core`
+       counted one metastable cycle at each synchronizer, which would give
+       12 T\ :sub:`ring` + 8 T\ :sub:`core`. The bound holds because the
+       three cycles of each step already include a missed edge.
+     - low
+     - The extra 1 T\ :sub:`ring` + 2 T\ :sub:`core` is stated as margin for
+       wire and clock-to-output delays.
+     - Wording only. The bound is checked by the model in every run.
+   * - F10
+     - The new crossing from ``payload_poison`` to ``STATUS[4]`` was not
+       named in the plan.
+     - low
+     - ``payload_poison`` is in the qualified crossing of the payload, and
+       the constraints' 900 ps bound from ``core_clk`` to ``ring_clk``
+       covers its path.
+     - Crossings and constrained checks of the ECO's sign-off run (planned)
+   * - F11
+     - The same-edge reason for the W1C rule applies as well to an event
+       between the read and the W1C, which is cleared. "The scan chain of its
+       level" is undefined, because the chains run by location.
+     - low
+     - Firmware writes back only the bit 4 that it read as set. Each new flop
+       joins the chain through the nearest register of its clock domain.
+     - Wording, and the scan shift simulation on the ECO's netlist (planned)

@@ -613,6 +613,10 @@ node that a map root points to, and it is tested like any other node. The map
 roots themselves have no poison bit, and a lookup on a map whose root is not
 valid reads no node, so it returns a miss without ``rs_error``.
 
+Only the nodes that a lookup's walk reads are tested. A node write or node
+commit is never tested, also when it overwrites a poisoned word, and update
+slots that pass a level test nothing.
+
 A poisoned read ends the walk in the same way as an uncorrectable node word.
 The later banks and the result table are not read, and any match found at an
 earlier level is dropped. The lookup still gives its result in cycle t + 53,
@@ -668,14 +672,12 @@ makes.
      - [1]
 
 A poisoned read thus counts in ``NODE_FAILED`` and sets ``STATUS[1]`` like a
-double error, and ``STATUS[4]`` is the only sign that tells the two apart. A
-walk ends at its first poisoned node, so a lookup makes at most one poison
-event.
+double error, and ``STATUS[4]`` tells the two apart. A walk ends at its first
+poisoned node, so a lookup makes at most one poison event.
 
-The poison event of a lookup accepted in cycle t that finds a poisoned node
-at level L takes place in cycle t + 3 + 3L (the C cycle of that level). Only
-reads of a lookup make an event. A walk that ended earlier passes the later
-levels without a read, and update slots read no node.
+The poison event of a lookup accepted in cycle t is made in cycle t + 53, with
+its result and its counts, whatever the level of the poisoned node. A lookup
+that gives no result makes no event.
 
 Writes of a poisoned word are not checked. A node write or node commit whose
 word has bit 51 set, encoded or raw, is written like any other word and makes
@@ -720,7 +722,7 @@ STATUS in the poison revision
      - poisoned node
      - 0
      - W1C
-     - A poison event
+     - A result whose walk ended on a poisoned node
    * - [31:5]
      - reserved
      - 0
@@ -731,24 +733,26 @@ The reset values are taken at a ring reset. A core reset does not change
 ``STATUS``. Writing 1 to bit 4 clears it, and writing 0 leaves it. The rule
 for a W1C and an event at the same edge (see Registers) holds for bit 4: a W1C
 of bit 4 at the ring edge at which a poison event arrives leaves the bit set.
+An event that arrives at an earlier edge is cleared by the W1C, as for every
+status bit.
 
-A poison event is sent to the ring with the other core events, in the next
-transfer of the handshake. Several events between two transfers set the bit
-once. ``STATUS[4]`` reads 1 at a ring edge no later than 10 ``ring_clk``
-periods plus 8 ``core_clk`` periods after the end of the cycle of the event
-(47.544 ns in mode ``func``), unless a W1C or a reset clears it after that
-edge. A read request that enters the input register at that edge or later
-returns bit 4 set.
-
-The event is taken in the C cycle of the level and not when the result
-leaves, so ``STATUS[4]`` can be set before the lookup's result is presented
-and before ``STATUS[1]`` and ``NODE_FAILED`` count it. Either order can be
-seen.
+A poison event is sent to the ring in the same transfer as the counts of its
+result, so ``STATUS[4]``, ``STATUS[1]`` and ``NODE_FAILED`` take a poisoned
+lookup at the same ring edge. Several events between two transfers set the
+bit once. ``STATUS[4]`` reads 1 at a ring edge no later than 10 ``ring_clk``
+periods plus 8 ``core_clk`` periods after the end of cycle t + 53 (47.544 ns
+in mode ``func``), unless a W1C or a reset clears it after that edge. A read
+request that enters the input register at that edge or later returns bit 4
+set. Counted from the read of the poisoned node at level L, which is in cycle
+t + 3 + 3L, the bound is 50 − 3L ``core_clk`` periods longer, at most
+94.69 ns for level 0.
 
 Resets and poison events
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Write B for the bound above (10 ``ring_clk`` plus 8 ``core_clk`` periods).
+Write B for the bound above (10 ``ring_clk`` plus 8 ``core_clk`` periods). A
+poison event is a core event like the counts of its result, and is applied or
+dropped together with them.
 
 .. list-table::
    :header-rows: 1
@@ -757,24 +761,25 @@ Write B for the bound above (10 ``ring_clk`` plus 8 ``core_clk`` periods).
    * - Reset
      - Effect on poison events
    * - Core reset alone
-     - Lookups in flight are dropped without results, whether or not they read
-       a poisoned node. No node is read in the reset, so no event is made from
-       its first cycle on. An event whose cycle ended at least B before the
-       first cycle of the reset has set ``STATUS[4]``. A later event may set
-       it or may be dropped with the other core events not yet sent, so
-       ``STATUS[4]`` can read 1 for a lookup that never gave a result and
-       never counted in ``NODE_FAILED``. The reset does not change
-       ``STATUS[4]``. The banks keep their contents, so a lookup after the
-       reset that reaches a poisoned node fails again.
+     - Lookups in flight are dropped without results, and so make no poison
+       event. An event whose cycle ended at least B before the first cycle of
+       the reset has set ``STATUS[4]``. A later event may set it or may be
+       dropped with the other core events not yet sent. The reset does not
+       change ``STATUS[4]``. The banks keep their contents, so a lookup after
+       the reset that reaches a poisoned node fails again.
    * - Ring reset alone
-     - ``STATUS[4]`` clears with the other status bits. The lookups go on,
-       and a poisoned read still gives a miss with ``rs_error``. An event
-       whose cycle ended at least B before the first ring edge of the reset
-       does not set ``STATUS[4]`` again. A later event, or one made during the
-       reset, sets it no later than B after the later of the end of its cycle
-       and the ring edge at which the reset ends.
+     - ``STATUS[4]`` clears with the other status bits. The lookups go on, and
+       a poisoned read still gives a miss with ``rs_error``. An event whose
+       cycle ended at least B before the first ring edge of the reset has set
+       ``STATUS[4]`` before the reset and does not set it again. An event
+       whose cycle ended less than B before that edge may set it after the
+       reset or may not. An event whose cycle ends at that edge or later
+       sets it no later than B after the later of the end of its cycle and
+       the ring edge at which the reset ends, unless a core reset starts
+       before it is delivered, in which case it may be dropped.
    * - Both
-     - Both of the above.
+     - Both of the above. An event made while the ring is in reset may be
+       dropped by the core reset.
 
 Firmware
 ~~~~~~~~
@@ -787,11 +792,15 @@ Firmware
   only then links it by a node or root commit. The write is issued before the
   commit, so no lookup can reach the node while it is still poisoned.
 - The reserved bits [56:52] stay zero in poisoned nodes too.
-- Firmware reads ``STATUS`` over the ring. Bit 4 set means that a lookup
-  reached a freed node since the bit was last cleared. Firmware clears it by
-  writing 1 to bit 4. While bit 4 is set, ``NODE_FAILED`` and ``STATUS[1]``
-  may include poisoned reads, and they do not show whether a double error
-  took place as well.
+- Firmware reads ``STATUS`` over the ring and clears bit 4 by writing back
+  the bit 4 that it read as set. Bit 4 set means that a lookup reached a
+  freed node since the bit was last cleared.
+- Bits 1 and 4 of a poisoned lookup are set at the same ring edge, so a read
+  of ``STATUS`` shows them together unless a W1C of only one of them acted
+  between that edge and the read. Bit 1 set with bit 4 clear then means a
+  double error. While bit 4 is set, ``NODE_FAILED`` and ``STATUS[1]`` may
+  include poisoned reads, and they do not show whether a double error took
+  place as well.
 - The base revision walks poisoned nodes as ordinary nodes, so the same
   firmware runs on both revisions. ``ID`` reads the same in both, and there is
   no register that names the revision.

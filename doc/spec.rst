@@ -176,8 +176,12 @@ In the worst case the event just misses a request, which then takes up to
 three ring cycles to be seen and taken, three core cycles for the
 acknowledge, three ring cycles for the request to fall and the acknowledge to
 follow, three core cycles before the next request, and three ring cycles
-again: 9·T\ :sub:`ring` + 6·T\ :sub:`core`, stated as 10·T\ :sub:`ring` +
-8·T\ :sub:`core` to allow one cycle of metastability at each synchronizer.
+again: 9·T\ :sub:`ring` + 6·T\ :sub:`core` (41.66 ns in mode ``func``). The
+loop passes a synchronizer five times, and the three cycles of each step
+already include an edge missed at its synchronizer. The bound is stated as
+10·T\ :sub:`ring` + 8·T\ :sub:`core` (47.544 ns), and the extra
+1·T\ :sub:`ring` + 2·T\ :sub:`core` is margin for wire and clock-to-output
+delays.
 
 Floorplan
 ---------
@@ -323,18 +327,63 @@ Nothing of it applies to the base revision.
 The base revision's RTL, scripts and database stay as they are, so that make
 still rebuilds the base design. The RTL and testbench changes are a patch that
 the build applies to a copy, and the layout change is a script on the routed
-base database. Macros, pins, power grid and clock tree are frozen. The ECO adds
-cells and moves at most 300 placed cells, and its flops join existing clock
-leaves and scan chains.
+base database, within the limits given under ECO limits below.
 
 Hardware
 ~~~~~~~~
 
-In the base revision the C stage of a level registers only the word fields
-that the decode uses (the two bitmaps, the child and result bases, the
-syndrome halves and the overall parity), so bit 51 of the bank output has no
-load. Each level therefore needs one more flop for it, beside the gates that
-the design review (R14) counted.
+Each level tests bit 51 of the node that a lookup reads. In the base revision
+the C stage registers only the word fields that the decode uses (the two
+bitmaps, the child and result bases, the syndrome halves and the overall
+parity), so bit 51 of the bank output has no load and each level needs one
+more flop for it, beside the gates that the design review (R14) counted. The
+test is made on the corrected bit, and a poisoned read is treated as an
+uncorrectable one: the node-uncorrectable flag, the double-error flag ORed
+with the corrected bit 51, takes the place of the double-error flag in
+``live``, ``hit``, ``node_failed`` and ``clear_d``.
+
+The level does not make the poison event. It marks the walk, and the result
+stage makes the event in the cycle in which it counts ``NODE_FAILED``, so
+that the event and the count leave in the same transfer to the ring. The mark
+is kept in the best length, which a failed walk no longer needs. On a
+poisoned read without a double error, the C stage ORs bits 6 and 0 of the best
+length as it loads ``payload_d``, and ``read_good`` takes the uncorrectable
+flag, so that ``select_d`` and ``full_d`` stay low and D passes that length
+on. A real match has a length of 0 to 4·LEVELS, at most 64, and 64 is the
+only one with bit 6 set, so no match has bits 6 and 0 both set, and any
+length with both set marks a poisoned walk. ``LENGTH_BITS`` is 7, so the mark
+fits the slot without a new bit or flop. ``clear_d`` keeps the double-error
+flag alone and still forces the best length and index of a double error to
+zero. After a poisoned read ``best_index`` keeps the earlier match, which is
+never read, because ``hit`` is low and ``node_failed`` high, so the result
+bank is not read and ``rs_value``, ``rs_hit`` and ``rs_len`` are zero.
+
+The mark survives the rest of the walk. A failed walk is no longer live, so
+the later levels do not read their banks, ``read_c`` stays low there, and
+with it ``select_d``, ``full_d``, ``clear_d`` and the mark, so that
+``best_length`` passes them unchanged. The result stage carries
+``best_length`` through ``best_length_t``, ``length_r`` and ``length_c``
+beside ``node_failed_t``, ``node_failed_r`` and ``node_failed_c``, all loaded
+for every lookup. In the cycle in which ``node_failed_q`` loads
+``lookup_c`` and ``node_failed_c``, a new flop ``poison_q`` loads
+``lookup_c`` and ``length_c[6]`` and ``length_c[0]``. The new output
+``event_poison`` of ``lpm_result`` is ``poison_q`` masked by the reset, as
+``event_node_failed`` is, so both are high in cycle t + 53 with ``rs_valid``.
+``rs_len`` stays zero for a failed lookup, because the result bank is read
+only for a hit without ``node_failed`` and ``rs_len`` takes ``length_c`` only
+when the result word was read and found good.
+
+The test is made on a lookup's read only. ``read_c`` is the R-stage
+``node_read`` registered twice, and ``node_read`` is high only for a valid
+slot that is not an update and whose walk is live. The fakeram also reads the
+old word in the cycle in which it writes, but a node write or commit is an
+update slot, so ``read_c`` stays low for it, and the C word clock, which
+opens on ``read_r``, does not even load that word into ``poison_c``. Update
+slots cannot be taken as poisoned at the result stage either. They carry
+their target level in ``best_length[3:0]`` with bits 6 to 4 zero from the
+ingress, no level clears them, and the decode is qualified by ``lookup_c``.
+That term is needed, because ``length_c`` keeps its last value through node
+writes and empty slots, and that value can be a marker.
 
 .. list-table::
    :header-rows: 1
@@ -345,36 +394,40 @@ the design review (R14) counted.
      - Cells
      - Flops
    * - Each level, R to C
-     - ``poison_c``, bit 51 of the bank output, registered on the level's C
-       word clock with the other fields. It has no reset, because ``read_c``
-       qualifies every use.
+     - ``poison_c``, bit 51 of the bank output, on the C word clock with the
+       other word fields. It has no reset, because ``read_c`` qualifies every
+       use.
      - 0
      - 1
    * - Each level, C
-     - The corrected bit 51, which is ``poison_c`` inverted by the single-error
-       select of its code position 58 (``parity_c``, ``syndrome_high_c[7]``
-       and ``syndrome_low_c[2]``), as ``correct_field`` does for the other
-       fields
+     - The corrected bit 51, ``poison_c`` inverted by the single-error select
+       of code position 58 (``parity_c``, ``syndrome_high_c[7]`` and
+       ``syndrome_low_c[2]``), as ``correct_field`` does for the other fields
      - 2
      - 0
    * - Each level, C
-     - The node-uncorrectable flag, the double-error flag ORed with the
-       corrected bit 51. It takes the place of the double-error flag in
-       ``live``, ``hit``, ``node_failed``, ``read_good`` and ``clear_d``.
+     - The node-uncorrectable flag, in ``live``, ``hit``, ``node_failed`` and
+       ``read_good`` in place of the double-error flag
      - 1
      - 0
    * - Each level, C
-     - The output ``poison_hit``, which is ``read_c`` and the corrected bit 51
-       and not the double-error flag
-     - 1
+     - The poison flag (``read_c``, the corrected bit 51 and no double
+       error), ORed into bits 6 and 0 of the best length that ``payload_d``
+       loads
+     - 3
      - 0
+   * - Result stage, C
+     - ``poison_q`` and the output ``event_poison``, beside
+       ``node_failed_q`` and ``event_node_failed``
+     - 3
+     - 1
    * - Top
-     - ``event_poison``, the OR of the sixteen hits, to the ring unit
-     - 5
+     - ``event_poison`` from ``u_result`` to ``u_ring``, beside
+       ``event_node_failed``
+     - 0
      - 0
    * - Ring, core side
-     - ``poison_pending``, set by ``event_poison``, cleared when a transfer
-       starts and by a core reset, in the same way as the event accumulators
+     - ``poison_pending``, the accumulator of poison events (see Crossing)
      - 2
      - 1
    * - Ring, core side
@@ -384,106 +437,220 @@ the design review (R14) counted.
      - 1
    * - Ring, ring side
      - ``STATUS[4]``, set when the ring takes a payload with
-       ``payload_poison`` high, cleared by a W1C of bit 4 and by a ring reset,
-       and bit 4 of the read multiplexer
-     - 3
+       ``payload_poison`` high, cleared by a W1C of bit 4 and by a ring
+       reset, and bit 4 of the read multiplexer
+     - 5
      - 1
 
-The planned total is about 75 cells and 19 flops, plus the buffers that the
-wires of ``event_poison`` need. These figures are counted from the planned
-logic, not synthesized. They are above the requirements' estimate of about 50
-gates and a few flops, because of the sixteen ``poison_c`` flops. Each of them
-is a data flop on an existing gated clock and joins the scan chain of its
-level.
+The planned total is 107 cells and 20 flops: 96 cells and 16 flops in the
+levels, 3 cells and 1 flop at the result stage, and 8 cells and 3 flops in
+the ring unit. These figures are counted from the planned logic, not
+synthesized. The sixteen ``poison_c`` flops put the count above the
+requirements' estimate of a few flops, because the base C stage does not
+register bit 51. The OR of the sixteen levels and its repeaters of the first
+plan are gone.
+
+Every new flop hangs on an existing clock leaf: ``poison_c`` on the level's C
+word clock, ``poison_q`` on that of
+``node_failed_q``, ``poison_pending`` on that of the event accumulators,
+``payload_poison`` on the payload's gated clock and ``STATUS[4]`` on the ring
+register clock. Each joins the scan chain that runs through the nearest
+register of its own clock domain, which is one of the core chains 0 to 15 for all
+but ``STATUS[4]``, and chain 16 for ``STATUS[4]``.
+
+Crossing
+~~~~~~~~
 
 No synchronizer is added. The poison flag crosses in the payload of the
 existing four-phase handshake, whose request and acknowledge already pass the
-two ``lpm_sync`` instances of the ring unit. A level through a synchronizer of
-its own would need a clear from the ring, and only the acknowledge crosses
-back to the core. A one-cycle pulse is shorter than a ring period and would be
-missed, and a toggle loses two events that fall within one ring period. The
-handshake delivers every event exactly once, and ``payload_poison`` is a
-qualified crossing like the counts. The poison event therefore has the same
-delivery bound as every other core event, 10 ring periods plus 8 core periods
-from the C cycle of the poisoned read, and the same reset behaviour. The
-minimum reset lengths do not change, because the loop that sets them does not
-change.
+two ``lpm_sync`` instances of the ring unit. A signal through a synchronizer
+of its own would need a clear from the ring, and only the acknowledge crosses
+back to the core. A one-cycle pulse is shorter than a ring period and would
+be missed, and a toggle loses two events that fall within one ring period.
+
+``poison_pending`` works as the event accumulators do. Each cycle the core
+forms ``poison_pending | event_poison``. At the edge that ends a cycle with
+``start`` high, ``payload_poison`` loads that value and ``poison_pending``
+clears. At every other edge ``poison_pending`` loads it. A core reset clears
+``poison_pending``, and ``start`` is low in reset. An event therefore goes
+into exactly one payload, the one that starts at the end of its own cycle or
+else the next one. ``payload_poison`` is a qualified crossing like the
+counts, and the constraints' bound of 900 ps on every path from ``core_clk``
+to ``ring_clk`` covers its path to ``STATUS[4]``.
+
+The event of a poisoned lookup accepted in cycle t is in cycle t + 53, with
+its ``NODE_FAILED`` count, and has the delivery bound of every core event:
+``STATUS[4]`` reads 1 no later than 10 ring periods plus 8 core periods
+(47.544 ns) after the end of that cycle, at the same ring edge as
+``STATUS[1]`` and the count. Measured from the C cycle of the poisoned read
+at level L, the bound is (50 − 3L) core periods plus 47.544 ns, at most
+94.69 ns for a read at level 0. A core reset can drop the event only
+together with the lookup's counts, whether the lookup was still in flight or
+its counts were not yet sent. The minimum reset lengths do not change,
+because the loop that sets them does not change.
 
 Timing
 ~~~~~~
 
 ``poison_c`` is loaded straight from the bank output, which is shorter than
 the syndrome trees beside it in R. In C, the corrected bit is two gates from
-the C registers and the OR one more, and its loads (the control registers,
-the match select and the clear) lie off the popcount paths that limit C. The
-longest new path is ``event_poison``, which runs from the levels of street C
-to ``poison_pending`` in the northwest band, up to about 450 um of wire on the
-outline. It starts a few gates after the C edge and has the rest of the
-915 ps. These are estimates until the ECO's own sign-off times the changed
-database at every corner and mode, to the same targets as the base revision.
+the C registers and the uncorrectable flag one more, and their loads
+(``live``, ``hit``, ``node_failed``, ``read_good`` and the mark) lie off the
+popcount paths that limit C. ``read_good`` gates ``select_d`` and ``full_d``,
+whose match and bitmap inputs arrive later than it. The mark adds one OR gate
+to bits 6 and 0 of the best length on their way from ``payload_c`` to
+``payload_d``, a register-to-register path with no other logic. D is
+unchanged. At the result stage the decode is one gate from ``length_c`` to
+``poison_q``, and
+``event_poison`` runs beside ``event_node_failed`` from the result output
+registers to the ring unit, both in the northwest band. These are estimates
+until the ECO's own sign-off times the changed database at every corner and
+mode, to the same targets as the base revision.
+
+ECO limits
+~~~~~~~~~~
+
+The ECO starts from the base revision's final database (the variant
+``postroute``). New cells are placed near their loads, and legalization runs
+with every unchanged start cell locked, so that it moves only the cells that
+the ECO adds or resizes. The configuration's goal bounds ``cells_moved`` at
+300. The ``placement`` item of ``[frozen]`` is not kept, because it fails on
+any moved start cell, and the goal bounds the moves instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Kept in ``[frozen]``
+     - Notes
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - The block's ports, pin shapes, their edges and order, die and core
+       outline
+   * - ``clock_tree``
+     - Cells, places and sinks of the tree. The new flops are listed under
+       ``except``, because each adds a sink to an existing leaf net, while no
+       clock buffer or gate is added, moved or resized.
+   * - layers ``M8``, ``V8``, ``M9``
+     - The grid's own layers. Signals route on M2 to M7, so nothing on these
+       layers may change.
+
+The grid below M8 (the M1 and M2 rails and the M5 to M7 straps) shares its
+layers with signal wires and cannot be frozen by layer. The sign-off checks
+``grid`` (every supply pin on its net, each net in one piece) and ``ir``
+(static drop within 3%) judge it on the changed database. Macros do not move.
 
 Decisions
 ~~~~~~~~~
 
 - The poison bit is tested on the corrected word. A single error in a freed
-  node, bit 51 included, must not let a lookup through, and a single error that
-  sets bit 51 of a live node must not fail one.
+  node, bit 51 included, must not let a lookup through, and a single error
+  that sets bit 51 of a live node must not fail one.
 - A double error wins over the poison bit. The corrected word of a double
   error is unknown, so its bit 51 means nothing. The lookup fails either way,
   and only ``STATUS[4]`` differs, which stays clear.
+- The poison event is made at the result stage and not at the level. Made at
+  the level, it would reach the ring 50 − 3L core cycles before the
+  ``NODE_FAILED`` count, mostly in an earlier transfer, and firmware that read
+  and cleared ``STATUS`` between the two would take the count for a double
+  error. Made with the count, both change at one ring edge. The mark costs
+  one flop and three gates a level and no slot bit.
 - A poisoned read counts in ``NODE_FAILED`` and sets ``STATUS[1]``. The
-  requirements treat it as an uncorrectable ECC error, and the slot carries a
-  single node failure flag to the result stage, where the counts are made. A
-  separate count would need a new slot bit through every stage of every level
-  and the result stage, about 50 flops, and ``STATUS[4]`` already tells a
-  poisoned read from a double error.
+  requirements treat it as an uncorrectable ECC error. A separate count would
+  need a new slot bit through every stage of every level and the result
+  stage, about 50 flops, and ``STATUS[4]`` already tells a poisoned read from
+  a double error.
 - A W1C of ``STATUS[4]`` at the edge at which a poison event arrives leaves
-  the bit set, as for the other status bits. The W1C answers a read made
-  before it, and the new event is later than that read, so clearing it would
-  lose the report. Leaving it costs firmware one more read and clear.
+  the bit set, as for the other status bits, whose logic bit 4 shares. An
+  event that arrives after firmware's read and before that edge is cleared
+  with the bit, as for the other bits. Firmware therefore writes back only
+  the bit 4 that it read as set, so that it never clears a bit 4 that it has
+  not seen set.
 - Writes are not checked. Firmware writes poisoned words on purpose, and only
   the read of a lookup shows that a freed node is still linked.
 
 Verification
 ~~~~~~~~~~~~
 
-The poison revision is verified with the base testbench and reference model. A
-bench define, which only the poison revision's design description sets,
-switches the model's poison rule on. Every base run is kept and run on the
-changed RTL. The directed paths, the error sweep and its empty neighbour nodes
-set bit 51 at random today, and the runs check their lookups against their
-own account of the map as well as against the model. Under the define these
-nodes are built with bit 51 clear, because that account takes the bit as
-ignored. The random maps keep bit 51 in about one node in eight, so under the
-poison rule they give poisoned reads among racing lookups, node writes,
-commits and ring W1C traffic. The model bounds ``STATUS[4]`` from the C cycle
-of each poisoned read, as it bounds the other status bits.
+The poison revision is verified with the base testbench and reference model.
+A bench define, ``POISON_REVISION``, which only the poison revision's design
+description sets, switches the model's poison rule on. Every base run is kept
+and run on the changed RTL.
+
+Under the define the base runs poison only a small share of nodes, so that
+walks still reach the deep levels and the result banks:
+
+- The directed paths, the error sweep and its empty neighbour nodes set bit
+  51 at random today and check their lookups against their own account of
+  the map, which takes the bit as ignored. Under the define these nodes are
+  built with bit 51 clear.
+- The workload run keeps every linked node unpoisoned and writes poisoned
+  words only to nodes that no root or child base reaches. Its reads per bank
+  are then those of the base revision, and the run prints them in both
+  revisions for comparison. The power and drop checks take their activity
+  from this run.
+- The random maps set bit 51 in about one node in 128 instead of one in
+  eight, so that a walk of sixteen reads meets a poisoned node about 12% of
+  the time.
+  They still give poisoned reads among racing lookups, node writes, commits
+  and ring W1C traffic.
+
+The model bounds ``STATUS[4]`` from the result of each poisoned lookup, as it
+bounds ``STATUS[1]``. In every run it also checks that bit 4 is never set
+without a cause (after a W1C of bit 4, only an event whose cycle ended less
+than the bound before the W1C, or later, may set it again), and that no read
+shows a poisoned lookup in ``STATUS[4]`` but not in ``STATUS[1]`` and
+``NODE_FAILED``, apart from the W1C cases that the interface note allows. A
+duplicate that arrives within the bound passes these checks, and the lone-event
+sweep below catches it.
 
 One run is added, ``+test=poison``, which brings the bench to twelve runs. It
-takes each case below at levels 0, 7 and 15 and checks the result, the
+takes each node case below at levels 0, 7 and 15 and checks the result, the
 counters and ``STATUS`` after each:
 
 - a poisoned node with no error, under a walk that has matches at the earlier
-  levels, so that the dropped match is seen;
+  levels, so that the dropped match is seen, with ``rs_len`` zero;
 - a poisoned node with a single error in a data bit, a check bit, the parity
   bit and bit 51 itself, and an unpoisoned node with a single error in bit 51;
 - a poisoned node with a double error, with bit 51 in the pair and without;
+- a triple error that the code miscorrects into bit 51: check bits 0 and 1
+  (code bits 57 and 58, positions 1 and 2) and data bit 50 (position 57)
+  inverted give s = 58 and e = 1, so a live node fails as poisoned, and the
+  same three bits inverted in a poisoned node clear its bit 51 and let the
+  walk go on with data bit 50 wrong;
 - a walk that ends above the poisoned level, a lookup on an invalid root, and
   update slots that pass the poisoned level;
 - node writes and commits of poisoned words against lookups of the node in
   both orders, and a node cleared and linked again;
-- a lone poisoned lookup with back-to-back reads of ``STATUS``, which must show
-  bit 4 within the bound;
+- the reuse write: a W1C of bit 4, then a node write with bit 51 clear to a
+  poisoned node, with no lookup in flight, after which bit 4 and
+  ``NODE_FAILED`` must stay unchanged until the bound has passed from cycle
+  s + 53 of the write's slot;
+- a lone poisoned lookup with back-to-back reads of ``STATUS``, which must
+  show bits 1 and 4 together within the bound;
+- a lone poisoned lookup swept so that its event falls on every core cycle of
+  one handshake loop (9 ring plus 6 core periods, 45 core cycles), with a W1C
+  of bits 1 and 4 before each, checking that bit 4 is set exactly once and
+  stays clear after its W1C;
 - poison events on every core cycle with 40 W1C writes of bit 4, one of which
   must meet an event at the same edge and leave the bit set;
-- a core reset and a ring reset, each alone, swept over the cycles around a
-  poisoned read, with the cases of the interface note's reset table.
+- a core reset and a ring reset, each alone, swept over every cycle of its
+  own clock within one handshake loop that carries a poison event, from the
+  event to the take that delivers it, so that the reset falls before the
+  payload loads, while ``payload_poison`` is high in the payload and after
+  the take;
+- both resets together at their minimum lengths (21 core cycles, 4 ring
+  periods) from random starts, with poisoned lookups in flight.
 
-The ECO's own sign-off configuration keeps the base limits and adds a
-``[frozen]`` table for what the ECO must not move. The changed database is
-proved equivalent to the changed RTL, and ``payload_poison`` joins the
-qualified crossing of the payload. Gate-level runs, mutants and coverage are
-judged on the changed RTL and netlists with the bench above.
+After every reset case the run checks the rules of the interface note's reset
+table, where either outcome is allowed, and that ``STATUS[1]``, ``STATUS[4]``
+and ``NODE_FAILED`` of each poisoned lookup moved together or not at all.
+
+The ECO's own sign-off configuration keeps the base limits and adds the
+``[frozen]`` table above. The changed database is proved equivalent to the
+changed RTL, and ``payload_poison`` is listed in the qualified crossing of the
+payload. Gate-level runs, mutants and coverage are judged on the changed RTL
+and netlists with the bench above, and the scan shift simulation runs on the
+changed netlist.
 
 None of this has been built or run yet. The base revision and its sign-off
 are unchanged.
