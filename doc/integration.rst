@@ -1,0 +1,682 @@
+Papeete-LPM integration notes
+=============================
+
+Papeete-LPM is hardened flat as ``papeete_lpm``, an L-shaped ASAP7 block whose
+northeast quadrant is left free for the packet buffer. It runs two
+asynchronous clocks, ``core_clk`` at 943 ps and ``ring_clk`` at 4 ns, has one
+reset pin per clock domain and seventeen scan chains, and takes its supply
+through straps on M9. Behaviour at the ports and registers is in the interface
+note, and the plan of the block in the specification.
+
+The block is not signed off yet. Its latest full sign-off run (run 11) passed
+every check but ``slack``, which fails on hold at two scan inputs (see Scan).
+Every figure below names the run that measured it, and a later run replaces
+the figure in its table.
+
+Outline and placement
+---------------------
+
+The outline is a box with its northeast quadrant cut out. The notch carries
+no rows, cells, wires, pins or grid on any layer of the block, so the chip may
+place and route in it freely. The core is the same L, set in 2.16 um (eight
+rows) from every die edge and from both walls of the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Item
+     - Value
+     - Source
+   * - Bounding box (die)
+     - (0, 0) to (275.616, 211.680) um, 1.30:1, 58,342.4 um²
+     - run 11
+   * - Notch, northeast corner
+     - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²
+     - run 11
+   * - L area
+     - 43,756.8 um², 52.6% used at placement
+     - run 11
+   * - Orientation
+     - R0, notch at the northeast. No other orientation has been built or
+       checked.
+     - flow
+   * - Placement grid
+     - x and y multiples of 8.64 um
+     - derived
+   * - Box sizes
+     - W = 319 × 0.864 um, H = 98 × 2.16 um
+     - floorplan
+
+Every signal pin lies on an M4 or M5 track (offset 0.012 um, pitch 0.048 um
+from the block origin), so an origin on the 0.048 um grid keeps the pins on
+the chip's tracks. We ask for 8.64 um, the least common multiple of the track
+pitches of M2 to M9 (0.036, 0.048, 0.064 and 0.08 um), the site width
+(0.054 um) and a pair of rows (0.54 um). On that grid, with the platform's
+track offsets at the chip origin, every track, site and rail of the block
+continues the chip's own.
+
+The LEF abstract gives the bounding box as its size. The chip's tools must take
+the notch as open from the abstract's obstructions, not from its size.
+
+Pins
+----
+
+``flow/scripts/pins.tcl`` gives each interface an edge region and nothing
+more. The pin placer orders the pins inside a region for wire length, so the
+bit order along an edge is not monotonic (``lk_key`` and ``lk_tag`` bits are
+interleaved, for example). The chip takes the order from the LEF or the DEF
+of the final database, never from the bit index. The poison revision keeps
+every pin shape, edge and order of the base revision.
+
+No pin lies on the east edge or on either wall of the notch. Signal pins are
+0.024 um wide and 0.084 um deep, set at the die edge, at a pitch of at least
+0.096 um (two tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 6 30 24
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Region (``pins.tcl``)
+     - Extent on the final database, run 11
+   * - Lookup request: ``lk_valid``, ``lk_ready``, ``lk_key``, ``lk_map``,
+       ``lk_tag``
+     - 84
+     - west
+     - M4
+     - y from the core edge to 1 um below the result banks
+     - y 5.676 to 13.644 um
+   * - Result: ``rs_*``
+     - 58
+     - west
+     - M4
+     - y from 1 um above the result banks to the core edge
+     - y 182.412 to 187.884 um
+   * - Update command: ``up_*``
+     - 98
+     - south
+     - M5
+     - x 2.16 um to 0.3 W
+     - x 73.548 to 82.572 um, and the eleven reserved bits
+       (``up_cmd[73:64]``, ``up_cmd[92]``) at x 2.220 to 3.180 um
+   * - Completion: ``cp_*``
+     - 9
+     - south
+     - M5
+     - shared with the update command
+     - x 79.020 to 82.668 um
+   * - Scan: ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 35
+     - south
+     - M5
+     - x 0.3 W to W/2 − 4 um
+     - ``scan_en`` and ``scan_in`` at x 82.764 to 84.396 um, ``scan_out``
+       at x 85.164 to 115.980 um
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - south
+     - M5
+     - x W/2 ± 2 um
+     - ``core_clk`` at x 135.948 um, ``core_rst_n`` at 135.852 um
+   * - Register ring: ``ring_in_*``, ``ring_out_*``, ``ring_clk``,
+       ``ring_rst_n``
+     - 96
+     - north
+     - M5
+     - x 2.16 um to W/2 − 2.16 um, west of the notch
+     - x 87.084 to 111.276 um, ``ring_clk`` at 106.380 um,
+       ``ring_rst_n`` at 104.364 um
+   * - Total signal pins
+     - 382
+     -
+     -
+     -
+     - all on their edges, run 11
+
+The reserved command bits are read by no logic. Firmware writes them as zero,
+and the chip may tie them low.
+
+Supply
+------
+
+The block has one supply net pair, ``VDD`` and ``VSS``, and no power domains.
+Its grid is its own on every layer from M1 to M9 inside the L. Signals route on
+M2 to M7 only, and M8 and M9 carry the grid alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Layer
+     - Direction
+     - Width, pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018, 0.54 per net
+     - Rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12, 5.4
+     - Core straps, stopped at the bank halo (2 um beside a bank, 1.5 um
+       above and below)
+   * - M5 over the banks
+     - vertical
+     - 0.12, 2.7
+     - Bank grid, from the banks' M4 supply rails to M6
+   * - M6
+     - horizontal
+     - 0.288, 5.4
+     - Straps
+   * - M7
+     - vertical
+     - 0.544, 10.8
+     - Sparse straps for the via stacks
+   * - M8
+     - horizontal
+     - 1.6, 10.8
+     - Straps
+   * - M9
+     - vertical
+     - 1.6, 21.6 per net
+     - Straps, which are the block's supply pins
+
+The supply pins are thirteen M9 straps of each net. ``VSS`` straps are centred
+at x = 7.56 + 21.6·k um and ``VDD`` straps 3.2 um east of them. The six pairs
+west of x = 136 um run from y = 2.151 to 209.529 um, and the seven pairs east
+of it stop at y = 104.84 um, below the notch. No pin reaches a die edge.
+
+The only layer above M9 in the ASAP7 stack is Pad, so the chip grid owns Pad
+and V9 over the block and joins the block through V9 onto the M9 pins. Every one
+of the 26 pin shapes must be fed, because sign-off's drop analysis takes all of
+them as ideal supplies. Over the block the chip may not route signals on any
+layer up to M9, and it puts no M8 or M9 shapes there.
+
+The specification's static drop limit is 3% per rail (18.9 mV at 0.63 V, SS),
+and it holds from the chip's supply to every cell of the block. The block's
+share is what sign-off measured from its pins, and the chip has the rest for
+its grid, from its supply to the block's M9 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (sign-off, SS)
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Static drop inside the block
+     - 1.18% (7.46 mV)
+     - 1.49% (9.40 mV)
+     - run 11
+   * - Left for the chip grid to the block's pins
+     - 1.82% (11.44 mV)
+     - 1.51% (9.50 mV)
+     - run 11
+   * - Block power, of which the banks
+     - 136.5 mW, 112.0 mW
+     -
+     - run 11
+   * - Block current at 0.63 V
+     - 216.7 mA
+     -
+     - run 11
+
+Power and drop are estimates (see Estimates). The grid was sized for the
+specification's 83 mW, and it met the limit at the larger figure that
+sign-off reads.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge near W/2 and ``ring_clk`` on the north
+edge. The two are asynchronous. Their only paths to each other are the
+request, acknowledge and payload of the ring unit's handshake, which are
+bounded to 900 ps and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 943 ps
+     - 10 ns
+     - 28 ps, 8 ps
+   * - ``ring_clk``
+     - 4 ns
+     - 10 ns
+     - 120 ps, 8 ps
+
+Both clocks need a propagated tree on the chip up to the block's clock pins,
+and the block's own tree takes them from there. The table gives the insertion
+delay from each clock pin to the block's registers. We measured it read-only
+on run 11's final database, one session per corner, with sign-off's Liberty
+files, sign-off's extracted SPEF of that database and the constraints of mode
+``func`` as sign-off reads them. Each register's latency is taken midway
+between its early and late arrival, as sign-off does, and the early minimum and
+late maximum include the 5% derates. Latencies are the same in mode
+``shift``. The BUFx2 driver that the constraints put on each clock pin shapes
+its slew, and its own delay is not part of the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 10 10 10 10 16
+
+   * - Clock pin to
+     - Corner
+     - Early min (ps)
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Late max (ps)
+     - Run
+   * - ``core_clk``, 7,570 registers
+     - SS
+     - 376.1
+     - 404.9
+     - 431.5
+     - 453.2
+     - 485.1
+     - run 11
+   * -
+     - TT
+     - 281.3
+     - 302.2
+     - 319.5
+     - 334.9
+     - 357.7
+     - run 11
+   * -
+     - FF
+     - 224.3
+     - 240.0
+     - 255.7
+     - 267.9
+     - 286.4
+     - run 11
+   * - ``ring_clk``, 311 registers
+     - SS
+     - 135.3
+     - 148.0
+     - 176.5
+     - 190.2
+     - 206.8
+     - run 11
+   * -
+     - TT
+     - 97.9
+     - 106.6
+     - 128.2
+     - 138.9
+     - 150.5
+     - run 11
+   * -
+     - FF
+     - 77.0
+     - 83.4
+     - 101.2
+     - 110.4
+     - 119.2
+     - run 11
+   * - ``core_clk``, 18 bank clock pins
+     - SS
+     -
+     - 371.2
+     -
+     - 413.6
+     -
+     - run 11
+   * -
+     - TT
+     -
+     - 277.8
+     -
+     - 304.1
+     -
+     - run 11
+   * -
+     - FF
+     -
+     - 224.2
+     -
+     - 241.5
+     -
+     - run 11
+
+The bank clock pins are early on purpose (see the specification, Clock tree).
+
+Every port budget counts from the mean arrival. The constraints set each
+input and output delay with ``at_mean_arrival``, which makes the clock pin of
+the register nearest the mean latency of its clock the reference. An input
+delay of 425 ps on ``lk_key`` therefore means that the data arrives 425 ps
+after the clock edge reaches that register, which is the mean in the table.
+The chip's clock tree must bring the edge to its own registers on these
+interfaces at the same time, that is, the latency of the chip's sinks must
+equal its latency to the block's clock pin plus the mean above at each
+corner. Any difference comes off the budget. For an input, a chip sink later
+than the mean costs setup and an earlier one costs hold, and for an output it
+is the other way round.
+
+The port registers lie close to the mean, so the reference stands for all of
+them. Sign-off bounds their distance from the mean at 5% of the period of
+each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Port registers, furthest from the mean (sign-off)
+     - Registers
+     - SS
+     - Run
+   * - ``core_clk`` (at most 47.15 ps)
+     - 269
+     - 21.6 ps
+     - run 11
+   * - ``ring_clk`` (at most 200 ps)
+     - 96
+     - 28.6 ps
+     - run 11
+
+Port budgets
+------------
+
+The budgets are the external delays that the chip may take before an input
+and after an output, counted from the mean arrival of the port's clock. The
+minimum is 0 ps on every port, so the chip must hold each input until the
+clock edge has reached the block's mean register, and may change it from
+then on. Every input is driven by a BUFx2_ASAP7_75t_R and every output sees
+4.0 fF. Cells and nets carry a derate of 5% early and late, and the bank
+cells 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 16 16 16
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``, max (ps)
+     - Left inside the block at SS (ps)
+     - ``shift``, max (ps)
+   * - ``lk_valid``, ``lk_key``, ``lk_map``, ``lk_tag``
+     - in
+     - ``core_clk``
+     - 425
+     - 490
+     - 4,000
+   * - ``lk_ready``
+     - out
+     - ``core_clk``
+     - 425
+     - 490
+     - 4,000
+   * - ``rs_*``
+     - out
+     - ``core_clk``
+     - 380
+     - 535
+     - 4,000
+   * - ``up_valid``, ``up_cmd``
+     - in
+     - ``core_clk``
+     - 470
+     - 445
+     - 4,000
+   * - ``up_ready``, ``cp_valid``, ``cp_epoch``
+     - out
+     - ``core_clk``
+     - 470
+     - 445
+     - 4,000
+   * - ``ring_in_*``
+     - in
+     - ``ring_clk``
+     - 1,800
+     - 2,080
+     - 4,000
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - 1,800
+     - 2,080
+     - 4,000
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``core_clk``
+     - 470
+     -
+     - 4,000
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``ring_clk``
+     - 470
+     -
+     - 4,000
+   * - ``scan_en``
+     - in
+     - both
+     - held low
+     -
+     - 4,000 against each clock
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - 900 from the pin to the first synchronizer stage, no hold
+     -
+     - the same
+
+The time left inside the block is the period less the budget and the setup
+uncertainty (see the specification, Timing budget). Sign-off's worst setup
+slack in run 11 was +59.8 ps at SS, on ``lk_valid`` into a clock gate's
+enable.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may change at any time
+with respect to either clock. No chip-side synchronizer is needed. Each pin
+reaches only the first flop of a two-flop synchronizer in its own domain.
+ASAP7 scan flops have no asynchronous reset, so assertion is synchronized as
+well as release. The domain enters reset at the second rising edge of its
+clock after the pin falls and leaves it at the second rising edge after the
+pin rises. Both clocks must run during a reset. The chip's reset nets carry
+only the 900 ps bound above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Pin
+     - Minimum low time
+     - Reset alone
+   * - ``core_rst_n``
+     - 4 ``ring_clk`` plus 4 ``core_clk`` periods (21 ``core_clk`` cycles
+       in ``func``, 80 ns in ``shift``)
+     - Lookups and commits in flight are dropped, the roots and the update
+       queue clear and the epoch restarts at zero. The banks keep their
+       contents. The ring runs on, and core events not yet sent are dropped.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods (16 ns in ``func``, 40 ns in ``shift``)
+     - The ring drops flits and clears ``STATUS``, the counters and
+       ``SCRATCH``. The core runs on, and its events wait for the next
+       transfer.
+
+The full rules, including the cases in which either outcome is allowed, are in
+the interface note, section Resets.
+
+Scan
+----
+
+The scan flops are ASAP7 SDFH cells, and every clock gate has its test enable
+on ``scan_en``. Chains 0 to 15 hold the ``core_clk`` flops by location, in the
+order of the node banks, and chain 16 holds the ``ring_clk`` flops. The banks
+are not in any chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 24 18
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+     - Run
+   * - 0 to 6, 8 to 14
+     - ``core_clk``
+     - 473
+     - inverted
+     - run 11
+   * - 7, 15
+     - ``core_clk``
+     - 474
+     - not inverted
+     - run 11
+   * - 16
+     - ``ring_clk``
+     - 311
+     - inverted
+     - run 11
+   * - All seventeen
+     -
+     - 7,881 in all
+     -
+     - run 11
+
+The SDFH has only a QN output, and each flop's scan input takes the QN of the
+flop before it. Every flop of a chain therefore holds the complement of its
+neighbour's bit, and a chain with an odd number of flops inverts end to end.
+No inverter or buffer on a shift path adds an inversion. Patterns must be
+generated from the final netlist, which gives each flop's polarity.
+
+The tester must:
+
+- hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
+  474 shift cycles to load the longest chain;
+- change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
+  the mean arrival. With both clocks in phase at the block's pins, this is
+  432 to 4,101 ps after their common rising edge at every corner (from the
+  run 11 latencies above);
+- keep ``scan_en`` low in functional operation, where sign-off holds it at
+  zero and does not time it at 943 ps;
+- capture at 100 MHz. Mode ``shift`` times capture at the test clock, and
+  at-speed capture is not timed. Paths between the two clocks carry only their
+  900 ps bound in this mode too, so captures across the ring unit's crossing
+  must be masked unless the clocks are pulsed one at a time.
+
+The shift through all seventeen chains of the final netlist passed in run 11
+(730 cycles, none of the 4,529 checked bits wrong). That simulation held both
+resets low and ran ``ring_clk`` 2 ns behind ``core_clk``.
+
+Run 11 misses hold on two scan inputs against the 0 ps minimum, by 5.8 ps at
+SS and 2.5 ps at TT and FF (``scan_in[4]`` and ``scan_in[13]``), because the
+first flop of each of those chains is clocked 30 ps or more after the mean
+arrival. Until a run closes it, the chip must hold every ``scan_in`` at least
+6 ps past the mean arrival.
+
+Revisions
+---------
+
+The block ships in two revisions, base and poison, with their own views. The
+poison revision is a functional ECO of the base revision's final database
+that keeps the ports, pin shapes, pin order, outline, clock tree and the grid
+on M8 and M9. A chip floorplan made for one takes the other, but its timing
+must be closed against the Liberty of the revision that it instantiates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base
+     - Poison
+   * - Ports, latency, reset lengths
+     - as in the interface note
+     - the same
+   * - Node bit 51
+     - ignored
+     - poison: a lookup that reads a node with bit 51 set in its corrected
+       word fails as if the word were uncorrectable
+   * - ``STATUS[4]``
+     - reads zero, ignores writes
+     - set by a poisoned read, cleared by a W1C, at the same ring edge as
+       ``STATUS[1]`` and ``NODE_FAILED``
+   * - Flops
+     - 7,881
+     - 20 more (19 on ``core_clk``, 1 on ``ring_clk``), each in the chain of
+       its own clock domain
+   * - Views
+     - ``build/handoff/base/``
+     - ``build/handoff/poison/``
+
+The poison revision has not been built yet, so its chain lengths, timing and
+drop will be given by its own sign-off.
+
+Firmware runs unchanged on both revisions, and no register names the
+revision. With the poison revision it must:
+
+- set bit 51 in a node when it frees it, by a node write, once the epoch of
+  the commit that replaced the node has returned;
+- write a freed node with bit 51 clear before it links the node again by a node
+  or root commit;
+- keep the reserved bits [56:52] zero in poisoned nodes too;
+- clear ``STATUS[4]`` by writing back only the bit 4 that it read as set;
+- read ``STATUS[1]`` set with ``STATUS[4]`` clear as a double error. While bit
+  4 is set, ``NODE_FAILED`` and ``STATUS[1]`` may include poisoned reads.
+
+The rules are those of the interface note, section Poison revision.
+
+Estimates
+---------
+
+The fakeram banks have Liberty views at the typical corner only, so the block's
+timing carries 10% derates on the banks instead of 5%. These figures rest on
+those views and are estimates:
+
+- timing of every path that starts or ends at a bank, at every corner,
+  including the bank clock pins' early offset and the banks' minimum period;
+- the block's power and the banks' share of it;
+- static drop, and with it the chip's share in Supply.
+
+The pin positions and the port budgets do not depend on the bank views.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of a revision's final database into
+``build/handoff/<revision>/``, for ``base`` and later for ``poison``. It does
+not commit them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Notes
+   * - GDS
+     - The final GDS of the revision
+   * - LEF
+     - Abstract with the signal pins, the ``VDD`` and ``VSS`` pins on M9 and
+       the obstructions
+   * - Liberty at SS, TT and FF
+     - Mode ``func``. Each corner is written by ``write_timing_model`` in a
+       session that has only that corner loaded, because with several corners
+       loaded every view takes the slow corner's clock-to-output. The session
+       reads the constraints without ``set_driving_cell``, which the model
+       would otherwise count into every arc from the clock pin (about 25 ps).
+   * - Netlist
+     - Verilog of the final database, with and without the physical cells
+       (tap, fill and decap)
+   * - SPEF at SS, TT and FF
+     - Sign-off's own extraction. ASAP7 has one set of RC rules, so the three
+       are the same extraction (byte for byte in run 11).
+   * - SDC, modes ``func`` and ``shift``
+     - The constraints as sign-off reads them
