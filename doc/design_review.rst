@@ -190,8 +190,9 @@ specification's verification plan for the revision.
      - high
      - The result stage makes the event in the cycle of the count, so both
        leave in one transfer and set bits 1 and 4 at one ring edge. The level
-       marks a poisoned walk by setting bits 6 and 0 of its best length, which
-       no real match has, and the result stage decodes them. The OR of sixteen
+       marks a poisoned walk by setting ``hit`` with ``node_failed``, a pair
+       that a walk of the base revision never has, and the result stage
+       decodes it. The OR of sixteen
        levels is gone.
      - The lone poisoned lookup at levels 0, 7 and 15 with back-to-back reads
        of ``STATUS``, and the model's check that bits 1 and 4 and the count

@@ -340,38 +340,55 @@ more flop for it, beside the gates that the design review (R14) counted. The
 test is made on the corrected bit, and a poisoned read is treated as an
 uncorrectable one: the node-uncorrectable flag, the double-error flag ORed
 with the corrected bit 51, takes the place of the double-error flag in
-``live``, ``hit``, ``node_failed`` and ``clear_d``.
+``live``, ``node_failed``, ``read_good`` and ``clear_d``, so the walk ends
+and its earlier match is dropped as for a double error.
 
 The level does not make the poison event. It marks the walk, and the result
 stage makes the event in the cycle in which it counts ``NODE_FAILED``, so
 that the event and the count leave in the same transfer to the ring. The mark
-is kept in the best length, which a failed walk no longer needs. On a
-poisoned read without a double error, the C stage ORs bits 6 and 0 of the best
-length as it loads ``payload_d``, and ``read_good`` takes the uncorrectable
-flag, so that ``select_d`` and ``full_d`` stay low and D passes that length
-on. A real match has a length of 0 to 4·LEVELS, at most 64, and 64 is the
-only one with bit 6 set, so no match has bits 6 and 0 both set, and any
-length with both set marks a poisoned walk. ``LENGTH_BITS`` is 7, so the mark
-fits the slot without a new bit or flop. ``clear_d`` keeps the double-error
-flag alone and still forces the best length and index of a double error to
-zero. After a poisoned read ``best_index`` keeps the earlier match, which is
-never read, because ``hit`` is low and ``node_failed`` high, so the result
-bank is not read and ``rs_value``, ``rs_hit`` and ``rs_len`` are zero.
+is the slot's ``hit`` bit. In the base revision a failed walk always has
+``hit`` low, because the read that sets ``node_failed`` clears ``hit`` and
+the walk is no longer live, so no later level changes either bit. The poison
+revision sets ``hit`` on a poisoned read without a double error, and the
+pair of ``hit`` and ``node_failed`` then has four meanings:
 
-The mark survives the rest of the walk. A failed walk is no longer live, so
-the later levels do not read their banks, ``read_c`` stays low there, and
-with it ``select_d``, ``full_d``, ``clear_d`` and the mark, so that
-``best_length`` passes them unchanged. The result stage carries
-``best_length`` through ``best_length_t``, ``length_r`` and ``length_c``
-beside ``node_failed_t``, ``node_failed_r`` and ``node_failed_c``, all loaded
-for every lookup. In the cycle in which ``node_failed_q`` loads
-``lookup_c`` and ``node_failed_c``, a new flop ``poison_q`` loads
-``lookup_c`` and ``length_c[6]`` and ``length_c[0]``. The new output
-``event_poison`` of ``lpm_result`` is ``poison_q`` masked by the reset, as
-``event_node_failed`` is, so both are high in cycle t + 53 with ``rs_valid``.
-``rs_len`` stays zero for a failed lookup, because the result bank is read
-only for a hit without ``node_failed`` and ``rs_len`` takes ``length_c`` only
-when the result word was read and found good.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - ``hit``
+     - ``node_failed``
+     - Walk
+   * - 0
+     - 0
+     - No match so far
+   * - 1
+     - 0
+     - A match so far
+   * - 0
+     - 1
+     - Ended on a double error
+   * - 1
+     - 1
+     - Ended on a poisoned node (poison revision only)
+
+The result stage reads the result bank only for ``hit`` without
+``node_failed``, so a poisoned walk reads nothing and ``rs_value``,
+``rs_hit`` and ``rs_len`` are zero, with ``rs_error`` set. The result stage
+carries ``hit`` no further than its T register, so it forms the poison flag
+there, from a lookup with ``hit_t`` and ``node_failed_t``, and carries it
+through ``poisoned_r`` and ``poisoned_c`` beside ``node_failed_r`` and
+``node_failed_c``. In the cycle in which ``node_failed_q`` loads
+``lookup_c`` and ``node_failed_c``, a new flop ``poisoned_q`` loads
+``lookup_c`` and ``poisoned_c``. The new output ``event_poison`` of
+``lpm_result`` is ``poisoned_q`` masked by the reset, as ``event_node_failed``
+is, so both are high in cycle t + 53 with ``rs_valid``.
+
+The slot keeps its width and the levels need no flop beyond ``poison_c``. A
+mark in the failed walk's best length would need flops that synthesis has
+removed from the base netlist (bit 6 of the length is constant at every level
+that cannot reach a full-length match), and a mark decoded from the length
+would need the level to know in D which failure it had.
 
 The test is made on a lookup's read only. ``read_c`` is the R-stage
 ``node_read`` registered twice, and ``node_read`` is high only for a valid
@@ -379,11 +396,8 @@ slot that is not an update and whose walk is live. The fakeram also reads the
 old word in the cycle in which it writes, but a node write or commit is an
 update slot, so ``read_c`` stays low for it, and the C word clock, which
 opens on ``read_r``, does not even load that word into ``poison_c``. Update
-slots cannot be taken as poisoned at the result stage either. They carry
-their target level in ``best_length[3:0]`` with bits 6 to 4 zero from the
-ingress, no level clears them, and the decode is qualified by ``lookup_c``.
-That term is needed, because ``length_c`` keeps its last value through node
-writes and empty slots, and that value can be a marker.
+slots cannot be taken as poisoned at the result stage either, because the
+flag is formed only for a lookup.
 
 .. list-table::
    :header-rows: 1
@@ -406,21 +420,22 @@ writes and empty slots, and that value can be a marker.
      - 2
      - 0
    * - Each level, C
-     - The node-uncorrectable flag, in ``live``, ``hit``, ``node_failed`` and
-       ``read_good`` in place of the double-error flag
+     - The node-uncorrectable flag, in ``live``, ``node_failed``,
+       ``read_good`` and ``clear_d`` in place of the double-error flag
      - 1
      - 0
    * - Each level, C
-     - The poison flag (``read_c``, the corrected bit 51 and no double
-       error), ORed into bits 6 and 0 of the best length that ``payload_d``
-       loads
-     - 3
+     - ``hit`` set by a poisoned read without a double error, and kept low by
+       a double error
+     - 2
      - 0
-   * - Result stage, C
-     - ``poison_q`` and the output ``event_poison``, beside
-       ``node_failed_q`` and ``event_node_failed``
+   * - Result stage, T to C
+     - The poison flag from ``hit_t`` and ``node_failed_t`` of a lookup,
+       carried by ``poisoned_r`` and ``poisoned_c``, then ``poisoned_q`` and the
+       output ``event_poison`` beside ``node_failed_q`` and
+       ``event_node_failed``
      - 3
-     - 1
+     - 3
    * - Top
      - ``event_poison`` from ``u_result`` to ``u_ring``, beside
        ``event_node_failed``
@@ -442,16 +457,16 @@ writes and empty slots, and that value can be a marker.
      - 5
      - 1
 
-The planned total is 107 cells and 20 flops: 96 cells and 16 flops in the
-levels, 3 cells and 1 flop at the result stage, and 8 cells and 3 flops in
-the ring unit. These figures are counted from the planned logic, not
+The planned total is about 91 cells and 22 flops: 80 cells and 16 flops in
+the levels, 3 cells and 3 flops at the result stage, and 8 cells and 3 flops
+in the ring unit. These figures are counted from the planned logic, not
 synthesized. The sixteen ``poison_c`` flops put the count above the
 requirements' estimate of a few flops, because the base C stage does not
 register bit 51. The OR of the sixteen levels and its repeaters of the first
 plan are gone.
 
 Every new flop hangs on an existing clock leaf: ``poison_c`` on the level's C
-word clock, ``poison_q`` on that of
+word clock, ``poisoned_r``, ``poisoned_c`` and ``poisoned_q`` on that of
 ``node_failed_q``, ``poison_pending`` on that of the event accumulators,
 ``payload_poison`` on the payload's gated clock and ``STATUS[4]`` on the ring
 register clock. Each joins the scan chain that runs through the nearest
@@ -495,14 +510,12 @@ Timing
 ``poison_c`` is loaded straight from the bank output, which is shorter than
 the syndrome trees beside it in R. In C, the corrected bit is two gates from
 the C registers and the uncorrectable flag one more, and their loads
-(``live``, ``hit``, ``node_failed``, ``read_good`` and the mark) lie off the
+(``live``, ``hit``, ``node_failed`` and ``read_good``) lie off the
 popcount paths that limit C. ``read_good`` gates ``select_d`` and ``full_d``,
-whose match and bitmap inputs arrive later than it. The mark adds one OR gate
-to bits 6 and 0 of the best length on their way from ``payload_c`` to
-``payload_d``, a register-to-register path with no other logic. D is
-unchanged. At the result stage the decode is one gate from ``length_c`` to
-``poison_q``, and
-``event_poison`` runs beside ``event_node_failed`` from the result output
+whose match and bitmap inputs arrive later than it, and the poisoned read
+adds one gate ahead of the ``hit`` register. D is unchanged. At the result
+stage the flag is one gate from ``hit_t`` and ``node_failed_t`` to
+``poisoned_r``, and ``event_poison`` runs beside ``event_node_failed`` from the result output
 registers to the ring unit, both in the northwest band. These are estimates
 until the ECO's own sign-off times the changed database at every corner and
 mode, to the same targets as the base revision.
