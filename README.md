@@ -62,7 +62,18 @@ which is the project's sign-off.
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
 | `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
 | `make signoff` | From an empty `build/flow` to GDS, the post-route repair, then the whole `signoff run` (with `--record`) and the own checks on the final database: floorplan and scan (placed and final), SLVT share, scan shift on the final netlist, four-state reset on the final netlist, each with its run on a broken input |
+| `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
+
+`make handoff` writes the views of the final design into `build/handoff/base` and reads each one back: the GDS, a LEF
+abstract, timing models at SS, TT and FF, the logical netlist `papeete_lpm.v` (no fill, tap or decap cells) and the
+physical `papeete_lpm_physical.v` (with them and their supply connections), sign-off's SPEF of each corner, and the SDC
+of modes func and shift as sign-off reads them, written at SS in ps and fF. The timing models are of mode func. Each
+is written in a session with only its own corner loaded, with that corner's parasitics and without the input driving
+cell, because with several corners loaded the fast model gets the slow clock-to-output. The abstract blocks M1 to M9
+over the whole box, the notch included, and gives VDD and VSS on M9. Another revision sets `HANDOFF_REVISION` and its
+own database, GDS and netlist, or its flow variant. In run 11 the target took 13 minutes, 4.6 of them in sign-off's
+extraction.
 
 The targets that `signoff` does not measure are held by the project's own checks, each with a run on a broken
 input that must fail: the SLVT share, the outline, utilization, notch, pin edges, routing layers and scan chains
