@@ -71,7 +71,7 @@ physical `papeete_lpm_physical.v` (with them and their supply connections), sign
 of modes func and shift as sign-off reads them, written at SS in ps and fF. The timing models are of mode func. Each
 is written in a session with only its own corner loaded, with that corner's parasitics and without the input driving
 cell, because with several corners loaded the fast model gets the slow clock-to-output. The abstract blocks M1 to M9
-over the whole box, the notch included, and gives VDD and VSS on M9. Another revision sets `HANDOFF_REVISION` and its
+over the L and leaves the notch free, and gives VDD and VSS on M9. Another revision sets `HANDOFF_REVISION` and its
 own database, GDS and netlist, or its flow variant. In run 11 the target took 13 minutes, 4.6 of them in sign-off's
 extraction.
 
