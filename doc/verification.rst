@@ -241,6 +241,198 @@ syndromes: internal bit 2 at level 12, result base bit 1 at level 13 and
 result base bit 5 at level 10. Each copy passes the bench without the sweep,
 and the errors run failed on each.
 
+Poison revision
+---------------
+
+The poison revision is verified by the same testbench and model, changed by
+the revision's bench patch and built with the define ``POISON_REVISION``,
+which only the revision's design description sets. Without the define the
+model ignores bit 51 and the bench behaves as the base bench. With it the
+model follows the interface note, section Poison revision:
+
+- Bit 51 is tested on the node word as corrected by the syndrome table, at
+  every level that a lookup reads. A poisoned read ends the walk as a double
+  error does, and a word with a double error is not tested.
+- The poison event is recorded with the result's counts at the end of cycle
+  t + 53, so ``STATUS[4]`` is bounded from each poisoned result in the same
+  way as ``STATUS[1]`` and ``NODE_FAILED``.
+- After a ring reset, every poison event made from the reset's first ring
+  edge on must reach ``STATUS[4]`` within the delivery bound of the later of
+  its cycle and the reset's end. The rule is not applied when a core reset
+  began after that edge, because the core reset may drop the event.
+- A read of ``STATUS`` with bit 4 set and bit 1 clear fails, unless a W1C of
+  bit 1 without bit 4 acted after the last clear of bit 4.
+
+Every base run is kept. Under the define three of them change their maps:
+
+- The directed paths, the error sweep path and its neighbour nodes are built
+  with bit 51 clear, because these runs check their lookups against their own
+  account of the map. The random draw of the bit is still made, so the rest
+  of each run is unchanged.
+- The random maps set bit 51 in one node in 128 instead of one in eight. Each
+  random run must see at least one poisoned read and one read of ``STATUS``
+  with bit 4 set.
+- The workload keeps the base draw but writes every node that a root or child
+  base can reach with bit 51 clear. A node command whose draw gives bit 51
+  writes the poisoned word to the same offset 64 entries further on, beyond
+  the window that roots and child bases cover. The run fails on any poisoned
+  read and prints the reads of each node and result bank.
+
+The twelfth run, ``+test=poison``, builds a path with a match at every level
+and a path with no match at any level, and poisons their nodes at levels 0, 7
+and 15 in turn. After each case it reads
+the counters and ``STATUS`` and compares them with the case's own count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Check
+   * - Node words, at each level
+     - Poisoned on the path with no match, where only the poisoned read can
+       mark the walk. On the path with matches: poisoned with no error, with a single error in a data bit, a check bit,
+       the parity bit and bit 51, and an unpoisoned node with an error in bit
+       51. Double errors with and without bit 51. Check bits 0 and 1 with data
+       bit 50 inverted (s = 58, e = 1), which fails a live node as poisoned
+       and lets a poisoned node through with the other result bank, and the
+       same syndrome from reserved bits 52 to 54.
+   * - Bystanders, at each level
+     - Walks that end above the poisoned level, lookups on an invalid root
+       that points at the path, and update slots of every kind that pass the
+       poisoned node, with no count and no status bit.
+   * - Writes against lookups, at each level
+     - Poisoned and clean node writes and commits between lookups at full
+       rate. Both outcomes must occur, and every failed result must count once
+       in ``NODE_FAILED`` with ``STATUS`` reading 12h.
+   * - Free and reuse, at each level
+     - A node copied, linked, poisoned once its commit has completed, written
+       clean and linked again, with no failed lookup. Then a W1C of bit 4 and a
+       clean write over the poisoned node with no lookup in flight, after which
+       bit 4 and ``NODE_FAILED`` must read zero until the bound has passed
+       from cycle s + 53.
+   * - Bound, at each level
+     - One poisoned lookup under back-to-back reads of ``STATUS``. Bits 1 and
+       4 must rise in the same read, not before the end of cycle t + 53 and
+       no later than the bound. Then a W1C of bits 0 to 3 leaves bit 4, and
+       a W1C of bit 4 clears it.
+   * - W1C race, at each level
+     - A poisoned lookup in every cycle against 40 W1C writes of bit 4, each
+       read back at once. At least one must meet an event at the same edge and
+       leave the bit set, and at least one must clear it.
+   * - Lone events, level 0
+     - 45 poisoned lookups, each after a W1C of bits 1 and 4, delayed by 0 to
+       44 core cycles from the end of that write, which covers the longest
+       handshake loop of 9 ring and 6 core periods. Bits 1 and 4 rise in one
+       read, and after a W1C of bit 4 the bit must stay clear for 14 ring
+       periods, so a second transfer of the same event fails. The delays from
+       the event to ``STATUS[4]`` must spread over at least the shortest loop
+       (4 ring and 4 core periods) less one ring period.
+   * - Core reset sweep, level 0
+     - 60 core resets of the minimum length whose first cycle falls from 4
+       cycles before the result to 55 after it, one cycle apart. A reset at
+       or before the result must leave no count, one that starts at least the
+       bound after the event must leave it counted, and both outcomes must
+       occur in between.
+   * - Ring reset sweep, level 0
+     - 21 ring resets of the minimum length, one ring period apart, whose
+       first edge falls from about 3 ring periods before the event to past
+       its bound. An event at or after that edge must be counted after the
+       reset, one at least the bound before it must not be counted again, and
+       both outcomes must occur in between.
+   * - Both resets, level 0
+     - 12 pairs of resets of the minimum lengths, with the pins up to 20 core
+       cycles apart in either order, from a random cycle of a stream of
+       poisoned lookups. Then the root is committed again and one poisoned
+       lookup must fail and count.
+
+After each reset case, bits 1 and 4 and ``NODE_FAILED`` must agree: all set
+by the poisoned lookups whose transfer was applied, or all clear. The sweeps
+and the reset cases run at level 0 only, because the event leaves with the
+result whatever the level of the poisoned node.
+
+Results
+~~~~~~~
+
+The figures below are from one sign-off run of the poison configuration
+(``signoff run`` with ``--only design,bench,coverage,mutants``) on the
+committed RTL patch of the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Bench
+     - All twelve runs pass, 2.6 s of RTL simulation together
+   * - Coverage
+     - 420 of 420 lines and 110 of 110 branches (100%)
+   * - Mutants
+     - 28 of 30 caught, and 19 of 20 in control logic, with one of each
+       proved equivalent
+   * - ``+test=poison``
+     - 73 us of simulated time, within the 120 us watchdog. Lone events
+       reached ``STATUS[4]`` 11.2 to 32.6 ns after their cycle.
+   * - ``+test=random``
+     - 330 poisoned reads (seed 1) and 528 (seed 2), and 47 reads of
+       ``STATUS`` with bit 4 set in each
+
+The three survivors lie in base logic: the reset values of ``control_r`` bit
+2 at level 8 and of ``select_d`` bit 3 at level 4, and the reset term of the
+update unit's ``done_enable``.
+
+Each poison check was seen to fail once. Copies of the revision's RTL with one
+rule changed were built with the bench in Verilator and run with all twelve
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change to the RTL
+     - Failing runs
+   * - Bit 51 not tested at level 7
+     - random (seed 1), poison
+   * - ``hit`` not set by a poisoned read
+     - poison
+   * - ``hit`` not set by a poisoned read at level 0
+     - poison
+   * - A double error with bit 51 set in its miscorrected word reported as
+       poisoned
+     - random (seed 2), errors, poison
+   * - Bit 51 tested as read, without its correction
+     - errors, reset_core, reset_ring, reset_both, poison
+   * - Poison event without its ``NODE_FAILED`` count
+     - random, reset_core, reset_ring, reset_both, poison
+   * - Poison event one cycle ahead of the result's counts
+     - poison
+   * - ``STATUS[4]`` not sticky
+     - random, reset_core, poison
+   * - A W1C of bit 4 wins over an event at the same edge
+     - poison
+   * - A W1C of bit 4 ignored
+     - random, reset_ring, poison
+   * - ``STATUS[4]`` kept through a ring reset
+     - ring, reset_both, workload
+   * - ``poison_pending`` never cleared
+     - random, poison
+   * - ``poison_pending`` kept through a core reset
+     - ring, reset_both, workload, poison
+   * - The payload loads ``poison_pending`` alone, so an event in a start cycle
+       is lost
+     - poison
+
+The two ``hit`` changes passed every run until the path with no match was
+added, because every poisoned walk of the other runs had a match before it.
+They were run again with ``+test=poison`` and ``+test=random +seed=1`` only.
+The other copies were run before that path was added and have not been run
+again since.
+A further copy, in which ``poisoned_q`` loads ``poisoned_c`` without the
+lookup term, passed every run. It changes no output, because an update slot
+leaves the ingress with ``hit`` and ``node_failed`` low and only a lookup's
+read sets them.
+
 Not covered
 -----------
 
@@ -253,5 +445,11 @@ Not covered
   covered by the scan shift simulation, not by this bench.
 - After a core reset, ``EPOCHS[15:8]`` is not checked until the next
   completion, because the interface note does not say what it reads then.
-- The poison bit is set in about one node in eight and must be ignored. The
-  ECO revision changes that rule and needs its own version of the model.
+- In the base revision the poison bit is set in about one node in eight and
+  must be ignored.
+- In the poison revision the lone events cannot be placed on a given cycle of
+  the handshake, whose phase is not seen at the ports. The spread of their
+  delivery delays stands in for that, and it is checked.
+- The workload's reads per bank are printed by the revision's bench only.
+  The frozen base bench does not print them, and the two revisions have not
+  been compared.
