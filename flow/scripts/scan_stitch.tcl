@@ -118,20 +118,22 @@ if { [llength $flops] == 0 } {
   utl::error FLW 965 "Scan stitch: no scan flop found. Run scan_swap.tcl after floorplan."
 }
 
-# Clock domains
+# Clock domains and branches
 # Each domain is traced forward from its clock port through buffers,
-# inverters and clock gates to the CLK pins of the scan flops.
+# inverters and clock gates to the CLK pins of the scan flops. A flop's branch
+# is the clock gate that it hangs on, or its domain for an ungated flop.
 set domain_of [dict create]
+set branch_of [dict create]
 set untraced_loads 0
 foreach {domain port} {core core_clk ring ring_clk} {
   set bterm [$block findBTerm $port]
   if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
     utl::error FLW 966 "Scan stitch: clock port $port is missing or unconnected."
   }
-  set pending [list [list [$bterm getNet] 0]]
+  set pending [list [list [$bterm getNet] 0 $domain]]
   set visited [dict create]
   while { [llength $pending] > 0 } {
-    lassign [lindex $pending end] net inverted
+    lassign [lindex $pending end] net inverted branch
     set pending [lrange $pending 0 end-1]
     if { [dict exists $visited $net] } {
       continue
@@ -156,6 +158,7 @@ foreach {domain port} {core core_clk ring ring_clk} {
           utl::error FLW 968 "Scan stitch: [$inst getName] is reached from both clock ports."
         }
         dict set domain_of $inst $domain
+        dict set branch_of $inst $branch
         continue
       }
       if { [$master isBlock] } {
@@ -169,9 +172,10 @@ foreach {domain port} {core core_clk ring ring_clk} {
         incr untraced_loads
         continue
       }
+      set next_branch [expr { $is_gate ? [$inst getName] : $branch }]
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend pending [list [$output getNet] [expr { $inverted ^ $is_inverter }]]
+          lappend pending [list [$output getNet] [expr { $inverted ^ $is_inverter }] $next_branch]
         }
       }
     }
@@ -344,6 +348,44 @@ dict for {chain members} $chains {
   }
   set members $best_order
 
+  # One run of flops for each clock branch
+  # A hop between two clock gates' branches carries the early and late derates on both branches below their common
+  # buffer, about 14 ps of hold at FF against 3 ps between leaves of one branch (runs 11 and 14). Each branch's flops
+  # are therefore stitched in one run, the runs in the order of their mean place in the serpentine above.
+  set runs [dict create]
+  set index_sum [dict create]
+  set index 0
+  foreach flop $members {
+    set branch [dict get $branch_of $flop]
+    dict lappend runs $branch $flop
+    dict incr index_sum $branch $index
+    incr index
+  }
+  set keyed {}
+  dict for {branch run} $runs {
+    lappend keyed [list [expr { double([dict get $index_sum $branch]) / [llength $run] }] $branch]
+  }
+  set members {}
+  set anchor [list $anchor_x $anchor_y]
+  foreach entry [lsort -real -index 0 $keyed] {
+    set run [dict get $runs [lindex $entry 1]]
+    set best_wire -1
+    foreach strips_along_x {1 0} {
+      foreach pitch_factor {0.5 1.0 2.0} {
+        set order [scan_serpentine $run $positions $anchor $strips_along_x $pitch_factor]
+        lassign [dict get $positions [lindex $order 0]] first_x first_y
+        set wire [expr { abs($first_x - [lindex $anchor 0]) + abs($first_y - [lindex $anchor 1]) \
+          + [scan_wire_length $order $positions] }]
+        if { $best_wire < 0 || $wire < $best_wire } {
+          set best_wire $wire
+          set best_order $order
+        }
+      }
+    }
+    lappend members {*}$best_order
+    set anchor [dict get $positions [lindex $best_order end]]
+  }
+
   # Move the last flop that is no first stage to the end.
   set tail [expr { [llength $members] - 1 }]
   while { $tail >= 0 && [dict exists $first_stages [lindex $members $tail]] } {
@@ -425,7 +467,7 @@ dict for {chain members} $chains {
   set length [llength $members]
   incr total $length
   set wire [expr { [scan_wire_length $members $positions] / double([$block getDbUnitsPerMicron]) }]
-  puts [format "Scan stitch: chain %2d  %-4s  %5d flops  %6.0f um  %s to %s" $chain $domain $length \
-    $wire [[lindex $members 0] getName] [$end_flop getName]]
+  puts [format "Scan stitch: chain %2d  %-4s  %5d flops  %3d branches  %6.0f um  %s to %s" $chain $domain $length \
+    [dict size $runs] $wire [[lindex $members 0] getName] [$end_flop getName]]
 }
 puts "Scan stitch: $total flops in [dict size $chains] chains"
