@@ -129,10 +129,41 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (router), 0 (deck, sampled)
      - 27,737
      - 5,596
+   * - 14
+     - 64ef8a1 (stitching), from f15e535
+     - global route (one run per clock branch in each chain)
+     - +19.9
+     - 0
+     - +17.9 (SS), +6.0 (FF)
+     - 0
+     - not run
+     - 27,737
+     - 5,393
+   * - 15
+     - f15e535 and a trial hook
+     - global route (chains cut at branch boundaries)
+     - +23.3
+     - 0
+     - +13.7 (SS), +9.6 (FF)
+     - 0
+     - not run
+     - 27,737
+     - 5,414
+   * - 16
+     - f15e535 and a trial hook
+     - global route (run 15 and a restitch by leaf after the tree)
+     - +19.7
+     - 0
+     - +13.7 (SS), +9.5 (FF)
+     - 0
+     - not run
+     - 27,737
+     - 5,405
 
-Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 and later give
+Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12 and 17 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
-final database. Timing at global
+final database. Runs 14 to 16 stop at global routing and give the flow's own timing there, with estimated
+parasitics, and their area is the cell area after global routing. Timing at global
 placement uses ideal clocks and wires estimated from the placement. Hold is at the bank inputs
 before the clock tree, whose 30 ps early bank clock removes it (see run 01). Cells are the synthesized count (sign-off's ``synth_cells`` from run 09 on, which reads 18 fewer than the flow's
 count of 27,755); placement adds buffers and taps (28,258 instances at run 03, 34,273 at run 09).
@@ -153,3 +184,4 @@ Records
    run09_make_signoff
    run10_eco
    run11_bank_grid_halo
+   run14_scan_hop_hold
