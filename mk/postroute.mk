@@ -9,9 +9,11 @@ REPAIR_HOLD_MARGIN ?= 5
 REPAIR_CLOCK_SLEW ?= 57
 # Setup slack that a cell keeps at every corner to be swapped to a slower threshold voltage for hold.
 REPAIR_SWAP_SETUP ?= 30
-# Adding cells needs routing on the routed design, which stopped with DRT-1231 in run 10, so the repair stops after
-# the threshold-voltage swaps.
+# Adding cells needs detailed routing on the routed design, whose first pass covers the whole die (about an hour at
+# four threads), so by default the repair stops after the threshold-voltage swaps.
 REPAIR_ADD_CELLS ?= 0
+# With 0, the repair reads the parasitics that an earlier extraction left in $(REPAIR_DIR)/signoff.
+REPAIR_EXTRACT ?= 1
 # The typical corner joins the session so that the report shows it too. Its Liberty is the platform's TT set with
 # the same threshold voltages as the other two, and the macros' single view.
 REPAIR_CORNERS := slow typ fast
@@ -21,7 +23,7 @@ REPAIR_CORNERS := slow typ fast
 postroute-parasitics:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
 
-postroute-repair: postroute-parasitics | flow-home
+postroute-repair: $(if $(filter 1,$(REPAIR_EXTRACT)),postroute-parasitics) | flow-home
 	mkdir -p $(REPAIR_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/
 	$(ORFS) FLOW_VARIANT=postroute run RUN_SCRIPT=flow/scripts/postroute_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \

@@ -45,17 +45,6 @@ report_corners "Timing of the routed design with sign-off's parasitics, before t
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 
-# Cells as they stand before repair: an instance that is new or has another size afterwards was changed. A swap of
-# threshold voltage alone keeps the footprint and the wires.
-proc footprint { master } {
-  regsub {_(SL|L|R)$} $master {} stem
-  return $stem
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
 # CLOCK EDGES
 # Sign-off bounds the slew at every register and bank clock pin at the typical corner. A clock buffer that drives
 # such a pin with a slower edge than REPAIR_CLOCK_SLEW (ps, at typical, a margin under the limit) takes the next
@@ -167,9 +156,8 @@ if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 
   exit
 }
 
-# New cells need detailed routing on the routed design, which stopped with DRT-1231 (a pin without access point,
-# on a net that the repair had not touched) after 80 minutes in run 10. Until that is solved the repair stops here, with
-# what the swaps leave.
+# New and larger cells need legalization and detailed routing on the routed design, which takes about an hour on
+# this block, so they come only with REPAIR_ADD_CELLS = 1.
 if { !$::env(REPAIR_ADD_CELLS) } {
   puts "Repair: cells are not added (REPAIR_ADD_CELLS = 0); what the swaps leave stands"
   report_checks -path_delay min -group_path_count 10 -format end
@@ -178,10 +166,8 @@ if { !$::env(REPAIR_ADD_CELLS) } {
   exit
 }
 
-remove_fillers
-# The flow's routing layers and global-route adjustments, as in its global-route step.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
+source [file join [file dirname [info script]] incremental_route.tcl]
+incremental_route_begin
 
 set upsized 0
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -230,60 +216,12 @@ if { [sta::endpoint_violation_count max] > 0 } {
 }
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
-set changed {}
-set changed_names [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters_before $name]
-    || [footprint [dict get $masters_before $name]] != [footprint [[$inst getMaster] getName]] } {
-    lappend changed $inst
-    dict set changed_names $name 1
-  }
-}
-puts "Repair: [llength $changed] instances new or resized, which are placed and routed again"
-
-# Only the new and resized cells move in legalization: every other placed cell is locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $changed_names [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Nets with a changed or moved pin lose their wires and are routed again.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set unrouted 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
-puts "Repair: [dict size $nets] nets touched, $unrouted of them unrouted"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+incremental_route_finish 5_4_repair
+write_db $::env(REPAIR_OUT_ODB)
 
 # The flow's own extraction, one set for every corner, for this report only; sign-off extracts the result again.
+# The database is written first, because extract_parasitics encodes the wires anew and loses shapes (run 13: on the
+# platform's gcd design it left 2,264 of 12,590 wire entries and 5,843 routing violations where there were 5).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_corners "Timing after the repair (the flow's extraction at every corner, not sign-off's):"
-write_db $::env(REPAIR_OUT_ODB)
