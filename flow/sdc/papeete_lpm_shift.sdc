@@ -72,14 +72,9 @@ set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-# scan_en also enables the ring clock's scan flops, so it is timed against both clocks. Each clock's registers see it
-# as their own input and not as a crossing, so the bound between the clocks does not apply to it.
+# scan_en also enables the ring clock's scan flops, so it is timed against both clocks.
 set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-# scan_en seen by ring registers against the core clock
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# scan_en seen by core registers against the ring clock
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
@@ -95,13 +90,12 @@ set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}
 # No hold check on asynchronous resets
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# CORE TO RING CROSSING
-# The request and acknowledge pass two-flop synchronizers and the payload is held stable while the request is high,
-# so each path between the clocks only needs a bound well inside one ring cycle of synchronizer settling.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Ring to core crossing, bounded
-set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# No hold check between asynchronous clocks
+# CORE AND RING CLOCKS
+# The tester drives both clocks in phase from one source at the test period, so the paths between them, scan_en's
+# into the other clock's registers among them, are timed for setup as synchronous at that period. Mode func bounds
+# the crossings at speed. Their hold is not checked here, because the ring registers are clocked about 250 ps
+# ahead of the core ones and every crossing lands in a synchronizer, whose captured bit the tester masks.
+# No hold check between the clocks, whose crossings pass synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# No hold check between asynchronous clocks
+# No hold check between the clocks, whose crossings pass synchronizers
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
