@@ -129,6 +129,26 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (router), 0 (deck, sampled)
      - 27,737
      - 5,596
+   * - 12
+     - f15e535, sign-off of dd59e5e
+     - GDS, post-route repair, whole sign-off run, own checks
+     - +51.1
+     - 0
+     - +9.2 (SS), +4.0 (FF)
+     - 0
+     - 0 (router), 0 (deck, sampled)
+     - 27,737
+     - 5,597
+   * - 13
+     - f15e535 and the cell tier, on run 11's database
+     - post-route repair with 11 added cells, routed locally; timing and routing checks
+     - +60.0
+     - 0
+     - +6.5 (SS), +5.0 (FF)
+     - 0
+     - 0 (router)
+     - 27,737
+     - not read
    * - 14
      - 64ef8a1 (stitching), from f15e535
      - global route (one run per clock branch in each chain)
@@ -184,4 +204,6 @@ Records
    run09_make_signoff
    run10_eco
    run11_bank_grid_halo
+   run12_closure
+   run13_local_routing
    run14_scan_hop_hold
