@@ -153,7 +153,7 @@ Clocks and resets
      - The same in the ring domain
    * - scan
      - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``; chains 0 to 15
-       core by location, chain 16 ring
+       core by location and clock branch, chain 16 ring
 
 ASAP7 scan flops have no asynchronous reset, so only the reset synchronizers
 see the raw pin and the rest of each domain enters and leaves reset on one
@@ -300,17 +300,39 @@ Repair on the routed design
 ---------------------------
 
 The flow repairs hold and setup with estimated parasitics, which sign-off's
-extraction does not match path for path. After routing, ``make eco`` extracts
-the routed design with ``signoff run --only parasitics`` and times it with that
-SPEF at SS, TT and FF in the project's constraints. It then swaps threshold
-voltages, which keeps every footprint and wire: a clock buffer that gives a
-clock pin an edge over 57 ps at TT goes to SLVT, and the data cells of a path
-that misses hold go one step slower while they keep 30 ps of setup. A further
-step can give what is left larger clock buffers and ``repair_timing`` (5 ps
-hold margin), legalizing only those cells and routing their nets again, but
-it is off by default because routing on the routed design stopped with
-DRT-1231 in run 10. ``make postroute-repair`` runs the repair, and its result
-is the variant ``postroute``, which sign-off reads.
+extraction does not match path for path. The first register of a scan chain
+can be clocked 30 ps or more after the mean arrival that the scan inputs'
+budget counts from, and extraction found about 15 ps less hold there than the
+estimate (run 11), so the flow's constraints ask 25 ps more hold on the scan
+inputs than sign-off does (run 12: +22 ps or more at every corner).
+
+After routing, ``make postroute-repair`` extracts the routed design with
+``signoff run --only parasitics`` and times it with that SPEF at SS, TT and FF
+in the project's constraints. It then swaps threshold voltages, which keeps
+every footprint and wire: a clock buffer that gives a clock pin an edge over
+57 ps at TT goes to SLVT, and the data cells of a path that misses hold go one
+step slower while they keep 30 ps of setup. With ``REPAIR_ADD_CELLS=1`` it
+also adds delay cells and larger clock buffers for what is left and routes
+them locally (``flow/scripts/incremental_route.tcl``, run 13): only the new
+and resized cells are legalized, only the nets whose pins changed lose their
+wires, and detailed routing repairs only around its markers. The step is off
+by default because the router's first pass still takes about 30 minutes at
+four threads. Its result is the variant ``postroute``, which sign-off reads.
+
+Scan chains
+-----------
+
+The flops are swapped for scan flops after the floorplan and stitched after
+global placement. Each core chain takes the flops nearest one stretch of the
+path through the node banks in level order, and chain 16 takes the ring
+domain. Within a chain, the flops of one clock gate's branch are stitched in
+one run, and the runs follow their mean place along a serpentine. A hop
+between two branches carries the early and late derates of both branches below
+their common buffer, about 14 ps of hold at FF, and such hops took most of the
+4,100 hold buffers before (runs 11 and 14). A chain never ends on a
+synchronizer's first stage. ``scan_en`` is held low in mode ``func`` and left
+free in mode ``shift``, where its tree into every scan enable and clock-gate
+test enable is timed against both clocks at the test period.
 
 Poison revision
 ---------------
