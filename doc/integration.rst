@@ -567,20 +567,25 @@ The tester must:
   run 11 latencies above);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
+- drive both clocks in phase from one source in mode ``shift``. The
+  constraints of that mode (from c3f3393) time the paths between the clocks
+  for setup as synchronous at 10 ns, and not for hold, because the ring
+  registers are clocked about 250 ps ahead of the core ones;
 - capture at 100 MHz. Mode ``shift`` times capture at the test clock, and
-  at-speed capture is not timed. Paths between the two clocks carry only their
-  900 ps bound in this mode too, so captures across the ring unit's crossing
-  must be masked unless the clocks are pulsed one at a time.
+  at-speed capture is not timed. Captures across the ring unit's crossing
+  land in synchronizers and must be masked unless the clocks are pulsed one
+  at a time.
 
 The shift through all seventeen chains of the final netlist passed in run 11
 (730 cycles, none of the 4,529 checked bits wrong). That simulation held both
 resets low and ran ``ring_clk`` 2 ns behind ``core_clk``.
 
-Run 11 misses hold on two scan inputs against the 0 ps minimum, by 5.8 ps at
+Run 11 missed hold on two scan inputs against the 0 ps minimum, by 5.8 ps at
 SS and 2.5 ps at TT and FF (``scan_in[4]`` and ``scan_in[13]``), because the
 first flop of each of those chains is clocked 30 ps or more after the mean
-arrival. Until a run closes it, the chip must hold every ``scan_in`` at least
-6 ps past the mean arrival.
+arrival. The flow now repairs the scan inputs with 25 ps of extra margin, and
+run 12 has +46.9 ps at SS, +36.6 at TT and +22.1 at FF on them, so the chip
+may change every ``scan_in`` at the mean arrival.
 
 Revisions
 ---------
