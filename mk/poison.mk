@@ -19,3 +19,62 @@ poison-src:
 # FUNCTIONAL CHECKS OF THE POISON REVISION
 poison-test: poison-src
 	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage,mutants --out build/signoff/poison-test
+
+# POISON REVISION SYNTHESIS
+# The copy is synthesized with the base revision's settings, so that equivalence compares the ECO's layout with the
+# netlist of the changed RTL. Only the source files differ.
+POISON_VARIANT := poison
+POISON_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_VARIANT)
+POISON_VERILOG := $(addprefix $(POISON_SRC)/,rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: poison-synth
+
+poison-synth: poison-src | flow-home
+	rm -rf $(POISON_RESULTS)/1_* $(FLOW_WORK)/logs/asap7/papeete_lpm/$(POISON_VARIANT)/1_*
+	$(ORFS) FLOW_VARIANT=$(POISON_VARIANT) VERILOG_FILES="$(POISON_VERILOG)" synth
+
+# FUNCTIONAL ECO
+# flow/scripts/poison_eco.tcl edits the base revision's final database and routes what changed. Its result is the
+# fill stage of the variant poison, from which the flow's final report and GDS steps make the final design.
+POISON_START ?= $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
+POISON_ECO = $(ORFS) run RUN_SCRIPT=flow/scripts/poison_eco.tcl RUN_LOG_NAME_STEM=5_4_poison_eco \
+	ECO_IN_ODB=$(POISON_START)/6_final.odb
+
+.PHONY: poison-eco poison-logic
+
+poison-eco: | flow-home
+	mkdir -p $(POISON_RESULTS)
+	cp $(POISON_START)/5_route.sdc $(POISON_START)/6_1_fill.sdc $(POISON_RESULTS)/
+	$(POISON_ECO) FLOW_VARIANT=$(POISON_VARIANT) ECO_OUT_ODB=$(POISON_RESULTS)/6_1_fill.odb ECO_ROUTE=1
+	$(ORFS) FLOW_VARIANT=$(POISON_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# The same edits without legalization or routing, written straight as the final database of a scratch variant, so
+# that equivalence can be proved in minutes.
+POISON_LOGIC_VARIANT := poison_logic
+
+poison-logic: | flow-home
+	mkdir -p $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_LOGIC_VARIANT)
+	$(POISON_ECO) FLOW_VARIANT=$(POISON_LOGIC_VARIANT) ECO_ROUTE=0 \
+	  ECO_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_LOGIC_VARIANT)/6_final.odb
+	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only equiv -D variant=$(POISON_LOGIC_VARIANT) \
+	  --out build/signoff/poison-logic
+
+# SIGN-OFF OF THE POISON REVISION
+# The whole sign-off with the poison configuration and the project's own checks on the revision's final database.
+# It reads what poison-synth and poison-eco wrote and runs no flow stage. Every check runs even after another has
+# failed, and the target fails if any of them failed.
+POISON_FINAL_ODB = $(POISON_RESULTS)/6_final.odb
+POISON_CHECKS := signoff-run check-floorplan-final check-floorplan-selftest check-vt-final check-vt-selftest \
+	scan-sim scan-selftest four-state-final four-state-selftest
+
+.PHONY: poison-signoff
+
+poison-signoff: poison-src
+	@failed=""; \
+	for check in $(POISON_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_CONFIG) FINAL_RESULTS=$(POISON_RESULTS) \
+	    PLACED_ODB=$(POISON_FINAL_ODB) SCAN_RESULTS=$(POISON_RESULTS) FOUR_STATE_RESULTS=$(POISON_RESULTS) \
+	    SCAN_DIR=build/scan/poison FOUR_STATE_DIR=build/four_state/poison || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make poison-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make poison-signoff: the sign-off run and every own check passed"

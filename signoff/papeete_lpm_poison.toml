@@ -3,11 +3,24 @@ design = "build/poison/src/design.json"
 patience = 4
 
 # The poison revision is the functional ECO on the signed-off base database. Its sources are the base sources with
-# the patches of eco/ applied to a copy (make poison-src), and its netlist for equivalence is that copy synthesized.
+# the patches of eco/ applied to a copy (make poison-src), and its netlist for equivalence is that copy synthesized
+# with the base settings (make poison-synth).
+[vars]
+variant = "poison"
+
 [files]
-synth = "build/poison/synth/papeete_lpm.v"
-odb = "build/flow/results/asap7/papeete_lpm/poison/6_final.odb"
-gds = "build/flow/results/asap7/papeete_lpm/poison/6_final.gds"
+synth = "build/flow/results/asap7/papeete_lpm/poison/1_2_yosys.v"
+odb = "build/flow/results/asap7/papeete_lpm/$variant/6_final.odb"
+gds = "build/flow/results/asap7/papeete_lpm/$variant/6_final.gds"
+
+# The ECO starts from the base revision's final database. Placement is not kept, since legalization may move start
+# cells, and the goal on cells_moved bounds the moves instead. M8, V8 and M9 carry only the power grid.
+[frozen]
+start = "build/flow/results/asap7/papeete_lpm/postroute/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+except = ["g_level*.u_level.poison_c*", "u_result.poisoned_*", "u_ring.poison_pending*", "u_ring.payload_poison*", "u_ring.status[4]*"]
+reason = "the new registers of the poison revision, each a sink added to an existing clock leaf net; no clock buffer or gate is added, moved or resized"
 
 [[goal]]
 figure = "cells_moved"
