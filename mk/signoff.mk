@@ -1,7 +1,7 @@
 # FULL SIGN-OFF
 # From an empty flow folder to GDS, the post-route repair (mk/postroute.mk), then the whole sign-off and the
 # project's own checks on the final design, which is the variant postroute. Every check runs even after another has
-# failed, and the target fails if any of them failed.
+# failed, and signoff-checks fails if any of them failed.
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorplan-selftest check-vt-final \
@@ -9,11 +9,21 @@ SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorp
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
 
+# The poison revision is the ECO on the base revision's final database. It is built and judged even when the base
+# revision's checks failed, and the target fails if either revision did.
 signoff:
-	rm -rf $(FLOW_WORK) $(REPAIR_DIR)
+	rm -rf $(FLOW_WORK) $(REPAIR_DIR) $(POISON_DIR)
 	$(MAKE) route
 	$(MAKE) postroute-repair
-	$(MAKE) signoff-checks
+	@failed=""; \
+	$(MAKE) signoff-checks || failed="$$failed base"; \
+	$(MAKE) handoff HANDOFF_PARASITICS=build/signoff/papeete_lpm || failed="$$failed base-handoff"; \
+	$(MAKE) poison-synth && $(MAKE) poison-eco || failed="$$failed poison-build"; \
+	$(MAKE) poison-signoff || failed="$$failed poison"; \
+	$(MAKE) handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=poison \
+	  HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison || failed="$$failed poison-handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both revisions passed"
 
 signoff-checks:
 	@failed=""; \
