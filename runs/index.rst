@@ -179,6 +179,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - 27,737
      - 5,405
+   * - 18
+     - 4b96cdf (ECO script), on run 11's database
+     - poison ECO edited, legalized, detailed routing stopped unconverged
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2,197 after the first pass
+     - not read
+     - not read
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12 and 17 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -207,3 +217,4 @@ Records
    run12_closure
    run13_local_routing
    run14_scan_hop_hold
+   run18_poison_eco_trial
