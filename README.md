@@ -69,7 +69,12 @@ which is the project's sign-off.
 | `make check-vt` | The SLVT share of the placed database |
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
 | `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
-| `make signoff` | From an empty `build/flow` to GDS, the post-route repair, then the whole `signoff run` (with `--record`) and the own checks on the final database: floorplan and scan (placed and final), SLVT share, scan shift on the final netlist, four-state reset on the final netlist, each with its run on a broken input |
+| `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison ECO on that database, its sign-off, own checks and views |
+| `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
+| `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
+| `make poison-synth`, `make poison-eco` | Synthesis of the changed RTL (variant `poison`), then `flow/scripts/poison_eco.tcl` on the base revision's final database: the changed next states, the new flops on existing clock leaves and scan chains, legalization and routing of what changed, fill, final report and GDS |
+| `make poison-logic` | The ECO's edits without routing in a scratch variant, and `signoff` equivalence against the changed RTL |
+| `make poison-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` and the own checks on the poison revision's final database |
 | `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
 
