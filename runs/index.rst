@@ -179,6 +179,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - 27,737
      - 5,405
+   * - 17
+     - 64ef8a1, sign-off of c3f3393
+     - GDS, post-route repair, whole sign-off run (SIGNOFF PASS), own checks
+     - +43.8
+     - 0
+     - +11.3 (SS), +5.0 (FF)
+     - 0
+     - 0 (router), 0 (deck, sampled)
+     - 27,737
+     - 5,393
    * - 18
      - 4b96cdf (ECO script), on run 11's database
      - poison ECO edited, legalized, detailed routing stopped unconverged
@@ -217,4 +227,5 @@ Records
    run12_closure
    run13_local_routing
    run14_scan_hop_hold
+   run17_signoff_pass
    run18_poison_eco_trial

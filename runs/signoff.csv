@@ -1,16 +1,16 @@
 name,figure,value
 papeete_lpm,bench_lost_lookup_slots,0
 papeete_lpm,bench_result_latency_cycles,53
-papeete_lpm,cell_area_um2,5597.44
+papeete_lpm,cell_area_um2,5392.53
 papeete_lpm,core_area_um2,56255.9
 papeete_lpm,die_area_um2,58342.4
-papeete_lpm,excepted_endpoints,24667
-papeete_lpm,exceptions,15
-papeete_lpm,hold_slack_ns,0.004034
+papeete_lpm,excepted_endpoints,8531
+papeete_lpm,exceptions,11
+papeete_lpm,hold_slack_ns,0.005035
 papeete_lpm,max_delays_ns,0.9
 papeete_lpm,period_ns,0.943
-papeete_lpm,power_mw,136.503
-papeete_lpm,setup_slack_ns,0.051057
+papeete_lpm,power_mw,136.309
+papeete_lpm,setup_slack_ns,0.043843
 papeete_lpm,synth_cells,27737
 papeete_lpm,timed_endpoints,42535
-papeete_lpm,wire_length_um,200702
+papeete_lpm,wire_length_um,205274

@@ -7,46 +7,46 @@ changes the tries by copy-on-write commits on an update port and learns through 
 be reused. A register ring at 250 MHz carries status, error counters and epochs. The block is hardened flat in ASAP7 at
 943 ps (1.06 GHz) as an L-shaped macro whose northeast quarter is left to the packet buffer.
 
-![Final layout of run 12](runs/images/run12_layout.png)
+![Final layout of run 17](runs/images/run17_layout.png)
 
-The picture shows the final database of run 12: node banks and result banks in grey, flops in orange, other cells
+The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
 in blue. The notch is empty on every layer.
 
 ## Status
 
-The base revision is **not signed off yet**. The RTL is frozen (see the specification, RTL freeze). `make signoff`
-of f15e535 (run 12) went from a clean checkout to GDS, repaired the routed database, and ran the whole `signoff` in
-both modes and every own check. Every check passed but one: `constrained` in mode shift, where `scan_en`, now timed
-against both clocks, reached the other clock's scan enables without a bound. The constraints of c3f3393 time the
-paths between the two clocks as synchronous at the test period in mode shift, and passed `constrained`,
-`exceptions`, `sdc` and `slack` on run 12's database. Run 17, a whole `make signoff` with those constraints and the
-scan stitching by clock branch (runs 14 to 16), decides the sign-off. `signoff/pending` is empty.
+The base revision is **signed off**: `make signoff` in a clean clone of 64ef8a1, with the sign-off configuration
+and constraints of c3f3393 (run 17, see its record for what changed during the run), went from an empty build folder
+to GDS, repaired the routed database and gave `SIGNOFF PASS papeete_lpm` (27 checks passed; lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every own check passed on its final database.
+`signoff/pending` is empty. The RTL is frozen (see the specification, RTL freeze).
 
-The poison revision (the functional ECO) has its specification, design review, RTL and bench patches in `eco/`; its
-functional checks pass (`make poison-test`). Its layout ECO script is not finished, so it is not built or signed off.
+The poison revision (the functional ECO) has its specification, design review, RTL and bench patches in `eco/`, and
+its functional checks pass (`make poison-test`: 12 runs, coverage 100%, mutants 28 of 30 and 19 of 20). Its ECO script
+is proved equivalent to the changed RTL before routing (run 18), but its routing has not converged yet, so the poison
+revision is not built or signed off, and no release is made.
 
 | Target (from the requirements, and sign-off's own bars) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps, setup at SS with 5% OCV, mode func | +51.1 ps at SS, +151.2 at TT, +184.0 at FF | run 12 |
-| Scan shift at 100 MHz, setup, mode shift | +304.4 ps at SS, +482.7 at TT, +575.3 at FF | run 12 |
-| Hold at every corner, both modes | +9.2 ps at SS, +6.5 at TT, +4.0 at FF (the same in func and shift) | run 12 |
-| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above; ring paths have over 1.5 ns | run 12 |
-| Lookup input 425 ps, result output 380 ps, update and completion 470 ps, ring 1.8 ns each way | set as input and output delays from the mean clock arrival in both modes' constraints; `signoff` sdc passed (no budget easier than the specification's) and every path meets them | run 12 |
-| Port registers near the mean clock arrival, sign-off's 47.15 ps for `core_clk` | 21.5 ps at SS, none of 269 over | run 12 |
-| Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | run 12 |
-| One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | run 12 |
+| Core clock 943 ps, setup at SS with 5% OCV, mode func | +43.8 ps at SS, +180.0 at TT, +245.2 at FF | run 17 |
+| Scan shift at 100 MHz, setup, mode shift (capture and the `scan_en` tree included) | +818.7 ps at SS, +845.8 at TT, +859.2 at FF | run 17 |
+| Hold at every corner, both modes | +11.3 ps at SS, +9.3 at TT, +5.0 at FF (the same in func and shift) | run 17 |
+| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | run 17 |
+| Lookup input 425 ps, result output 380 ps, update and completion 470 ps, ring 1.8 ns each way | set as input and output delays from the mean clock arrival in both modes' constraints; `signoff` sdc passed (no budget easier than the specification's) and every path meets them | run 17 |
+| Port registers near the mean clock arrival, sign-off's 47.15 ps for `core_clk` | 25.1 ps at SS, none of 271 over | run 17 |
+| Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | run 17 |
+| One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | run 17 |
 | 3 cycles per level | 3 by construction (R, C, D) | RTL |
-| SLVT at most 32% of cells | 7.8% of 34,282 cells on the final database (`make check-vt-final`) | run 12 |
-| Outline L, about 1.3:1, 53% start, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um² (goal at most 58,343) | run 12 |
-| Utilization over the L | 52.6% of the L's 43,757 um² at placement (own floorplan check) | run 12 |
-| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch on the final database | run 12 |
-| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7, supply pins on M9 | run 12 |
-| Static IR drop at most 3% per rail | 1.18% on VDD (7.46 mV), 1.49% on VSS (9.39 mV), at 136.5 mW | run 12 |
-| DRC | 0 violations after detailed routing; the deck found no error beyond a stock block's (124 of 616 windows, as `signoff` samples them) | run 12 |
-| LVS | passed: 0 opens, 0 shorts, every port labelled (the kit has no LVS deck; `signoff` traces metal to the cell pins) | run 12 |
-| Antennas | not judged: the kit has no antenna rules | run 12 |
-| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 46.0 ps, none over | run 12 |
-| Size about 50,000 cells | 27,737 cells at synthesis with `LEVELS` = 16, the largest allowed; 34,282 placed | run 12 |
+| SLVT at most 32% of cells | 8.3% of 32,321 cells on the final database (`make check-vt-final`) | run 17 |
+| Outline L, about 1.3:1, 53% start, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um² (goal at most 58,343) | run 17 |
+| Utilization over the L | 52.6% of the L's 43,757 um² at placement (own floorplan check) | run 17 |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch on the final database | run 17 |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7, supply pins on M9 | run 17 |
+| Static IR drop at most 3% per rail | 1.04% on VDD (6.53 mV), 1.15% on VSS (7.25 mV), at 136.3 mW | run 17 |
+| DRC | 0 violations after detailed routing; the deck found no error beyond a stock block's (124 of 616 windows, as `signoff` samples them) | run 17 |
+| LVS | passed: 0 opens, 0 shorts, every port labelled (the kit has no LVS deck; `signoff` traces metal to the cell pins) | run 17 |
+| Antennas | not judged: the kit has no antenna rules | run 17 |
+| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 38.1 ps, none over | run 17 |
+| Size about 50,000 cells | 27,737 cells at synthesis with `LEVELS` = 16, the largest allowed; 32,321 placed | run 17 |
 
 The banks' Liberty views are typical only, so timing through the banks, power and IR drop are estimates.
 
