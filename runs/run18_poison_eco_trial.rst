@@ -65,3 +65,37 @@ for each level, shared by that level's new gates) would cut them; this was not t
 
 Not run: detailed routing to the end, the final report and GDS, and the whole sign-off of the poison revision
 (timing, DRC, LVS, power, IR, gate-level runs, mutants and coverage on the netlist).
+
+Run 19: the same ECO on run 12's database with the current routing library
+--------------------------------------------------------------------------
+
+``make poison-src poison-synth poison-eco NUM_CORES=4`` in a clone of e1d1f66, on run 12's final database (the base
+revision before the stitching by clock branch), with the library of 8f0e5b0. The edit was the same (237 cells, 129
+new next states, 235 cells moved by at most 9.6 um, 340 nets without their wires), and the router kept the
+double-spacing rule off on the 240 clock nets that kept their wires::
+
+    Incremental route: non-default rules off on 240 nets that keep their wires
+    [INFO DRT-0199]   Number of violations = 1383.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 19
+   * - first pass, four threads
+     - 52 min
+     - 22 min
+   * - violations after it
+     - 2,197
+     - 1,383
+   * - of them metal spacing on M1 / M2
+     - 292 / 543
+     - 0 / 23
+   * - shorts on M2 / M3
+     - 267 / 203
+     - 257 / 214
+
+What is left is shorts and end-of-line keep-outs on M2 and M3 around the 340 rerouted nets. The first repair step
+was at 50% with 1,049 violations when this record was written, and the run ends with the session, so its end is
+not known. Run 17's database, which is the signed-off base revision, has not been edited yet.
