@@ -199,6 +199,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 2,197 after the first pass
      - not read
      - not read
+   * - 19
+     - e1d1f66 (ECO script and routing library), on run 12's database
+     - poison ECO edited, legalized, detailed routing unfinished at the end of the session
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,383 after the first pass
+     - not read
+     - not read
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12 and 17 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
