@@ -8,8 +8,8 @@ reset pin per clock domain and seventeen scan chains, and takes its supply
 through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
-The block is not signed off yet. Its latest full sign-off run (run 11) passed
-every check but ``slack``, which fails on hold at two scan inputs (see Scan).
+The base revision is signed off by run 17 (``SIGNOFF PASS``, every own check
+passed). The poison revision is not built yet.
 Every figure below names the run that measured it, and a later run replaces
 the figure in its table.
 
@@ -210,21 +210,21 @@ its grid, from its supply to the block's M9 pins.
      - ``VSS``
      - Run
    * - Static drop inside the block
-     - 1.18% (7.46 mV)
-     - 1.49% (9.40 mV)
-     - run 11
+     - 1.04% (6.53 mV)
+     - 1.15% (7.25 mV)
+     - run 17
    * - Left for the chip grid to the block's pins
-     - 1.82% (11.44 mV)
-     - 1.51% (9.50 mV)
-     - run 11
+     - 1.96% (12.37 mV)
+     - 1.85% (11.65 mV)
+     - run 17
    * - Block power, of which the banks
-     - 136.5 mW, 112.0 mW
+     - 136.3 mW, 112.0 mW
      -
-     - run 11
+     - run 17
    * - Block current at 0.63 V
-     - 216.7 mA
+     - 216.3 mA
      -
-     - run 11
+     - run 17
 
 Power and drop are estimates (see Estimates). The grid was sized for the
 specification's 83 mW, and it met the limit at the larger figure that
@@ -258,7 +258,7 @@ bounded to 900 ps and have no hold check.
 Both clocks need a propagated tree on the chip up to the block's clock pins,
 and the block's own tree takes them from there. The table gives the insertion
 delay from each clock pin to the block's registers. We measured it read-only
-on run 11's final database, one session per corner, with sign-off's Liberty
+on run 17's final database, one session per corner, with sign-off's Liberty
 files, sign-off's extracted SPEF of that database and the constraints of mode
 ``func`` as sign-off reads them. Each register's latency is taken midway
 between its early and late arrival, as sign-off does, and the early minimum and
@@ -280,76 +280,76 @@ its slew, and its own delay is not part of the figures.
      - Run
    * - ``core_clk``, 7,570 registers
      - SS
-     - 376.1
-     - 404.9
-     - 431.5
-     - 453.2
-     - 485.1
-     - run 11
+     - 356.8
+     - 383.9
+     - 433.5
+     - 457.9
+     - 490.5
+     - run 17
    * -
      - TT
-     - 281.3
-     - 302.2
-     - 319.5
-     - 334.9
-     - 357.7
-     - run 11
+     - 266.9
+     - 286.8
+     - 321.2
+     - 337.0
+     - 360.3
+     - run 17
    * -
      - FF
-     - 224.3
-     - 240.0
-     - 255.7
-     - 267.9
-     - 286.4
-     - run 11
+     - 215.9
+     - 231.7
+     - 257.1
+     - 268.1
+     - 286.0
+     - run 17
    * - ``ring_clk``, 311 registers
      - SS
-     - 135.3
-     - 148.0
-     - 176.5
-     - 190.2
-     - 206.8
-     - run 11
+     - 135.5
+     - 148.4
+     - 175.8
+     - 189.4
+     - 206.0
+     - run 17
    * -
      - TT
-     - 97.9
-     - 106.6
-     - 128.2
-     - 138.9
-     - 150.5
-     - run 11
+     - 98.1
+     - 106.9
+     - 127.5
+     - 138.0
+     - 149.5
+     - run 17
    * -
      - FF
-     - 77.0
-     - 83.4
-     - 101.2
-     - 110.4
-     - 119.2
-     - run 11
+     - 77.1
+     - 83.6
+     - 100.5
+     - 109.4
+     - 118.1
+     - run 17
    * - ``core_clk``, 18 bank clock pins
      - SS
      -
-     - 371.2
+     - 360.5
      -
-     - 413.6
+     - 407.1
      -
-     - run 11
+     - run 17
    * -
      - TT
      -
-     - 277.8
+     - 270.8
      -
-     - 304.1
+     - 303.2
      -
-     - run 11
+     - run 17
    * -
      - FF
      -
-     - 224.2
+     - 219.6
      -
-     - 241.5
+     - 244.5
      -
-     - run 11
+     - run 17
 
 The bank clock pins are early on purpose (see the specification, Clock tree).
 
@@ -378,13 +378,13 @@ each clock.
      - SS
      - Run
    * - ``core_clk`` (at most 47.15 ps)
-     - 269
-     - 21.6 ps
-     - run 11
+     - 271
+     - 25.1 ps
+     - run 17
    * - ``ring_clk`` (at most 200 ps)
      - 96
-     - 28.6 ps
-     - run 11
+     - 27.4 ps
+     - run 17
 
 Port budgets
 ------------
@@ -476,7 +476,7 @@ cells 10%.
 
 The time left inside the block is the period less the budget and the setup
 uncertainty (see the specification, Timing budget). Sign-off's worst setup
-slack in run 11 was +59.8 ps at SS, on ``lk_valid`` into a clock gate's
+slack in run 17 was +43.8 ps at SS, on ``lk_valid`` into a clock gate's
 enable.
 
 Resets
