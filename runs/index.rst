@@ -201,14 +201,14 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not read
    * - 19
      - e1d1f66 (ECO script and routing library), on run 12's database
-     - poison ECO edited, legalized, detailed routing unfinished at the end of the session
-     - not timed
-     - not timed
-     - not timed
+     - poison ECO routed to GDS (0 violations); partial sign-off (frozen, equiv, slack, routing, clocks passed)
+     - +27.2
      - 0
-     - 1,383 after the first pass
+     - +9.6 (SS), +3.8 (FF)
+     - 0
+     - 0 (router)
      - not read
-     - not read
+     - 5,630
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12 and 17 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the

@@ -96,6 +96,44 @@ double-spacing rule off on the 240 clock nets that kept their wires::
      - 267 / 203
      - 257 / 214
 
-What is left is shorts and end-of-line keep-outs on M2 and M3 around the 340 rerouted nets. The first repair step
-was at 50% with 1,049 violations when this record was written, and the run ends with the session, so its end is
-not known. Run 17's database, which is the signed-off base revision, has not been edited yet.
+The repair steps after the first pass then converged::
+
+    Incremental route: pass 1 step incremental, 1383 violations, 1319 s
+    Incremental route: pass 1 step 1, 513 violations, 2314 s
+    Incremental route: pass 1 step 2, 23 violations, 250 s
+    Incremental route: pass 1 step 3, 2 violations, 6 s
+    Incremental route: pass 1 step 4, 0 violations, 109 s
+    Incremental route: 1436 nets routed anew or changed by detailed routing, 0 violations left
+
+Detailed routing took 76 minutes at four threads, the whole ECO stage with synthesis, final report and GDS 83.
+``signoff run signoff/papeete_lpm_poison.toml --only frozen,equiv,routing,slack,goals,placement,clocks`` on the
+result (its ``[frozen]`` start is run 12's final database here) passed placement, slack (36 of 36), frozen (0 changes
+to ports, pins, pin order, outline, clock tree beyond the 22 listed flops, M8, V8 and M9), equiv (6 of 6), clocks
+and routing. ``goals`` failed only because this partial run measured no bench figures; ``cells_moved`` passed at 0
+of at most 300. The shift through all 17 chains of its netlist passed (7,903 flops, 734 shift cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 (base)
+     - Run 19 (poison ECO on it)
+   * - setup, mode func, SS / TT / FF
+     - +51.1 / +151.2 / +184.0 ps
+     - +27.2 / +151.7 / +184.8 ps
+   * - hold, mode func, SS / TT / FF
+     - +9.2 / +6.5 / +4.0 ps
+     - +9.6 / +7.0 / +3.8 ps
+   * - cells added / removed / resized / moved
+     -
+     - 237 / 0 / 0 / 0
+   * - nets rerouted (sign-off's count)
+     -
+     - 1,539
+   * - cell area
+     - 5,597.4 um²
+     - 5,630.3 um²
+
+Not run on it: the rest of the sign-off (bench, gate-level runs, coverage, mutants on the netlist, DRC, LVS, power,
+IR drop, crossings, electrical, constraints), the four-state run and a picture of the changed area. The signed-off
+base database is run 17's, which differs from run 12's in its scan stitching, so the ECO must run again on it.
