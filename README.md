@@ -22,8 +22,9 @@ rebuilt, levels, faults and record not applicable), and every own check passed o
 
 The poison revision (the functional ECO) has its specification, design review, RTL and bench patches in `eco/`, and
 its functional checks pass (`make poison-test`: 12 runs, coverage 100%, mutants 28 of 30 and 19 of 20). Its ECO script
-is proved equivalent to the changed RTL before routing (run 18), but its routing has not converged yet, so the poison
-revision is not built or signed off, and no release is made.
+adds 237 cells and routes them locally: on run 12's database (run 19) it reached 0 routing violations with no start
+cell moved, and frozen, equivalence, slack, clocks and routing passed. It has not yet run on run 17's signed-off
+database, and the poison revision's whole sign-off has not been run, so it is not signed off and no release is made.
 
 | Target (from the requirements, and sign-off's own bars) | Measured | Run |
 |---|---|---|
