@@ -7,8 +7,10 @@ through it and reported only faults that they could show. A second set of
 cases came later from a reading of the plan and the requirements (S1), and our own
 work found a few more (W1 to W3). Each fault
 below has the fix that the plan or the design took and the test or run that
-covers it. Testbench runs are named by their plusargs (see the verification
-note), and layout runs by their record under ``runs/``.
+covers it. Figures in a failing case are estimates from the plan, and
+measured figures in the last column name their run. Testbench runs are named
+by their plusargs (see the verification note), and layout runs by their record
+under ``runs/``.
 
 .. list-table::
    :header-rows: 1

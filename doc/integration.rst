@@ -216,7 +216,7 @@ its grid, from its supply to the block's M9 pins.
    * - Left for the chip grid to the block's pins
      - 1.96% (12.37 mV)
      - 1.85% (11.65 mV)
-     - run 17
+     - derived from run 17
    * - Block power, of which the banks
      - 136.3 mW, 112.0 mW
      -
@@ -224,7 +224,7 @@ its grid, from its supply to the block's M9 pins.
    * - Block current at 0.63 V
      - 216.3 mA
      -
-     - run 17
+     - derived from run 17
 
 Power and drop are estimates (see Estimates). The grid was sized for the
 specification's 83 mW, and it met the limit at the larger figure that
@@ -405,7 +405,7 @@ cells 10%.
      - Dir
      - Clock
      - ``func``, max (ps)
-     - Left inside the block at SS (ps)
+     - Left inside the block at SS, derived (ps)
      - ``shift``, max (ps)
    * - ``lk_valid``, ``lk_key``, ``lk_map``, ``lk_tag``
      - in
@@ -560,17 +560,17 @@ generated from the final netlist, which gives each flop's polarity.
 The tester must:
 
 - hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
-  474 shift cycles to load the longest chain;
+  474 shift cycles to load the longest chain (run 11);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
   the mean arrival. With both clocks in phase at the block's pins, this is
-  432 to 4,101 ps after their common rising edge at every corner (from the
-  run 11 latencies above);
+  432 to 4,101 ps after their common rising edge at every corner (derived
+  from run 11's latencies, while the table above gives run 17's);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
 - drive both clocks in phase from one source in mode ``shift``. The
   constraints of that mode (from c3f3393) time the paths between the clocks
   for setup as synchronous at 10 ns, and not for hold, because the ring
-  registers are clocked about 250 ps ahead of the core ones;
+  registers are clocked about 250 ps ahead of the core ones (run 12);
 - capture at 100 MHz. Mode ``shift`` times capture at the test clock, and
   at-speed capture is not timed. Captures across the ring unit's crossing
   land in synchronizers and must be masked unless the clocks are pulsed one
@@ -615,7 +615,7 @@ must be closed against the Liberty of the revision that it instantiates.
      - set by a poisoned read, cleared by a W1C, at the same ring edge as
        ``STATUS[1]`` and ``NODE_FAILED``
    * - Flops
-     - 7,881
+     - 7,881 (run 17)
      - 20 more (19 on ``core_clk``, 1 on ``ring_clk``), each in the chain of
        its own clock domain
    * - Views

@@ -102,7 +102,9 @@ Timing budget
 
 All figures are at SS, 0.63 V, 100 C, with 5% OCV and the uncertainties of
 the requirements. The fakeram views are typical only, so their delays carry
-10% instead of 5%, and figures that rest on them are estimates.
+10% instead of 5%, and figures that rest on them are estimates. The budgets
+below are derived from the period, the uncertainties and the Liberty views,
+not measured.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +219,8 @@ Clock tree
 ----------
 
 ``core_clk`` enters on the south edge at x = W/2 and feeds a root buffer, from which a
-trunk of four BUFx12 stages reaches ten taps: one in the channel of each
+trunk of BUFx12 stages (four in run 06, five on the floorplan of run 07 with
+its gaps between stacked banks) reaches ten taps: one in the channel of each
 street row (four in street A, two each in B and C), one in the result channel
 and one in the south band. The northwest band has no tap of its own, because
 its registers lie within 30 um of the top tap of street A. Every register and
@@ -291,8 +294,8 @@ round, the core M5 straps ended one rail short of the last cell row under and
 over each bank row, and that rail, fed only beyond the banks' ends, dropped
 20.5 mV (3.25%, run 09). With 1.5 um the worst drop is 1.18% on VDD and
 1.49% on VSS (run 11). The block's supply pins are the M9 straps.
-Signals route on M2 to M7. The grid is sized for 3% static drop at the total
-power: the cells (about 25 mW, half of it clock) plus 3 mW per node bank and
+Signals route on M2 to M7. The grid is sized for 3% static drop at the
+estimated total power: the cells (about 25 mW, half of it clock) plus 3 mW per node bank and
 5 mW per result bank, 83 mW in all, or 132 mA at 0.63 V. The 3% (18.9 mV) is
 split between the layers above M7 and those below.
 
@@ -317,7 +320,7 @@ them locally (``flow/scripts/incremental_route.tcl``, run 13): only the new
 and resized cells are legalized, only the nets whose pins changed lose their
 wires, and detailed routing repairs only around its markers. The step is off
 by default because the router's first pass still takes about 30 minutes at
-four threads. Its result is the variant ``postroute``, which sign-off reads.
+four threads (run 13). Its result is the variant ``postroute``, which sign-off reads.
 
 Scan chains
 -----------

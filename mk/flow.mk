@@ -1,8 +1,8 @@
 # PHYSICAL FLOW THROUGH GLOBAL PLACEMENT
-# OpenROAD-flow-scripts runs from the checkout root, so every path in flow/config.mk is relative to it.
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/papeete_lpm/base
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+# The flow runs from the checkout root, so every path in flow/config.mk is relative to it.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest flow-home
@@ -156,32 +156,9 @@ check-floorplan: | flow-home
 
 # A copy of the placed database with one bank moved into the notch and lk_valid moved to the north edge
 # must fail the check.
-define BAD_FLOORPLAN_TCL
-read_db $$::env(CHECK_ODB)
-set block [ord::get_db_block]
-set die [$$block getDieArea]
-foreach inst [$$block getInsts] {
-  if { [[$$inst getMaster] getName] == "fakeram_256x64" } {
-    break
-  }
-}
-$$inst setPlacementStatus PLACED
-$$inst setLocation [expr { [$$die xMax] * 3 / 4 }] [expr { [$$die yMax] * 3 / 4 }]
-$$inst setPlacementStatus LOCKED
-set pin [lindex [[$$block findBTerm lk_valid] getBPins] 0]
-set box [lindex [$$pin getBoxes] 0]
-set layer [$$box getTechLayer]
-odb::dbBox_destroy $$box
-set x [expr { [$$die xMax] / 4 }]
-odb::dbBox_create $$pin $$layer $$x [expr { [$$die yMax] - 48 }] [expr { $$x + 24 }] [$$die yMax]
-write_db $$::env(BAD_ODB)
-endef
-export BAD_FLOORPLAN_TCL
-
 check-floorplan-selftest: | flow-home
 	@mkdir -p $(FLOW_WORK)/selftest
-	@printf '%s\n' "$$BAD_FLOORPLAN_TCL" > $(FLOW_WORK)/selftest/bad_floorplan.tcl
-	$(ORFS) run RUN_SCRIPT=$(FLOW_WORK)/selftest/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
+	$(ORFS) run RUN_SCRIPT=tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
 	  CHECK_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_WORK)/selftest/bad.odb
 	@if $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_floorplan \
 	  CHECK_ODB=$(FLOW_WORK)/selftest/bad.odb > $(FLOW_WORK)/selftest/check.log 2>&1; then \

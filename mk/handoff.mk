@@ -1,13 +1,12 @@
 # HAND-OFF VIEWS
-# The views of one revision's final design go to build/handoff/REVISION. Another revision names its own database,
-# GDS and netlist, or its flow variant, and its own sign-off parasitics with HANDOFF_PARASITICS (a folder written by
-# signoff run --only parasitics --out) when the database lies outside the variant's results.
 HANDOFF_REVISION ?= base
 HANDOFF_VARIANT ?= postroute
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/papeete_lpm/$(HANDOFF_VARIANT)
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
+# A database outside the variant's results needs its own extraction, a folder written by
+# signoff run --only parasitics --out.
 HANDOFF_PARASITICS ?=
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)

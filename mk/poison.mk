@@ -1,9 +1,8 @@
 # POISON REVISION SOURCES
-# The base revision's sources stay frozen. The poison revision is a copy of them with every patch of eco/ applied in
-# name order. Its design description (eco/design.patch) names the copy's files and sets the bench's POISON_REVISION.
 POISON_DIR := build/poison
 POISON_SRC := $(POISON_DIR)/src
 POISON_CONFIG := signoff/papeete_lpm_poison.toml
+# Later patches build on earlier ones, so they are applied in name order.
 POISON_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: poison-src poison-test
@@ -78,3 +77,14 @@ poison-signoff: poison-src
 	done; \
 	if [ -n "$$failed" ]; then echo "make poison-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make poison-signoff: the sign-off run and every own check passed"
+
+# PICTURE OF THE CHANGE
+# Cells that the ECO added, moved or resized and every net whose wire changed, over the dimmed base layout.
+.PHONY: poison-picture
+
+poison-picture:
+	@mkdir -p $(IMAGE_DIR)
+	START_ODB=$(POISON_START)/6_final.odb ODB=$(POISON_FINAL_ODB) SHAPES=$(IMAGE_DIR)/poison_eco.shapes \
+	  openroad -no_init -exit scripts/eco_image.tcl > $(IMAGE_DIR)/poison_eco.log
+	grep '^ECO image' $(IMAGE_DIR)/poison_eco.log
+	klayout -zz -r scripts/layout_image.py -rd shapes=$(IMAGE_DIR)/poison_eco.shapes -rd image=$(IMAGE_DIR)/poison_eco.png

@@ -1,7 +1,4 @@
 # POST-ROUTE REPAIR
-# Sign-off extracts the routed base design, and flow/scripts/postroute_repair.tcl repairs what those parasitics show.
-# It writes the fill stage of the variant 'postroute', from which the flow's final report and GDS steps make the
-# final design that sign-off reads. A design with nothing to repair goes through unchanged.
 REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
 REPAIR_DIR := build/postroute
 REPAIR_HOLD_MARGIN ?= 5
@@ -23,6 +20,7 @@ REPAIR_CORNERS := slow typ fast
 postroute-parasitics:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
 
+# A design with nothing to repair is written unchanged, so sign-off always reads the variant postroute.
 postroute-repair: $(if $(filter 1,$(REPAIR_EXTRACT)),postroute-parasitics) | flow-home
 	mkdir -p $(REPAIR_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/

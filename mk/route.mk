@@ -1,5 +1,4 @@
 # CLOCK TREE AND ROUTING
-# Each continues from the placed database in $(FLOW_WORK).
 .PHONY: cts grt route
 
 cts: place $(FLOW_WORK)/cts.key

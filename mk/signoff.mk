@@ -1,7 +1,4 @@
 # FULL SIGN-OFF
-# From an empty flow folder to GDS, the post-route repair (mk/postroute.mk), then the whole sign-off and the
-# project's own checks on the final design, which is the variant postroute. Every check runs even after another has
-# failed, and signoff-checks fails if any of them failed.
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorplan-selftest check-vt-final \
@@ -25,6 +22,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions passed"
 
+# Every check runs even after another has failed.
 signoff-checks:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \

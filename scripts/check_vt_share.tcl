@@ -1,6 +1,6 @@
-# SLVT share of the standard cells of a database: openroad -no_init -exit with CHECK_ODB, and VT_LIMIT_PCT
-# (default 32, the requirements' bar) in the environment. Taps, fill, decap and macros are not counted.
 read_db $::env(CHECK_ODB)
+
+# The specification's limit, which the self-test lowers with VT_LIMIT_PCT
 set limit 32.0
 if {[info exists ::env(VT_LIMIT_PCT)]} {
   set limit $::env(VT_LIMIT_PCT)

@@ -1,7 +1,3 @@
-# Lists each GCell's routing load from the global-route guides of a database for scripts/layout_image.py:
-# openroad -no_init -exit with ODB and SHAPES in the environment. The load of a GCell is the largest share, over
-# the signal layers, of its tracks that guides cross. Blockages and the grid are not subtracted, so the figure
-# is a relative map, not the router's own capacity.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set unit [$block getDefUnits]
@@ -76,6 +72,8 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 
 # LOAD MAP
+# A GCell's load is the largest share, over the signal layers, of its tracks that guides cross. Blockages and the
+# grid are not subtracted, so the map is relative and not the router's own capacity.
 puts $out [box_line die {*}[[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] \
   [[$block getDieArea] yMax] $unit]
 set loads {}

@@ -1,8 +1,7 @@
-# Classes of the hold buffers in a database by the pins that they finally drive:
-# openroad -no_init -exit scripts/hold_classes.tcl with DB in the environment
 read_db $::env(DB)
 set block [ord::get_db_block]
 
+# Loads of a net, seen through any hold buffers that it drives
 proc final_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {

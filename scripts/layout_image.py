@@ -1,14 +1,14 @@
-# Draws the shapes listed by scripts/layout_image.tcl or scripts/congestion_map.tcl as a PNG:
-# klayout -zz -r scripts/layout_image.py -rd shapes=FILE -rd image=PNG
 import pya
 
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("layout")
 kinds = {"row": 1, "cell": 2, "flop": 3, "macro": 4, "die": 5,
-         "load0": 10, "load1": 11, "load2": 12, "load3": 13, "load4": 14, "outline": 15}
+         "load0": 10, "load1": 11, "load2": 12, "load3": 13, "load4": 14, "outline": 15,
+         "kept": 20, "wire": 21, "moved": 22, "resized": 23, "added": 24}
 layers = {kind: layout.layer(number, 0) for kind, number in kinds.items()}
 
+# shapes and image are set on the command line by klayout -rd.
 with open(shapes) as stream:
     for line in stream:
         kind, *numbers = line.split()
@@ -24,7 +24,9 @@ colours = {"row": (0x202a38, 0x202a38, 0), "cell": (0x4f8fd0, 0x4f8fd0, 0), "flo
            "macro": (0x909090, 0x404040, 0), "die": (0xffffff, 0x000000, 1),
            "load0": (0x102040, 0x102040, 0), "load1": (0x2060a0, 0x2060a0, 0), "load2": (0x40a040, 0x40a040, 0),
            "load3": (0xe0c020, 0xe0c020, 0), "load4": (0xe03020, 0xe03020, 0),
-           "outline": (0xc0c0c0, 0x000000, 1)}
+           "outline": (0xc0c0c0, 0x000000, 1),
+           "kept": (0x303848, 0x303848, 0), "wire": (0x40c0e0, 0x40c0e0, 0), "moved": (0xe0e020, 0xe0e020, 0),
+           "resized": (0x40e040, 0x40e040, 0), "added": (0xff3030, 0xff3030, 0)}
 for kind, number in kinds.items():
     frame, fill, hollow = colours[kind]
     properties = pya.LayerPropertiesNode()

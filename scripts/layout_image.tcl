@@ -1,5 +1,3 @@
-# Lists the shapes of a placed database for scripts/layout_image.py: openroad -no_init -exit with ODB and SHAPES
-# in the environment.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set unit [$block getDefUnits]

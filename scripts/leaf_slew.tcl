@@ -1,6 +1,4 @@
-# Slew at every register clock pin of a database at the slow corner, with parasitics from a fresh global route (or
-# from the placement without MEASURE_GRT): make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk run
-# RUN_SCRIPT=scripts/leaf_slew.tcl MEASURE_ODB=... PROJECT_SDC_FILE=flow/sdc/papeete_lpm_func.sdc [MEASURE_GRT=1]
+# SCRIPTS_DIR and PLATFORM_DIR come from the flow's make run target, which this script needs.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MEASURE_ODB)

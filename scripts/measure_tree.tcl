@@ -1,5 +1,4 @@
-# Clock-tree figures of a database after the tree step, read the same way for the stock tree and the trunk:
-# make ... run RUN_SCRIPT=scripts/measure_tree.tcl MEASURE_ODB=... PROJECT_SDC_FILE=... [MEASURE_GLOBAL_ROUTE=1]
+# SCRIPTS_DIR and PLATFORM_DIR come from the flow's make run target, which this script needs.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MEASURE_ODB)

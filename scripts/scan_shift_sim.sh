@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: scan_shift_sim.sh NETLIST.v|DATABASE.odb [WORK_DIR]
 set -euo pipefail
 
 design=$1

@@ -1,5 +1,3 @@
-# Worst setup and hold path of each mode and corner of a sign-off report, as a reStructuredText table:
-# python3 scripts/slack_table.py build/signoff/papeete_lpm/report.json
 import json
 import sys
 

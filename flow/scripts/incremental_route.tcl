@@ -1,8 +1,3 @@
-# INCREMENTAL ROUTING ON A ROUTED DATABASE
-# incremental_route_begin goes ahead of the edits and incremental_route_finish after them. Between the two, cells
-# may be added, resized, moved or removed and pins connected to other nets. Only new and resized cells are legalized,
-# and only the nets whose pins changed or moved lose their wires.
-
 proc incremental_route_footprint { master } {
   regsub {_ASAP7_75t_(SL|L|R)$} $master {} stem
   return $stem
@@ -30,6 +25,8 @@ proc incremental_route_signal_nets { inst } {
   return $nets
 }
 
+# Called ahead of the edits. Until incremental_route_finish, cells may be added, resized, moved or removed and pins
+# connected to other nets.
 proc incremental_route_begin {} {
   global incremental_route_before incremental_route_wires
   set block [ord::get_db_block]
