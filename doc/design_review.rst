@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and saw only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. A second set of
+The plan was reviewed before any design work in separate review sessions
+that had no part in it and saw only the requirements and the plan. Each
+worked concrete cases through it and reported only faults that it could
+show. A second set of
 cases came later from a reading of the plan and the requirements (S1), and our own
 work found a few more (W1 to W3). Each fault
 below has the fix that the plan or the design took and the test or run that
