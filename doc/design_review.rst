@@ -168,12 +168,14 @@ Poison revision
 ---------------
 
 The plan of the poison revision (the sections Poison revision of the
-specification and of the interface note) was reviewed in the same way, by a
-reviewer who had no part in it and saw only the requirements and the plan. The
-severities are the reviewer's. The fixes are in the plan, and nothing of the
-revision has been built yet, so every covering test is planned. The cases
-named below are those of ``+test=poison`` and of the model's checks in the
-specification's verification plan for the revision.
+specification and of the interface note) was reviewed in the same way, in a
+separate review session that had no part in the plan and saw only the
+requirements and the plan. The severities are that session's. The fixes are
+in the plan. The covering tests are phases of ``+test=poison``, named by the
+``phase`` string that the bench prints with a failure (L is the poisoned
+level), the base runs under the bench define and the model's checks. Their
+results are those of run 23, ``make poison-test`` on 6726fcc, in which all
+twelve runs passed. Layout checks of the ECO are named by their run record.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +199,13 @@ specification's verification plan for the revision.
        that a walk of the base revision never has, and the result stage
        decodes it. The OR of sixteen
        levels is gone.
-     - The lone poisoned lookup at levels 0, 7 and 15 with back-to-back reads
-       of ``STATUS``, and the model's check that bits 1 and 4 and the count
-       move at one edge (planned)
+     - ``poison: level L, STATUS[4] within the bound`` for L = 0, 7 and 15,
+       where bits 1 and 4 must rise in the same one of back-to-back reads of
+       ``STATUS``, and ``poison: level L, poisoned on a walk with no match``.
+       In every run the model fails a read with bit 4 set and bit 1 clear.
+       Passed in run 23. No check reads ``NODE_FAILED`` at the edge of the
+       two bits, because the bench reads the count only once the bound has
+       passed.
    * - F2
      - An event taken just before a ring reset is cleared by it and never
        sent again, while the ring reset row said that it sets ``STATUS[4]``
@@ -210,16 +216,21 @@ specification's verification plan for the revision.
        reset does not set the bit again, one less than B before may set it,
        and a later one sets it within B of the later of its cycle and the
        reset's end unless a core reset drops it first.
-     - Reset sweeps and both resets at minimum length (planned)
+     - ``poison: level 0, core reset step`` 0 to 59, ``poison: level 0,
+       ring reset step`` 0 to 20 and ``poison: level 0, both resets, trial``
+       0 to 11, and the model's rule for events after a ring reset's first
+       edge, in every run. Passed in run 23.
    * - F3
      - The reset tests swept each reset alone around a poisoned read, but ran
        neither both resets together nor a reset over every cycle of a
        transfer that carries the poison flag.
      - medium
      - Both added to the plan.
-     - Both resets at minimum length from random starts, and each reset
-       swept over every cycle of one handshake loop with the flag in the
-       payload (planned)
+     - ``poison: level 0, both resets, trial`` 0 to 11 (21 core cycles and
+       4 ring periods, from a random cycle of a poisoned stream), and the
+       core and ring reset steps of F2, which run from before the event to
+       past its bound. Passed in run 23, where none of the 12 double resets
+       left an event applied, so only the dropped outcome was seen there.
    * - F4
      - The plan gave neither the priority of set and clear of
        ``poison_pending`` nor what ``payload_poison`` loads, so an event in a
@@ -228,9 +239,10 @@ specification's verification plan for the revision.
      - ``poison_pending`` follows the event accumulators: the payload loads
        pending OR event at a start, and pending clears then and loads
        pending OR event at every other edge.
-     - The lone-event sweep over every core cycle of one loop with a W1C
-       before each, and the model's check in every run that bit 4 is never
-       set without a cause (planned)
+     - ``poison: level 0, lone events over one handshake loop`` (45
+       lookups, 0 to 44 core cycles after a W1C of bits 1 and 4), and the
+       model's check in every run that bit 4 is never set without a cause.
+       Passed in run 23, with deliveries 11.2 to 32.6 ns after the event.
    * - F5
      - The poison test was not tied to a lookup's read. The fakeram reads the
        old word on a write, so a reuse write to a freed node could make a
@@ -239,7 +251,9 @@ specification's verification plan for the revision.
      - The test is made only when ``read_c`` is high, which needs a valid,
        live lookup slot that reads its bank. The C word clock does not load
        the word of a write.
-     - The reuse write after a W1C of bit 4 (planned)
+     - ``poison: level L, reuse write with no lookup in flight`` and
+       ``poison: level L, node freed, cleared and linked again`` for L = 0, 7
+       and 15. Passed in run 23.
    * - F6
      - The ECO limits were tied to no check. ``clock_tree`` fails on the
        added flops and ``placement`` on any moved start cell.
@@ -249,7 +263,7 @@ specification's verification plan for the revision.
        outline, the clock tree with the new flops under ``except``, and the
        layers M8, V8 and M9. The lower grid is left to the grid and drop
        checks.
-     - The ECO's sign-off run (planned)
+     - The whole sign-off of the poison revision (see ``runs/``)
    * - F7
      - With bit 51 in one node of eight, random walks end early and rarely
        reach the deep levels or the result banks, which would starve power,
@@ -258,15 +272,23 @@ specification's verification plan for the revision.
      - The workload keeps every linked node unpoisoned and gives the power
        activity. The random maps poison about one node in 128, and dense
        poisoning stays in ``+test=poison``.
-     - ``+test=workload`` and ``+test=random`` under the bench define, with
-       reads per bank printed in both revisions (planned)
+     - ``+test=workload``, which fails on any poisoned read and prints the
+       reads of each bank, and ``+test=random`` with seeds 1 and 2, which
+       must each see a poisoned read and a read of ``STATUS`` with bit 4
+       set. Passed in run 23 (no poisoned read in the workload, 330 and 528
+       in the random runs). Not done: the base bench does not print reads
+       per bank, so the two revisions have not been compared.
    * - F8
      - The triple error that the code miscorrects into bit 51 was stated but
        not tested.
      - low
      - Added: check bits 0 and 1 and data bit 50 inverted give s = 58 and
        e = 1.
-     - The triple error and its mirror on a poisoned node (planned)
+     - ``poison: level L, clean, check bits 0 and 1 and bit 50 inverted``
+       and ``poison: level L, poisoned, check bits 0 and 1 and bit 50
+       inverted`` for L = 0, 7 and 15, and the same syndrome from bits 52 to
+       54 (``clean, triple error miscorrected into bit 51`` and ``poisoned,
+       triple error miscorrected out of bit 51``). Passed in run 23.
    * - F9
      - The reason given for the bound 10 T\ :sub:`ring` + 8 T\ :sub:`core`
        counted one metastable cycle at each synchronizer, which would give
@@ -275,7 +297,8 @@ specification's verification plan for the revision.
      - low
      - The extra 1 T\ :sub:`ring` + 2 T\ :sub:`core` is stated as margin for
        wire and clock-to-output delays.
-     - Wording only. The bound is checked by the model in every run.
+     - Wording only. The bound is checked by the model in every run, and
+       all twelve runs passed in run 23.
    * - F10
      - The new crossing from ``payload_poison`` to ``STATUS[4]`` was not
        named in the plan.
@@ -283,7 +306,10 @@ specification's verification plan for the revision.
      - ``payload_poison`` is in the qualified crossing of the payload, and
        the constraints' 900 ps bound from ``core_clk`` to ``ring_clk``
        covers its path.
-     - Crossings and constrained checks of the ECO's sign-off run (planned)
+     - No bench test. ``signoff`` crossings passed on the legalized edit of
+       run 18, before routing. Neither crossings nor constrained has been
+       run on a routed ECO database, and both are part of the whole
+       sign-off of the poison revision (see ``runs/``).
    * - F11
      - The same-edge reason for the W1C rule applies as well to an event
        between the read and the W1C, which is cleared. "The scan chain of its
@@ -291,4 +317,7 @@ specification's verification plan for the revision.
      - low
      - Firmware writes back only the bit 4 that it read as set. Each new flop
        joins the chain through the nearest register of its clock domain.
-     - Wording, and the scan shift simulation on the ECO's netlist (planned)
+     - Wording, and the shift through all 17 chains of the ECO's netlist,
+       which passed on the legalized edit of run 18 and on the routed
+       netlist of run 19 (7,903 flops). Neither was on the signed-off base
+       database.

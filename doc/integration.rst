@@ -386,6 +386,11 @@ each clock.
      - 27.4 ps
      - run 17
 
+The least hold slack inside the block is 5.0 ps at FF (run 17). Flat timing at
+the chip, with the chip's own clock tree and crosstalk around the block, can
+read a few picoseconds less, so we advise timing the block flat with its SPEF
+at the chip's hold sign-off rather than only through the Liberty model.
+
 Port budgets
 ------------
 

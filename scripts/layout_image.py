@@ -41,4 +41,6 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
+if "window" in globals():
+    view.zoom_box(pya.DBox(*[float(number) for number in window.split()]))
 view.save_image(image, 900, 700)
