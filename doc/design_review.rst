@@ -124,7 +124,7 @@ under ``runs/``.
      - minor
      - No change to the base revision. The ECO adds the decode and counts its
        cells against the move limit.
-     - The ECO revision (not built yet)
+     - The poison revision's ECO (runs 19 and 21: 237 cells added)
    * - R15
      - East-west hops over the banks have only M6, streets B and C have no
        band between their rows, and the flops alone need about 3,400 um².
@@ -307,9 +307,9 @@ twelve runs passed. Layout checks of the ECO are named by their run record.
        the constraints' 900 ps bound from ``core_clk`` to ``ring_clk``
        covers its path.
      - No bench test. ``signoff`` crossings passed on the legalized edit of
-       run 18, before routing. Neither crossings nor constrained has been
-       run on a routed ECO database, and both are part of the whole
-       sign-off of the poison revision (see ``runs/``).
+       run 18, before routing, and constrained was not run there. On the
+       routed database both belong to the whole sign-off of the poison
+       revision (see ``runs/``).
    * - F11
      - The same-edge reason for the W1C rule applies as well to an event
        between the read and the W1C, which is cleared. "The scan chain of its

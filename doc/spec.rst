@@ -622,10 +622,10 @@ walks still reach the deep levels and the result banks:
   the map, which takes the bit as ignored. Under the define these nodes are
   built with bit 51 clear.
 - The workload run keeps every linked node unpoisoned and writes poisoned
-  words only to nodes that no root or child base reaches. Its reads per bank
-  are then those of the base revision, and the run prints them in both
-  revisions for comparison. The power and drop checks take their activity
-  from this run.
+  words only to nodes that no root or child base reaches, so its walks read
+  the banks as in the base revision. The poison revision's bench prints the
+  reads per bank. The power and drop checks take their activity from this
+  run.
 - The random maps set bit 51 in about one node in 128 instead of one in
   eight, so that a walk of sixteen reads meets a poisoned node about 12% of
   the time.
@@ -690,5 +690,10 @@ payload. Gate-level runs, mutants and coverage are judged on the changed RTL
 and netlists with the bench above, and the scan shift simulation runs on the
 changed netlist.
 
-None of this has been built or run yet. The base revision and its sign-off
-are unchanged.
+The functional checks above ran in run 23 (``make poison-test``, that is
+``signoff run`` of the poison configuration with ``--only
+design,bench,coverage,mutants``) and passed: all twelve runs, every line and
+branch, and 28 of 30 and 19 of 20 mutants caught. The ECO's layout runs are
+runs 18, 19 and 21 of the run records. Its whole sign-off, with the
+gate-level runs on its netlists, follows, so the poison revision is not
+signed off. The base revision and its sign-off are unchanged.

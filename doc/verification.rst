@@ -354,9 +354,10 @@ result whatever the level of the poisoned node.
 Results
 ~~~~~~~
 
-The figures below are from one sign-off run of the poison configuration
-(``signoff run`` with ``--only design,bench,coverage,mutants``) on the
-committed RTL patch of the revision.
+The figures below are from run 23, ``make poison-test`` in a clean clone of
+6726fcc, which is ``signoff run`` of the poison configuration with ``--only
+design,bench,coverage,mutants`` at four threads. It took 5 minutes and gave
+``SIGNOFF PARTIAL`` with all four checks passed and the others not run.
 
 .. list-table::
    :header-rows: 1
@@ -365,22 +366,35 @@ committed RTL patch of the revision.
    * - Check
      - Result
    * - Bench
-     - All twelve runs pass, 2.6 s of RTL simulation together
+     - All twelve runs pass, 3.9 s of RTL simulation together
    * - Coverage
      - 420 of 420 lines and 110 of 110 branches (100%)
    * - Mutants
      - 28 of 30 caught, and 19 of 20 in control logic, with one of each
        proved equivalent
    * - ``+test=poison``
-     - 73 us of simulated time, within the 120 us watchdog. Lone events
-       reached ``STATUS[4]`` 11.2 to 32.6 ns after their cycle.
+     - 73 us of simulated time, within the 120 us watchdog. The first read
+       of ``STATUS`` with bit 4 set came 30.9, 27.5 and 27.4 ns after the
+       event at levels 0, 7 and 15 (bound 47.5 ns). Lone events reached
+       ``STATUS[4]`` 11.2 to 32.6 ns after their cycle. Of the 40 W1C writes
+       of bit 4, 7, 11 and 7 met an event at levels 0, 7 and 15.
+   * - Reset cases of ``+test=poison``
+     - Of the 60 core resets, 5 began at or before the result, 4 at least
+       the bound after it and 51 between, of which 36 left the event
+       applied. Of the 21 ring resets, 5 began at or before the event, 4 at
+       least the bound after it and 12 between, of which 5 left it applied.
+       None of the 12 double resets left an event applied.
    * - ``+test=random``
      - 330 poisoned reads (seed 1) and 528 (seed 2), and 47 reads of
        ``STATUS`` with bit 4 set in each
+   * - ``+test=workload``
+     - No poisoned read. Reads per node bank fall from 8,778 at level 0 to
+       3,780 at level 15. Result bank 0 is read 8,570 times and result bank
+       1 never.
 
-The three survivors lie in base logic: the reset values of ``control_r`` bit
-2 at level 8 and of ``select_d`` bit 3 at level 4, and the reset term of the
-update unit's ``done_enable``.
+The three survivors of run 23 lie in base logic: the reset values of
+``control_r`` bit 2 at level 8 and of ``select_d`` bit 3 at level 4, and the
+reset term of the update unit's ``done_enable``.
 
 Each poison check was seen to fail once. Copies of the revision's RTL with one
 rule changed were built with the bench in Verilator and run with all twelve
@@ -427,7 +441,7 @@ The two ``hit`` changes passed every run until the path with no match was
 added, because every poisoned walk of the other runs had a match before it.
 They were run again with ``+test=poison`` and ``+test=random +seed=1`` only.
 The other copies were run before that path was added and have not been run
-again since.
+again since. None of these runs has a number or a record in the run table.
 A further copy, in which ``poisoned_q`` loads ``poisoned_c`` without the
 lookup term, passed every run. It changes no output, because an update slot
 leaves the ingress with ``hit`` and ``node_failed`` low and only a lookup's
@@ -453,3 +467,7 @@ Not covered
 - The workload's reads per bank are printed by the revision's bench only.
   The frozen base bench does not print them, and the two revisions have not
   been compared.
+- The workload never reads result bank 1 (0 reads in run 23, against 8,570
+  on result bank 0). The fakeram's internal power does not follow its reads,
+  so the power figure hardly moves: sign-off gave the two result banks
+  2.988 and 2.982 mW in run 22.
