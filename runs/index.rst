@@ -209,8 +209,38 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (router)
      - not read
      - 5,630
+   * - 21
+     - 4a3e531, on run 17's database
+     - poison ECO to GDS and whole sign-off: SIGNOFF PASS (``papeete_lpm_poison``), own checks passed
+     - +37.2
+     - 0
+     - +12.4 (SS), +4.4 (FF)
+     - 0
+     - 0
+     - 28,146
+     - 5,425
+   * - 22
+     - 4a3e531, on run 17's database
+     - ``signoff run --release`` of ``papeete_lpm``: SIGNOFF PASS (29 passed)
+     - +43.8
+     - 0
+     - +11.3 (SS), +5.0 (FF)
+     - 0
+     - 0
+     - 27,737
+     - 5,393
+   * - 23
+     - 6726fcc
+     - ``make poison-test`` (design, bench, coverage, mutants of the poison revision): passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
 
-Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12 and 17 give
+Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12, 17, 21 and 22 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
 final database. Runs 14 to 16 stop at global routing and give the flow's own timing there, with estimated
 parasitics, and their area is the cell area after global routing. Timing at global
@@ -239,3 +269,5 @@ Records
    run14_scan_hop_hold
    run17_signoff_pass
    run18_poison_eco_trial
+   run21_poison_eco
+   run22_release
