@@ -9,7 +9,8 @@ through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
 The base revision is signed off by run 17 (``SIGNOFF PASS``, every own check
-passed). The poison revision is not built yet.
+passed). The poison revision, the ECO on that database, is signed off by run
+21.
 Every figure below names the run that measured it, and a later run replaces
 the figure in its table.
 
@@ -621,14 +622,33 @@ must be closed against the Liberty of the revision that it instantiates.
        ``STATUS[1]`` and ``NODE_FAILED``
    * - Flops
      - 7,881 (run 17)
-     - 20 more (19 on ``core_clk``, 1 on ``ring_clk``), each in the chain of
-       its own clock domain
+     - 7,903 (run 21): 22 more, 21 on ``core_clk`` and 1 on ``ring_clk``,
+       each in a chain of its own clock domain
+   * - Scan chains
+     - 16 of 473 or 474 flops on ``core_clk``, 311 on ``ring_clk``
+     - 16 of 473 to 478 flops on ``core_clk``, 312 on ``ring_clk``; 734
+       shift cycles (run 21)
+   * - Setup, func, SS / TT / FF
+     - +43.8 / +180.0 / +245.2 ps (run 17)
+     - +37.2 / +179.7 / +247.1 ps (run 21)
+   * - Hold, SS / TT / FF
+     - +11.3 / +9.3 / +5.0 ps (run 17)
+     - +12.4 / +9.5 / +4.4 ps (run 21)
+   * - Port registers from the mean, ``core_clk`` at SS
+     - 25.1 ps (run 17)
+     - 25.6 ps (run 21)
+   * - Power, static drop VDD / VSS
+     - 136.3 mW, 1.04% / 1.15% (run 17)
+     - 136.5 mW, 1.04% / 1.15% (run 21)
    * - Views
      - ``build/handoff/base/``
      - ``build/handoff/poison/``
 
-The poison revision has not been built yet, so its chain lengths, timing and
-drop will be given by its own sign-off.
+Sign-off's mean clock arrival at SS is 433.5 ps for ``core_clk`` and 175.8 ps
+for ``ring_clk`` in the base revision (run 22), and 433.9 and 176.6 ps in the
+poison revision (run 21), so a chip clock tree balanced to one serves the other
+within 1 ps. The hold margin of the poison revision at FF
+is 0.6 ps smaller, and the advice on flat timing above applies to it as well.
 
 Firmware runs unchanged on both revisions, and no register names the
 revision. With the poison revision it must:
