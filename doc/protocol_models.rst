@@ -161,7 +161,8 @@ Decisions
 Results
 -------
 
-``make model`` on the 15-core machine, both verifiers with 15 threads:
+``make model`` in run 25 (commit 85623b0), both verifiers with 15 threads on a
+machine that ran other work beside them, so the times are only a guide:
 
 .. list-table::
    :header-rows: 1
@@ -175,12 +176,12 @@ Results
    * - ``update_protocol``
      - 1,063,971
      - 2,466,843
-     - 6 s
+     - 8 s
      - no error, all covers hit
    * - ``slot_pipeline``
      - 9,410,604
      - 27,799,224
-     - 70 s
+     - 95 s
      - no error, all covers hit
 
 The covers show that the collisions occur: a lookup accepted the cycle
@@ -191,7 +192,10 @@ wrapping, a completion three cycles after a result, a lookup behind a commit
 that replaced its leaf or its root, and a freed leaf written again.
 
 Neither model found a fault in the rules of the interface note. The checks
-below found one sentence of the note wrong and show two margins.
+below found one sentence of the note wrong and show two margins. Each ran on
+a modified copy of a model that is not committed, once, before the run table
+began, so their figures have no run number and cannot be rebuilt from the
+repository.
 
 Completion three cycles after a result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

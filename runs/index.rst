@@ -239,6 +239,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - not run
      - not run
+   * - 25
+     - 85623b0
+     - ``make model`` (both Murphi models): no error, every cover hit
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12, 17, 21 and 22 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
