@@ -192,10 +192,9 @@ wrapping, a completion three cycles after a result, a lookup behind a commit
 that replaced its leaf or its root, and a freed leaf written again.
 
 Neither model found a fault in the rules of the interface note. The checks
-below found one sentence of the note wrong and show two margins. Each ran on
-a modified copy of a model that is not committed, once, before the run table
-began, so their figures have no run number and cannot be rebuilt from the
-repository.
+below found one sentence of the note wrong and show two margins. Each ran once
+on a modified copy of a model that is not committed, so their figures have no
+run number and cannot be rebuilt from the repository.
 
 Completion three cycles after a result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
