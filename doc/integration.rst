@@ -682,8 +682,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of a revision's final database into
-``build/handoff/<revision>/``, for ``base`` and later for ``poison``. It does
-not commit them.
+``build/handoff/<revision>/``, for ``base`` and ``poison``, and reads each
+view back. The views are not committed. ``make signoff`` builds both.
 
 .. list-table::
    :header-rows: 1
@@ -701,12 +701,12 @@ not commit them.
        session that has only that corner loaded, because with several corners
        loaded every view takes the slow corner's clock-to-output. The session
        reads the constraints without ``set_driving_cell``, which the model
-       would otherwise count into every arc from the clock pin (about 25 ps).
+       would otherwise count into every arc from the clock pin.
    * - Netlist
      - Verilog of the final database, with and without the physical cells
        (tap, fill and decap)
    * - SPEF at SS, TT and FF
      - Sign-off's own extraction. ASAP7 has one set of RC rules, so the three
-       are the same extraction (byte for byte in run 11).
+       are the same extraction (byte for byte in runs 11 and 20).
    * - SDC, modes ``func`` and ``shift``
      - The constraints as sign-off reads them

@@ -77,6 +77,7 @@ which is the project's sign-off.
 | `make poison-logic` | The ECO's edits without routing in a scratch variant, and `signoff` equivalence against the changed RTL |
 | `make poison-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` and the own checks on the poison revision's final database |
 | `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
+| `make poison-picture` | The poison ECO's change over the dimmed base layout, as `build/images/poison_eco.png`: added, moved and resized cells and every net whose wire changed, with their counts |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
 
 `make handoff` writes the views of the final design into `build/handoff/base` and reads each one back: the GDS, a LEF
@@ -85,9 +86,10 @@ physical `papeete_lpm_physical.v` (with them and their supply connections), sign
 of modes func and shift as sign-off reads them, written at SS in ps and fF. The timing models are of mode func. Each
 is written in a session with only its own corner loaded, with that corner's parasitics and without the input driving
 cell, because with several corners loaded the fast model gets the slow clock-to-output. The abstract blocks M1 to M9
-over the L and leaves the notch free, and gives VDD and VSS on M9. Another revision sets `HANDOFF_REVISION` and its
-own database, GDS and netlist, or its flow variant. In run 11 the target took 13 minutes, 4.6 of them in sign-off's
-extraction.
+over the L and leaves the notch free, and gives VDD and VSS on M9. `make signoff` builds the views of both revisions,
+the poison revision's in `build/handoff/poison` with `make handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=poison
+HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison`, which takes the parasitics that its sign-off run extracted. The
+views are never committed. In run 20 the base revision's views took 5 minutes with sign-off's parasitics at hand.
 
 The targets that `signoff` does not measure are held by the project's own checks, each with a run on a broken
 input that must fail: the SLVT share, the outline, utilization, notch, pin edges, routing layers and scan chains
