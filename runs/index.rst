@@ -239,6 +239,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - not run
      - not run
+   * - 24
+     - c293daf, on run 21's database
+     - ``signoff run --release`` of ``papeete_lpm_poison``: SIGNOFF PASS (30 passed)
+     - +37.2
+     - 0
+     - +12.4 (SS), +4.4 (FF)
+     - 0
+     - 0
+     - 28,146
+     - 5,425
    * - 25
      - 85623b0
      - ``make model`` (both Murphi models): no error, every cover hit
@@ -250,7 +260,7 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - not run
 
-Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12, 17, 21 and 22 give
+Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12, 17, 21, 22 and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
 final database. Runs 14 to 16 stop at global routing and give the flow's own timing there, with estimated
 parasitics, and their area is the cell area after global routing. Timing at global

@@ -33,3 +33,25 @@ base configuration freezes nothing), ``antenna`` (the kit has no antenna rules),
 
 The DRC deck ran on sign-off's sample of 124 of 616 windows, as in every run. The rest of the layout was not checked
 by the deck.
+
+Run 24: poison revision
+-----------------------
+
+``signoff run signoff/papeete_lpm_poison.toml --release -j 4`` at commit c293daf, whose ``runs/signoff.csv`` holds
+run 21's recorded figures, with ``build/flow`` linked to run 21's flow folder (the ECO on run 17's database) and the
+revision's sources made by ``make poison-src``. The run took 50 minutes at four threads::
+
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS papeete_lpm_poison: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals run 21's (setup +37.2 ps, hold +4.4 ps, 136.5 mW, 0 cells moved, 237 added). One verdict differs:
+mutants caught 28 of 30 with one proved equivalent, where run 21 caught 29 of 30 with two proved equivalent. Mutant
+18, a reset constant of level 8's ``control_r`` that is overwritten a cycle after reset, survived here and in run 23
+and was proved equivalent in run 21. Both counts are within the bars (85% and 70%).
