@@ -263,7 +263,10 @@ twelve runs passed. Layout checks of the ECO are named by their run record.
        outline, the clock tree with the new flops under ``except``, and the
        layers M8, V8 and M9. The lower grid is left to the grid and drop
        checks.
-     - The whole sign-off of the poison revision (see ``runs/``)
+     - The whole sign-off of the poison revision in runs 21 and 24:
+       ``frozen`` 9 of 9 (0 changes to ports, pins, pin order, outline,
+       clock tree beyond the 22 listed flops, M8, V8 and M9) and
+       ``cells_moved`` 0 of at most 300
    * - F7
      - With bit 51 in one node of eight, random walks end early and rarely
        reach the deep levels or the result banks, which would starve power,
@@ -306,10 +309,9 @@ twelve runs passed. Layout checks of the ECO are named by their run record.
      - ``payload_poison`` is in the qualified crossing of the payload, and
        the constraints' 900 ps bound from ``core_clk`` to ``ring_clk``
        covers its path.
-     - No bench test. ``signoff`` crossings passed on the legalized edit of
-       run 18, before routing, and constrained was not run there. On the
-       routed database both belong to the whole sign-off of the poison
-       revision (see ``runs/``).
+     - No bench test. ``signoff`` crossings and constrained passed on the
+       routed database in runs 21 and 24 (the payload's qualified crossing
+       counts 1,189 crossings with the new flag).
    * - F11
      - The same-edge reason for the W1C rule applies as well to an event
        between the read and the W1C, which is cleared. "The scan chain of its
@@ -317,7 +319,6 @@ twelve runs passed. Layout checks of the ECO are named by their run record.
      - low
      - Firmware writes back only the bit 4 that it read as set. Each new flop
        joins the chain through the nearest register of its clock domain.
-     - Wording, and the shift through all 17 chains of the ECO's netlist,
-       which passed on the legalized edit of run 18 and on the routed
-       netlist of run 19 (7,903 flops). Neither was on the signed-off base
-       database.
+     - Wording, and the shift through all 17 chains of the ECO's final
+       netlist on the signed-off base database in run 21 (7,903 flops, 0
+       mismatches), as on the netlists of runs 18 and 19.
