@@ -694,6 +694,8 @@ The functional checks above ran in run 23 (``make poison-test``, that is
 ``signoff run`` of the poison configuration with ``--only
 design,bench,coverage,mutants``) and passed: all twelve runs, every line and
 branch, and 28 of 30 and 19 of 20 mutants caught. The ECO's layout runs are
-runs 18, 19 and 21 of the run records. Its whole sign-off, with the
-gate-level runs on its netlists, follows, so the poison revision is not
-signed off. The base revision and its sign-off are unchanged.
+runs 18, 19 and 21 of the run records. Run 21 made it on the signed-off base
+database and its whole sign-off passed there, with the gate-level runs on its
+netlists and every own check, and the release sign-off of run 24 passed too.
+``make signoff`` (run 20) rebuilt the same database from a clean checkout. The
+base revision and its sign-off are unchanged.
