@@ -209,6 +209,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (router)
      - not read
      - 5,630
+   * - 20
+     - 4a3e531
+     - ``make signoff`` of both revisions from an empty folder: SIGNOFF PASS for ``papeete_lpm`` and ``papeete_lpm_poison``, own checks and hand-off views passed
+     - +43.8 / +37.2
+     - 0
+     - +5.0 / +4.4 (FF)
+     - 0
+     - 0
+     - 27,737 / 28,146
+     - 5,393 / 5,425
    * - 21
      - 4a3e531, on run 17's database
      - poison ECO to GDS and whole sign-off: SIGNOFF PASS (``papeete_lpm_poison``), own checks passed
@@ -260,7 +270,8 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - not run
 
-Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 05 to 12, 17, 21, 22 and 24 give
+Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
+and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
 final database. Runs 14 to 16 stop at global routing and give the flow's own timing there, with estimated
 parasitics, and their area is the cell area after global routing. Timing at global
@@ -289,5 +300,6 @@ Records
    run14_scan_hop_hold
    run17_signoff_pass
    run18_poison_eco_trial
+   run20_make_signoff
    run21_poison_eco
    run22_release

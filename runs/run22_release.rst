@@ -53,5 +53,5 @@ revision's sources made by ``make poison-src``. The run took 50 minutes at four 
 
 Every figure equals run 21's (setup +37.2 ps, hold +4.4 ps, 136.5 mW, 0 cells moved, 237 added). One verdict differs:
 mutants caught 28 of 30 with one proved equivalent, where run 21 caught 29 of 30 with two proved equivalent. Mutant
-18, a reset constant of level 8's ``control_r`` that is overwritten a cycle after reset, survived here and in run 23
+18, a reset constant of level 8's ``control_r`` that is overwritten a cycle after reset, survived here and in runs 20 and 23
 and was proved equivalent in run 21. Both counts are within the bars (85% and 70%).

@@ -12,44 +12,80 @@ be reused. A register ring at 250 MHz carries status, error counters and epochs.
 The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
 in blue. The notch is empty on every layer.
 
-## Status
+## Release 1.0
 
-The base revision is **signed off**: `make signoff` in a clean clone of 64ef8a1, with the sign-off configuration
-and constraints of c3f3393 (run 17, see its record for what changed during the run), went from an empty build folder
-to GDS, repaired the routed database and gave `SIGNOFF PASS papeete_lpm` (27 checks passed; lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable), and every own check passed on its final database.
-`signoff/pending` is empty. The RTL is frozen (see the specification, RTL freeze).
+Release 1.0 is two revisions of the block, base and poison, and both are signed off. `make signoff` of commit
+4a3e531 built both from an empty build folder, with their hand-off views, in 4 hours 17 minutes (run 20). The release sign-off, `signoff run --release`, passed on each
+revision's final database (runs 22 and 24), in the main checkout beside the locked limits.
 
-The poison revision (the functional ECO) has its specification, design review, RTL and bench patches in `eco/`, and
-its functional checks pass (`make poison-test`: 12 runs, coverage 100%, mutants 28 of 30 and 19 of 20). Its ECO script
-adds 237 cells and routes them locally: on run 12's database (run 19) it reached 0 routing violations with no start
-cell moved, and frozen, equivalence, slack, clocks and routing passed. It has not yet run on run 17's signed-off
-database, and the poison revision's whole sign-off has not been run, so it is not signed off and no release is made.
+| Revision | What it is | `make signoff` (run 20) | Release sign-off |
+|---|---|---|---|
+| base | the block as planned; RTL frozen (see the specification, RTL freeze) | `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed | run 22: `SIGNOFF PASS papeete_lpm`, 29 passed |
+| poison | the functional ECO on the base revision's final database: a lookup that reads a node with bit 51 set fails as uncorrectable, and `STATUS[4]` reports it (see the interface note, Poison revision) | `SIGNOFF PASS papeete_lpm_poison` (28 passed), every own check passed, 0 placed cells moved | run 24: `SIGNOFF PASS papeete_lpm_poison`, 30 passed (on run 21's database) |
 
-| Target (from the requirements, and sign-off's own bars) | Measured | Run |
+The release is tagged `v1.0`. Its RTL, patches, flow, constraints and sign-off configuration are those of 4a3e531.
+Later commits add the poison revision's recorded figures to `runs/signoff.csv`, change records, documents, comments
+(the flow's incremental-routing library among them) and the picture scripts, and move the own checks' two broken
+inputs to `tests/cases/`. CI passed on them (d223b18; later commits change only the README and records). `signoff/pending` is empty, so nothing is open. What the
+checks leave out is listed under Known limits below.
+
+Run 20 rebuilt the base revision to the same final database as run 17, and its poison ECO at eight threads gave the
+same database as run 21's at four threads (equal DEF checksums in both cases). Runs 17 and 21 have the records with
+the layout pictures and the ECO's picture of its changed area.
+
+### Targets
+
+Every target of the requirements and every bar of `signoff` is met by both revisions. The base figures are those of
+runs 17 and 22 (equal), the poison figures those of run 21.
+
+| Target (from the requirements, and sign-off's own bars) | Base (run 17) | Poison (run 21) |
 |---|---|---|
-| Core clock 943 ps, setup at SS with 5% OCV, mode func | +43.8 ps at SS, +180.0 at TT, +245.2 at FF | run 17 |
-| Scan shift at 100 MHz, setup, mode shift (capture and the `scan_en` tree included) | +818.7 ps at SS, +845.8 at TT, +859.2 at FF | run 17 |
-| Hold at every corner, both modes | +11.3 ps at SS, +9.3 at TT, +5.0 at FF (the same in func and shift) | run 17 |
-| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | run 17 |
-| Lookup input 425 ps, result output 380 ps, update and completion 470 ps, ring 1.8 ns each way | set as input and output delays from the mean clock arrival in both modes' constraints; `signoff` sdc passed (no budget easier than the specification's) and every path meets them | run 17 |
-| Port registers near the mean clock arrival, sign-off's 47.15 ps for `core_clk` | 25.1 ps at SS, none of 271 over | run 17 |
-| Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | run 17 |
-| One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | run 17 |
-| 3 cycles per level | 3 by construction (R, C, D) | RTL |
-| SLVT at most 32% of cells | 8.3% of 32,321 cells on the final database (`make check-vt-final`) | run 17 |
-| Outline L, about 1.3:1, 53% start, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um² (goal at most 58,343) | run 17 |
-| Utilization over the L | 52.6% of the L's 43,757 um² at placement (own floorplan check) | run 17 |
-| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch on the final database | run 17 |
-| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7, supply pins on M9 | run 17 |
-| Static IR drop at most 3% per rail | 1.04% on VDD (6.53 mV), 1.15% on VSS (7.25 mV), at 136.3 mW | run 17 |
-| DRC | 0 violations after detailed routing; the deck found no error beyond a stock block's (124 of 616 windows, as `signoff` samples them) | run 17 |
-| LVS | passed: 0 opens, 0 shorts, every port labelled (the kit has no LVS deck; `signoff` traces metal to the cell pins) | run 17 |
-| Antennas | not judged: the kit has no antenna rules | run 17 |
-| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 38.1 ps, none over | run 17 |
-| Size about 50,000 cells | 27,737 cells at synthesis with `LEVELS` = 16, the largest allowed; 32,321 placed | run 17 |
+| Core clock 943 ps, setup at SS with 5% OCV, mode func | +43.8 ps at SS, +180.0 at TT, +245.2 at FF | +37.2 ps at SS, +179.7 at TT, +247.1 at FF |
+| Scan shift at 100 MHz, setup, mode shift (capture and the `scan_en` tree included) | +818.7 ps at SS, +845.8 at TT, +859.2 at FF | the same |
+| Hold at every corner, both modes | +11.3 ps at SS, +9.3 at TT, +5.0 at FF | +12.4 ps at SS, +9.5 at TT, +4.4 at FF |
+| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | in the setup figures above |
+| Lookup input 425 ps, result output 380 ps, update and completion 470 ps, ring 1.8 ns each way | input and output delays from the mean clock arrival in both modes' constraints; `sdc` passed (no budget easier than the specification's) and every path meets them | the same constraints; `sdc` passed |
+| Port registers near the mean clock arrival, sign-off's 47.15 ps for `core_clk` | 25.1 ps at SS, none of 271 over | 25.6 ps at SS, none of 271 over |
+| Latency 53 cycles request to result | 53 (`bench_result_latency_cycles`) | 53 |
+| One lookup per clock less one slot per node write | 0 lost slots (`bench_lost_lookup_slots`) | 0 lost slots |
+| 3 cycles per level | 3 by construction (R, C, D) | the same |
+| SLVT at most 32% of cells | 8.3% of 32,321 cells (`make check-vt-final`) | 8.3% of 32,558 cells |
+| Outline L, about 1.3:1, 53% start, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um² (goal at most 58,343) | the same (`frozen` outline: 0 changes) |
+| Utilization over the L | 52.6% of the L's 43,757 um² at placement (own floorplan check) | the base placement and 237 cells (cell area 5,425.4 um² against 5,392.5) |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch | the same (`frozen` ports, pins and pin order: 0 changes; own check 0 failures) |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7, supply pins on M9 | the same (`frozen` M8, V8 and M9: 0 changes) |
+| Static IR drop at most 3% per rail | 1.04% on VDD (6.53 mV), 1.15% on VSS (7.25 mV), at 136.3 mW | 1.04% on VDD (6.55 mV), 1.15% on VSS (7.26 mV), at 136.5 mW |
+| DRC | 0 violations after detailed routing; the deck found no error beyond a stock block's | the same |
+| LVS | passed: 0 opens, 0 shorts, every port labelled | passed |
+| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 38.1 ps, none over | 38.1 ps, none over |
+| Size about 50,000 cells | 27,737 cells at synthesis with `LEVELS` = 16, the largest allowed; 32,321 placed | 28,146 at synthesis; 32,558 placed |
+| ECO: at most 300 placed cells move; macros, pins, grid and clock tree kept | - | 0 moved, 237 added, 0 resized or removed; `frozen` passed with the 22 new flops on existing clock leaves |
+| Equivalence with the RTL | proved against the synthesized RTL | proved against the resynthesized changed RTL (7,903 registers, 116 outputs) |
+| Bench, coverage, mutants | 11 runs pass on RTL and gate level; lines and branches 100%; mutants 28 of 30 and 19 of 20 | 12 runs pass on RTL and gate level; 100%; mutants 28 of 30 and 19 of 20 (29 of 30 in run 21, see Known limits) |
 
-The banks' Liberty views are typical only, so timing through the banks, power and IR drop are estimates.
+### Known limits
+
+- The banks' Liberty views are typical only, so timing through the banks, power and IR drop are estimates.
+- The DRC deck ran on `signoff`'s sample of 124 of 616 windows in every run; the rest was not checked by the deck.
+  Antennas are not judged, because the kit has no antenna rules. LVS traces the GDS's metal and vias to the cell
+  pins; the kit has no LVS deck and no device was extracted.
+- Equivalence compares only with `scan_en` low, and 149 (base) and 150 (poison) of about 25,200 compare points rest
+  on 20,000 random cycles instead of a proof.
+- In mode shift, hold between the two clocks is not checked; the tester must mask captures across them (see the
+  integration notes, Scan).
+- Mutants that survive, within the bars: three in the base bench (two reset constants overwritten a cycle after reset
+  and one clock-gate enable term, none observable at the ports). The poison bench has the same three in runs 20, 23
+  and 24; in run 21 the prover found one of them (a reset constant of `control_r`) equivalent, so that run reports
+  two.
+- No bench check reads `NODE_FAILED` at the same ring edge as `STATUS[1]` and `STATUS[4]` (design review, F1).
+- The workload never reads result bank 1. Sign-off gives that bank 2.982 mW against bank 0's 2.988 mW (run 22),
+  because the fakeram's power hardly follows its reads.
+- The requirements' size of about 50,000 cells does not fit the architecture: 27,737 cells at `LEVELS` = 16.
+- The ECO adds 237 cells, not the requirements' estimate of about 50 gates, because the layout keeps no internal net
+  to tap and every next state is rebuilt from register outputs. Its detailed routing changed the wires of about
+  1,000 nets beside the 340 that it freed (run 21).
+- The post-route repair session reads the flow's constraints, so it reports the scan inputs 25 ps worse than sign-off.
+- Figures of the integration notes from run 11 (pins and chain lengths) are marked so.
 
 ## Use
 
