@@ -15,8 +15,9 @@ in blue. The notch is empty on every layer.
 ## Release 1.0
 
 Release 1.0 is two revisions of the block, base and poison, and both are signed off. `make signoff` of commit
-4a3e531 built both from an empty build folder, with their hand-off views, in 4 hours 17 minutes (run 20). The release sign-off, `signoff run --release`, passed on each
-revision's final database (runs 22 and 24), in the main checkout beside the locked limits.
+4a3e531 built both from an empty build folder, with their hand-off views, in 4 hours 17 minutes (run 20). The release
+sign-off, `signoff run --release`, passed on each revision's final database (runs 22 and 24), in the main checkout
+beside the locked limits.
 
 | Revision | What it is | `make signoff` (run 20) | Release sign-off |
 |---|---|---|---|
@@ -26,8 +27,8 @@ revision's final database (runs 22 and 24), in the main checkout beside the lock
 The release is tagged `v1.0`. Its RTL, patches, flow, constraints and sign-off configuration are those of 4a3e531.
 Later commits add the poison revision's recorded figures to `runs/signoff.csv`, change records, documents, comments
 (the flow's incremental-routing library among them) and the picture scripts, and move the own checks' two broken
-inputs to `tests/cases/`. CI passed on them (d223b18; later commits change only the README and records). `signoff/pending` is empty, so nothing is open. What the
-checks leave out is listed under Known limits below.
+inputs to `tests/cases/`. CI passed on them (d223b18; later commits change only the README and records).
+`signoff/pending` is empty, so nothing is open. What the checks leave out is listed under Known limits below.
 
 Run 20 rebuilt the base revision to the same final database as run 17, and its poison ECO at eight threads gave the
 same database as run 21's at four threads (equal DEF checksums in both cases). Runs 17 and 21 have the records with
@@ -78,7 +79,8 @@ runs 17 and 22 (equal), the poison figures those of run 21.
   and 24; in run 21 the prover found one of them (a reset constant of `control_r`) equivalent, so that run reports
   two.
 - No bench check reads `NODE_FAILED` at the same ring edge as `STATUS[1]` and `STATUS[4]` (design review, F1).
-- The workload never reads result bank 1. Sign-off gives that bank 2.982 mW against bank 0's 2.988 mW (run 22),
+- The poison revision's workload never reads result bank 1 (run 23). The base bench prints no reads per bank, so the
+  base workload was not checked for this. Sign-off gives that bank 2.982 mW against bank 0's 2.988 mW (run 22),
   because the fakeram's power hardly follows its reads.
 - The requirements' size of about 50,000 cells does not fit the architecture: 27,737 cells at `LEVELS` = 16.
 - The ECO adds 237 cells, not the requirements' estimate of about 50 gates, because the layout keeps no internal net
