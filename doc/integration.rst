@@ -31,13 +31,13 @@ rows) from every die edge and from both walls of the notch.
      - Source
    * - Bounding box (die)
      - (0, 0) to (275.616, 211.680) um, 1.30:1, 58,342.4 um²
-     - run 11
+     - runs 11 and 20
    * - Notch, northeast corner
      - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²
-     - run 11
+     - runs 11 and 20
    * - L area
      - 43,756.8 um², 52.6% used at placement
-     - run 11
+     - runs 11 and 20
    * - Orientation
      - R0, notch at the northeast. No other orientation has been built or
        checked.
@@ -73,6 +73,8 @@ every pin shape, edge and order of the base revision.
 No pin lies on the east edge or on either wall of the notch. Signal pins are
 0.024 um wide and 0.084 um deep, set at the die edge, at a pitch of at least
 0.096 um (two tracks).
+The extents below were read from the final database in run 11 and from the
+hand-off LEF of both revisions in run 20, and all three agree.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +85,7 @@ No pin lies on the east edge or on either wall of the notch. Signal pins are
      - Edge
      - Layer
      - Region (``pins.tcl``)
-     - Extent on the final database, run 11
+     - Extent on the final database, runs 11 and 20 (both revisions)
    * - Lookup request: ``lk_valid``, ``lk_ready``, ``lk_key``, ``lk_map``,
        ``lk_tag``
      - 84
@@ -136,7 +138,7 @@ No pin lies on the east edge or on either wall of the notch. Signal pins are
      -
      -
      -
-     - all on their edges, run 11
+     - all on their edges, runs 11 and 20
 
 The reserved command bits are read by no logic. Firmware writes them as zero,
 and the chip may tie them low.
@@ -540,22 +542,71 @@ are not in any chain.
      - ``core_clk``
      - 473
      - inverted
-     - run 11
+     - runs 11 and 20
    * - 7, 15
      - ``core_clk``
      - 474
      - not inverted
-     - run 11
+     - runs 11 and 20
    * - 16
      - ``ring_clk``
      - 311
      - inverted
-     - run 11
+     - runs 11 and 20
    * - All seventeen
      -
      - 7,881 in all
      -
-     - run 11
+     - runs 11 and 20
+
+The poison revision adds its 22 flops to these chains, each ahead of an
+existing flop of its own clock domain, so the chains grow as follows (run
+21, the same database as run 20's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 24 18
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+     - Run
+   * - 1, 3, 5, 8, 10, 12
+     - ``core_clk``
+     - 473
+     - inverted
+     - run 21
+   * - 0
+     - ``core_clk``
+     - 474
+     - not inverted
+     - run 21
+   * - 2, 4, 6, 9, 11, 13, 15
+     - ``core_clk``
+     - 475
+     - inverted
+     - run 21
+   * - 7
+     - ``core_clk``
+     - 476
+     - not inverted
+     - run 21
+   * - 14
+     - ``core_clk``
+     - 478
+     - not inverted
+     - run 21
+   * - 16
+     - ``ring_clk``
+     - 312
+     - not inverted
+     - run 21
+   * - All seventeen
+     -
+     - 7,903 in all
+     -
+     - run 21
 
 The SDFH has only a QN output, and each flop's scan input takes the QN of the
 flop before it. Every flop of a chain therefore holds the complement of its
@@ -566,7 +617,8 @@ generated from the final netlist, which gives each flop's polarity.
 The tester must:
 
 - hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
-  474 shift cycles to load the longest chain (run 11);
+  474 shift cycles to load the longest chain of the base revision and 478
+  for the poison revision (runs 20 and 21);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
   the mean arrival. With both clocks in phase at the block's pins, this is
   432 to 4,101 ps after their common rising edge at every corner (derived
@@ -582,8 +634,9 @@ The tester must:
   land in synchronizers and must be masked unless the clocks are pulsed one
   at a time.
 
-The shift through all seventeen chains of the final netlist passed in run 11
-(730 cycles, none of the 4,529 checked bits wrong). That simulation held both
+The shift through all seventeen chains of the final netlist passed in runs 11
+and 20 (730 cycles, none of the 4,529 checked bits wrong), and for the poison
+revision in runs 20 and 21 (734 cycles, none of 4,575 bits wrong). That simulation held both
 resets low and ran ``ring_clk`` 2 ns behind ``core_clk``.
 
 Run 11 missed hold on two scan inputs against the 0 ps minimum, by 5.8 ps at
