@@ -87,7 +87,7 @@ runs 17 and 22 (equal), the poison figures those of run 21.
   to tap and every next state is rebuilt from register outputs. Its detailed routing changed the wires of about
   1,000 nets beside the 340 that it freed (run 21).
 - The post-route repair session reads the flow's constraints, so it reports the scan inputs 25 ps worse than sign-off.
-- Figures of the integration notes from run 11 (pins and chain lengths) are marked so.
+- The `scan_en` window in the integration notes is derived from run 11's clock latencies, not run 17's.
 
 ## Use
 
