@@ -24,11 +24,11 @@ beside the locked limits.
 | base | the block as planned; RTL frozen (see the specification, RTL freeze) | `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed | run 22: `SIGNOFF PASS papeete_lpm`, 29 passed |
 | poison | the functional ECO on the base revision's final database: a lookup that reads a node with bit 51 set fails as uncorrectable, and `STATUS[4]` reports it (see the interface note, Poison revision) | `SIGNOFF PASS papeete_lpm_poison` (28 passed), every own check passed, 0 placed cells moved | run 24: `SIGNOFF PASS papeete_lpm_poison`, 30 passed (on run 21's database) |
 
-The release is tagged `v1.0`. Its RTL, patches, flow, constraints and sign-off configuration are those of 4a3e531.
-Later commits add the poison revision's recorded figures to `runs/signoff.csv`, change records, documents, comments
-(the flow's incremental-routing library among them) and the picture scripts, and move the own checks' two broken
-inputs to `tests/cases/`. CI passed on them (d223b18; later commits change only the README and records).
-`signoff/pending` is empty, so nothing is open. What the checks leave out is listed under Known limits below.
+Release 1.0 is commit a03987e, tagged `v1.0`; the commits after it only name it. Its RTL, patches, flow, constraints
+and sign-off configuration are those of 4a3e531. The commits between the two add the poison revision's recorded
+figures to `runs/signoff.csv`, change records, documents, comments (the flow's incremental-routing library among them)
+and the picture scripts, and move the own checks' two broken inputs to `tests/cases/`. CI passed on the release
+commit. `signoff/pending` is empty, so nothing is open. What the checks leave out is listed under Known limits below.
 
 Run 20 rebuilt the base revision to the same final database as run 17, and its poison ECO at eight threads gave the
 same database as run 21's at four threads (equal DEF checksums in both cases). Runs 17 and 21 have the records with
