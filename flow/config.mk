@@ -29,6 +29,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # SYNTHESIS
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_keep.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
@@ -42,7 +43,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 # The channels hold the logic beside its bank pins at this density and leave the channel mouths free,
 # so the channels need no soft blockages.
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

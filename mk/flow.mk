@@ -14,12 +14,13 @@ flow-home:
 # The flow's own rules see neither the hooks nor the settings. Each stage is keyed on the content of its own inputs:
 # the hooks that it sources and its sections of flow/config.mk. A changed key clears that stage, and the flow's rules
 # then redo every later one, since their inputs are newer. The post-route repair runs after the flow and is not keyed.
-STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/papeete_lpm_func.sdc
+STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/papeete_lpm_func.sdc flow/scripts/synth_keep.tcl
 STAGE_SECTIONS_synth := SOURCES MACROS LIBRARIES SYNTHESIS
 STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
 	flow/scripts/pdn.tcl
 STAGE_SECTIONS_floorplan := FLOORPLAN
-STAGE_INPUTS_place := flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl
+STAGE_INPUTS_place := flow/scripts/pins.tcl flow/scripts/post_global_place.tcl flow/scripts/spare_clusters.tcl \
+	flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
 STAGE_SECTIONS_place := PLACEMENT
 STAGE_INPUTS_cts := flow/scripts/cts.tcl flow/scripts/post_cts.tcl
 STAGE_SECTIONS_cts := CLOCK

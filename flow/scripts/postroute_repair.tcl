@@ -21,6 +21,7 @@ proc read_parasitics {} {
 # SPEF, so the SPEF is read again after the constraints.
 read_parasitics
 set ::clock_tree_built 1
+set ::env(EXTRACTED_PARASITICS) 1
 read_sdc $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_parasitics

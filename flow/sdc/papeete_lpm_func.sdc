@@ -83,8 +83,9 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
 
 # The first register of a chain can be clocked 30 ps or more after the mean arrival, and the flow's estimate of that
 # path read about 15 ps better than extraction did, so the flow repairs hold on the scan inputs with 25 ps more
-# margin than sign-off asks for.
-if {![info exists ::env(SIGNOFF_MODE)]} {
+# margin than sign-off asks for. The post-route repair reads extracted parasitics and sets EXTRACTED_PARASITICS, so it
+# judges these inputs as sign-off does.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(EXTRACTED_PARASITICS)]} {
     set_input_delay {*}$core_outside -min -25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
     set_input_delay {*}$ring_outside -min -25 [get_ports {scan_in[16]}]
 }
