@@ -33,7 +33,7 @@ export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_keep.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
-export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

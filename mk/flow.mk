@@ -16,7 +16,8 @@ flow-home:
 # then redo every later one, since their inputs are newer. The post-route repair runs after the flow and is not keyed.
 STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/papeete_lpm_func.sdc flow/scripts/synth_keep.tcl
 STAGE_SECTIONS_synth := SOURCES MACROS LIBRARIES SYNTHESIS
-STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
+STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/post_floorplan.tcl flow/scripts/tap_nets.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
 	flow/scripts/pdn.tcl
 STAGE_SECTIONS_floorplan := FLOORPLAN
 STAGE_INPUTS_place := flow/scripts/pins.tcl flow/scripts/post_global_place.tcl flow/scripts/spare_clusters.tcl \
@@ -155,8 +156,8 @@ floorplan place: $(FLOW_WORK)/stage_check.tcl
 check-floorplan: | flow-home
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(PLACED_ODB)
 
-# A copy of the placed database with one bank moved into the notch and lk_valid moved to the north edge
-# must fail the check.
+# A copy of the placed database with one bank moved into the notch, lk_valid moved to the north edge, one spare
+# cell removed and another moved away from its cluster must fail the check.
 check-floorplan-selftest: | flow-home
 	@mkdir -p $(FLOW_WORK)/selftest
 	$(ORFS) run RUN_SCRIPT=tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
@@ -166,5 +167,7 @@ check-floorplan-selftest: | flow-home
 	  echo "check_floorplan.tcl passed a bank in the notch and a lookup pin on the north edge"; exit 1; fi
 	@grep -q "^FAIL notch" $(FLOW_WORK)/selftest/check.log
 	@grep -q "^FAIL pin sides" $(FLOW_WORK)/selftest/check.log
-	@grep "^FAIL notch\|^FAIL pin sides" $(FLOW_WORK)/selftest/check.log
+	@grep -q "^FAIL spares level3: .*missing: spare_level3_XOR2x1_1" $(FLOW_WORK)/selftest/check.log
+	@grep -q "^FAIL spares level7: .*beyond .*spare_level7_NOR3x1_2" $(FLOW_WORK)/selftest/check.log
+	@grep "^FAIL notch\|^FAIL pin sides\|^FAIL spares" $(FLOW_WORK)/selftest/check.log
 	@echo "check_floorplan.tcl fails on the bad copy, as it must"

@@ -9,11 +9,13 @@ set ::spare_tie TIELOx1
 set ::spare_radius_um 12.0
 set ::spare_tie_loads 24
 
+# The last level has one AND2 more, for full_d.
 proc spare_level_cluster { level } {
   set prefix "g_level\[$level\].u_level"
+  set and_count [expr { $level == 15 ? 7 : 6 }]
   return [dict create \
     anchor [list ${prefix}.syndrome_low_c ${prefix}.syndrome_high_c ${prefix}.parity_c] \
-    gates {NOR3x1 3 XOR2x1 2 OR2x2 5 NOR2x1 2 AND2x2 3 INVx1 1 NAND2x1 1 BUFx2 1 HB1xp67 1} \
+    gates [list NOR3x1 3 XOR2x1 2 OR2x2 5 NOR2x1 2 AND2x2 $and_count INVx1 1 NAND2x1 1 BUFx2 1 HB1xp67 1] \
     flops [list word ${prefix}.parity_c core ${prefix}.read_c]]
 }
 

@@ -1,0 +1,19 @@
+# TAP NETS
+# The nets that synthesis keeps for later metal-only changes get dont_touch, since buffer removal in placement would
+# otherwise merge them into their drivers' nets and lose their names.
+set tap_patterns {*u_level.double_error u_ring.accumulated* u_ring.start u_ring.take u_ring.status_set*
+  u_ring.read_here u_ring.write_here event_node_failed}
+set tap_count 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach pattern $tap_patterns {
+    if { [string match $pattern [$net getName]] } {
+      $net setDoNotTouch 1
+      incr tap_count
+      break
+    }
+  }
+}
+if { $tap_count != 16 + 40 + 2 + 4 + 2 + 1 } {
+  utl::error FLW 970 "Tap nets: found $tap_count of the 65 kept nets."
+}
+puts "Tap nets: $tap_count nets kept with dont_touch"
