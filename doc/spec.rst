@@ -185,6 +185,132 @@ already include an edge missed at its synchronizer. The bound is stated as
 1·T\ :sub:`ring` + 2·T\ :sub:`core` is margin for wire and clock-to-output
 delays.
 
+Constraints
+-----------
+
+Mode ``func`` times the block at speed with ``scan_en`` held low. Mode
+``shift`` times shift and capture at the 10 ns test period, with ``scan_en``
+free and both clocks driven in phase from one tester source. Each mode has
+its own SDC, and sign-off reads both at SS, TT and FF. The flow reads only the
+``func`` constraints, and there it cuts the setup paths from ``scan_en``
+instead of holding the pin low, so that hold repair still sees the shift
+paths. Sign-off never reads that cut.
+
+Sign-off counts 11 exceptions. The table gives the endpoints that each one
+covers, measured on run 20's final database with sign-off's parasitics at
+SS. An endpoint under two exceptions is listed under both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 16 30 26
+
+   * - Mode
+     - Constraint
+     - From, to
+     - Endpoints covered
+     - Reason
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - 7,977 held constant: the SE pins of all 7,881 scan flops and of the
+       96 clock gates
+     - ``scan_en`` is low in functional operation and is timed in mode
+       ``shift``
+   * - func
+     - ``set_max_delay 900 -ignore_clock_latency``
+     - ``core_rst_n``, ``ring_rst_n``
+     - 2, the D pins of the reset synchronizers' first stages
+     - Asynchronous pins, bounded as in the timing budget
+   * - func
+     - ``set_false_path -hold``
+     - ``core_rst_n``, ``ring_rst_n``
+     - The same 2
+     - Asynchronous pins, each into its own synchronizer
+   * - func
+     - ``set_max_delay 900 -ignore_clock_latency``
+     - ``core_clk`` to ``ring_clk``
+     - 181 D pins: the request synchronizer's first stage and the 180 ring
+       registers that take the payload (160 counter, 16 epoch and 4 status
+       bits)
+     - Four-phase handshake through two-flop synchronizers, with the payload
+       held while the request is high
+   * - func
+     - ``set_max_delay 900 -ignore_clock_latency``
+     - ``ring_clk`` to ``core_clk``
+     - 1, the D pin of the acknowledge synchronizer's first stage
+     - The same handshake
+   * - func
+     - ``set_false_path -hold``
+     - ``core_clk`` to ``ring_clk``
+     - The same 181
+     - Asynchronous clocks
+   * - func
+     - ``set_false_path -hold``
+     - ``ring_clk`` to ``core_clk``
+     - The same 1
+     - Asynchronous clocks
+   * - shift
+     - ``set_max_delay 900 -ignore_clock_latency``
+     - ``core_rst_n``, ``ring_rst_n``
+     - 2, as in ``func``
+     - As in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``core_rst_n``, ``ring_rst_n``
+     - 2, as in ``func``
+     - As in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``core_clk`` to the request synchronizer's first stage
+     - 1, its D pin
+     - The tester masks a synchronizer's captured bit
+   * - shift
+     - ``set_false_path -hold``
+     - ``ring_clk`` to ``core_clk``
+     - 7,664: the D pin of the acknowledge synchronizer's first stage, and the
+       SE pins of the 7,570 core scan flops and 93 core clock gates from
+       ``scan_en``'s budget against ``ring_clk``
+     - The tester masks the synchronizer's bit and changes ``scan_en`` only
+       after the mean arrival of both clocks, and the hold of ``scan_en``
+       into the core registers is timed against ``core_clk``'s budget
+
+Sign-off's ``excepted_endpoints`` adds up these counts for the path
+exceptions at SS, 368 in ``func`` and 7,669 in ``shift``. Its timing checks
+gave 8,037 on run 20's database with these constraints. The case analysis
+counts as an exception but adds no endpoints. In run 20 the cut from
+``core_clk`` to ``ring_clk`` in mode ``shift`` was a cut of the whole clock
+pair and covered 495 endpoints, so the figure was 8,531. The 494 endpoints
+that it no longer covers are the 180 payload registers and the SE pins of the
+ring domain's 311 scan flops and 3 clock gates. Their hold is met by at least
++299.6 ps at SS, +220.9 ps at TT and +172.1 ps at FF on run 20's database,
+because the ring registers are clocked ahead of the core ones.
+
+The cut from ``ring_clk`` to ``core_clk`` in mode ``shift`` cannot be narrowed
+to the acknowledge synchronizer. ``scan_en``'s budget against ``ring_clk``
+starts at the ring registers' mean arrival, about 250 ps before the core
+registers are clocked. Timed against it, 224 core SE pins miss hold by up to
+174.1 ps at SS, 220 by up to 139.5 ps at TT and 219 by up to 117.5 ps at FF
+(run 20's database). The tester changes ``scan_en`` only where the budgets of
+both clocks allow it, so not before ``core_clk``'s mean arrival, and against
+that budget the same pins hold with at least +61.1 ps at SS, +35.6 ps at TT and
++25.6 ps at FF. The integration notes put the start of that window at 432 ps
+after the common clock edge, from run 11's latencies. Run 20's mean arrival of
+``core_clk`` at SS is 433.5 ps, and the 1.5 ps between them is within the
+margin above.
+
+Inside one clock, the hold cuts on the reset pins are false paths, because
+each pin's zero input delay is set on its own clock. Each pin reaches only
+the first stage of its own two-flop synchronizer, and sign-off's crossings
+check found the structure of that reset scheme at both pins (run 20). A missed
+hold there moves the domain's reset entry or release by one clock, as a pin
+change one cycle later would, and the bench's reset runs sweep the reset over
+consecutive cycles and compare every output with the model. No bench
+assertion checks the synchronizer itself. In mode
+``shift`` the two clocks come from one source, so the two hold cuts between
+them act inside one clock. They have neither a proof nor a bench assertion,
+because the scan-shift simulation holds ``scan_en`` high without delays and
+no capture is simulated.
+
 Floorplan
 ---------
 
@@ -699,3 +825,140 @@ database and its whole sign-off passed there, with the gate-level runs on its
 netlists and every own check, and the release sign-off of run 24 passed too.
 ``make signoff`` (run 20) rebuilt the same database from a clean checkout. The
 base revision and its sign-off are unchanged.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the base revision carries spare cells, so that a change after
+the base masks, such as the poison change, can be made in the metal layers
+alone. The poison revision is built that way on the base revision's final
+database. The all-layer ECO of release 1.0 stays buildable as the fallback.
+
+Tap nets
+~~~~~~~~
+
+A metal-only change can connect only nets that the base layout has. Register
+outputs and the D inputs of registers always exist. Synthesis keeps by name
+the internal nets below (``keep`` set by the synthesis script, with the RTL
+unchanged), and the floorplan stage sets ``dont_touch`` on them, because
+buffer removal in placement otherwise merges them into their drivers' nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Use
+   * - ``g_level[L].u_level.double_error``
+     - Double-error flag of the C stage, which the poisoned read must not
+       override in ``hit``
+   * - ``u_ring.start``, ``u_ring.take``
+     - Launch of a transfer (core) and its take (ring)
+   * - ``u_ring.accumulated``, ``u_ring.status_set``
+     - Event accumulation and the status-set path of the crossing
+   * - ``u_ring.read_here``, ``u_ring.write_here``
+     - Register read and write decode of the ring unit
+   * - ``event_node_failed``
+     - The result stage's node-failed event
+
+The plan asks for the R-stage register of raw bit 51. The RTL has no such
+register: the node bank's read data is the raw word of the R stage, and bit 51
+of it feeds the syndrome and parity trees, so the net is in every netlist. The
+C-stage register of bit 51 that the change needs is a spare flop of the level's
+cluster on the leaf of ``word_c_clock``, the clock of the syndrome registers.
+The walk-end and failure terms are taken at the D inputs of ``control_d``
+(``live``, ``hit``, ``node_failed``), ``clear_d``, ``select_d`` and, at the
+last level, ``full_d``. Two other keeps were tried and dropped: with
+``control_next`` kept, synthesis named the ``control_d`` registers after it,
+and the kept ``read_good`` net had no loads after technology mapping, which
+rebuilt its loads from the register outputs, so the floorplan removed it.
+
+Clusters
+~~~~~~~~
+
+Each cluster is created after global placement by the flow hook, at the centre
+of the registers it serves, and is legalized with the rest of the design. Gate
+inputs are tied low through the cluster's own tie cells (at most 24 inputs
+each), outputs are open, and gates, ties and tie nets are ``dont_touch``. The
+spare flops are scan flops whose clock pin joins the clock net of a named
+register before the tree is built, so the tree builder puts them on that
+register's leaf. Their D is tied low, and the chain stitching takes them into
+the chain of their branch like any other flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 34 22
+
+   * - Cluster
+     - Beside
+     - Gates
+     - Flops (leaf)
+   * - ``level0`` to ``level15``
+     - ``syndrome_low_c``, ``syndrome_high_c``, ``parity_c`` of the level
+     - NOR3 3, XOR2 2, OR2 5, NOR2 2, AND2 6 (7 at level 15), INV, NAND2,
+       BUF, HB1
+     - 1 on ``word_c_clock``, 1 on ``core_clk``
+   * - ``result``
+     - ``hit_t``, ``node_failed_t/r/c/q``, ``lookup_c``
+     - NOR3 3, NOR2 2, OR2 2, INV, NAND2, BUF, HB1
+     - 4 on ``core_clk``
+   * - ``ring``
+     - accumulators, payload, status, ``in_addr``, ``out_data``
+     - AND2 2, NOR3 4, AOI22 2, INV 5, NAND4 2, NAND3 2, OR3 2, NOR2 5, OR2 2,
+       BUF, HB1
+     - 2 on ``core_clk`` (accumulator leaf), 2 on ``payload_clock``, 2 on
+       ``register_clock`` (``ring_clk``)
+   * - ``south``
+     - ingress and update unit
+     - INV 2, NAND2 2, NOR2 2, AND2 2, OR2 2, NOR3, XOR2, AOI22, BUF, HB1
+     - 2 on ``core_clk``
+
+The counts come from the poison change's gate list below, with one of each
+kind left over and a buffer and a delay cell in each cluster for repairs after
+a change. The ``south`` cluster serves no part of this change and holds a
+general set. All spares are LVT, x1 or x2.
+
+Poison change in spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops of the base netlist have only an inverted output, so the gate list
+reads register outputs inverted (``_n``). ``R`` is the core reset taken from
+the reset tree's nearest buffer of the right polarity. Each level uses one
+flop and thirteen gates (fourteen at level 15):
+
+- ``poison_c``: the ``word_c_clock`` spare flop, D from ``bank_data[51]``
+- ``s = NOR3(parity_c_n, syndrome_high_c_n[7], syndrome_low_c_n[2])``, the
+  single error at position 58
+- ``poison_n = XOR2(poison_c_n, s)``, ``np = OR2(read_c_n, poison_n)``
+- ``t = NOR2(R, np)``, ``th = NOR3(R, np, double_error)``
+- D of ``control_d.node_failed`` and ``clear_d``: ``OR2(D, t)``; D of
+  ``control_d.hit``: ``OR2(D, th)``; D of ``control_d.live``, the four
+  ``select_d`` bits and ``full_d``: ``AND2(D, np)``
+
+At the result stage, three flops and four gates make ``poisoned_r``,
+``poisoned_c``, ``poisoned_q`` and the inverted event. In the ring unit, two
+core flops (``poison_pending`` on the accumulator leaf, ``payload_poison`` on
+``payload_clock``) and four gates accumulate the event and load it with the
+payload, and one ``ring_clk`` flop (``STATUS[4]``) and thirteen gates decode
+address 0x01, set, clear and read the bit. The ECO script holds this list
+exactly.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The script works on the base revision's final database and changes only
+connections: it moves spare pins from their tie nets to tap nets and new nets,
+and moves the changed D pins and the loads of ``read_good`` to spare outputs.
+No cell is added, removed, moved or resized, and the fill stays. The
+connected nets are routed again in a session that holds every other wire as
+fixed special wiring, the clock nets among them, and their new wiring is
+spliced into the database. The clock arrival at every bank and register leaf is
+compared with the base in the run record.
+
+The poison revision's configuration keeps ``base_layers`` (the same cells in
+the same places, fill included), ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` in ``[frozen]``, with M8, V8 and M9 unchanged,
+and sets goals of zero on ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` and a bound on ``nets_rerouted`` at the
+count of connected nets. Timing after the change is repaired from the spare
+buffers and delay cells only.

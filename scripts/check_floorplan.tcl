@@ -418,6 +418,119 @@ for { set chain 0 } { $chain < 17 } { incr chain } {
   }
 }
 
+# SPARE CELLS
+# Every cluster holds its gates and flops within spare_radius_um of the registers that it serves, and each spare flop
+# hangs on the same clock gate, or the same ungated clock, as the register whose leaf it was made for.
+source flow/scripts/spare_clusters.tcl
+
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc gate_above { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set input [cell_input $driver]
+    if { $input == "NULL" } {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  return "NULL"
+}
+
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    dict set spare_cells [$inst getName] $inst
+  }
+}
+dict for {cluster spec} $::spare_clusters {
+  set anchor {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    foreach prefix [dict get $spec anchor] {
+      if { ![is_macro $inst] && [string equal -length [string length $prefix] $prefix $name] } {
+        lappend anchor $inst
+        break
+      }
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach inst $anchor {
+    set box [$inst getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set count [expr { max(1, [llength $anchor]) }]
+  set centre_x [expr { $x / $count }]
+  set centre_y [expr { $y / $count }]
+
+  set expected {}
+  dict for {kind number} [dict get $spec gates] {
+    for { set index 0 } { $index < $number } { incr index } {
+      lappend expected spare_${cluster}_${kind}_$index
+    }
+  }
+  foreach {leaf register} [dict get $spec flops] {
+    lappend expected spare_${cluster}_${leaf}_flop
+  }
+  set missing {}
+  set far {}
+  set farthest 0.0
+  foreach name $expected {
+    if { ![dict exists $spare_cells $name] } {
+      lappend missing $name
+      continue
+    }
+    set box [[dict get $spare_cells $name] getBBox]
+    set distance [expr { hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, \
+      ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu }]
+    set farthest [expr { max($farthest, $distance) }]
+    if { $distance > $::spare_radius_um } {
+      lappend far $name
+    }
+  }
+  report_item [expr { [llength $anchor] > 0 && [llength $missing] == 0 && [llength $far] == 0 }] "spares $cluster" \
+    "[expr { [llength $expected] - [llength $missing] }] of [llength $expected] cells, farthest\
+    [format %.1f $farthest] um from [llength $anchor] registers\
+    [expr { [llength $missing] ? "missing: [join $missing {, }]" : "" }]\
+    [expr { [llength $far] ? "beyond $::spare_radius_um um: [join $far {, }]" : "" }]"
+
+  foreach {leaf register} [dict get $spec flops] {
+    set name spare_${cluster}_${leaf}_flop
+    if { ![dict exists $spare_cells $name] } {
+      continue
+    }
+    set reference ""
+    foreach inst [$block getInsts] {
+      if { [string equal -length [string length $register] $register [plain_name $inst]] } {
+        set reference $inst
+        break
+      }
+    }
+    set flop [dict get $spare_cells $name]
+    set spare_gate [gate_above [$flop findITerm CLK]]
+    set reference_gate [expr { $reference == "" ? "none" : [gate_above [$reference findITerm CLK]] }]
+    set stitched [expr { [[$flop findITerm SI] getNet] != [[$flop findITerm QN] getNet] }]
+    report_item [expr { $spare_gate == $reference_gate && $stitched }] "spare flop $name" \
+      "clocked from $spare_gate, [expr { $stitched ? "in a chain" : "not in a chain" }], its register from $reference_gate"
+  }
+}
+
 puts "Floorplan check of $block_file: $failures failures"
 if { $failures > 0 } {
   exit 1

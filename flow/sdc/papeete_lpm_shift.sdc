@@ -92,10 +92,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CORE AND RING CLOCKS
 # The tester drives both clocks in phase from one source at the test period, so the paths between them, scan_en's
-# into the other clock's registers among them, are timed for setup as synchronous at that period. Mode func bounds
-# the crossings at speed. Their hold is not checked here, because the ring registers are clocked about 250 ps
-# ahead of the core ones and every crossing lands in a synchronizer, whose captured bit the tester masks.
-# No hold check between the clocks, whose crossings pass synchronizers
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# No hold check between the clocks, whose crossings pass synchronizers
+# into the other clock's registers among them, are timed as synchronous at that period. Mode func bounds the
+# crossings at speed. The ring registers are clocked about 250 ps ahead of the core ones, which helps hold from
+# core_clk to ring_clk and hurts it the other way. A synchronizer's captured bit is masked by the tester.
+# No hold check into the request synchronizer's first stage
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ring.u_request_sync.stage1$_DFF_P_/D}]
+# No hold check from ring_clk into core registers. This covers the acknowledge synchronizer and scan_en's budget
+# against ring_clk, which starts about 250 ps before the core registers are clocked. The tester changes scan_en only
+# after the mean arrival of both clocks, and its hold into the core registers is timed against core_clk's budget.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -20,4 +20,17 @@ odb::dbBox_destroy $box
 set x [expr { [$die xMax] / 4 }]
 odb::dbBox_create $pin $layer $x [expr { [$die yMax] - 48 }] [expr { $x + 24 }] [$die yMax]
 
+# ONE SPARE MISSING AND ONE FAR FROM ITS CLUSTER
+set spare [$block findInst spare_level3_XOR2x1_1]
+$spare setDoNotTouch 0
+foreach iterm [$spare getITerms] {
+  if { [$iterm getNet] != "NULL" } {
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
+odb::dbInst_destroy $spare
+set spare [$block findInst spare_level7_NOR3x1_2]
+$spare setDoNotTouch 0
+$spare setLocation [expr { [$die xMax] / 4 }] [expr { [$die yMax] / 4 }]
+
 write_db $::env(BAD_ODB)
