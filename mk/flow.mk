@@ -17,6 +17,7 @@ flow-home:
 STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/papeete_lpm_func.sdc flow/scripts/synth_keep.tcl
 STAGE_SECTIONS_synth := SOURCES MACROS LIBRARIES SYNTHESIS
 STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/post_floorplan.tcl flow/scripts/tap_nets.tcl \
+	flow/scripts/entry_gates.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
 	flow/scripts/pdn.tcl
 STAGE_SECTIONS_floorplan := FLOORPLAN

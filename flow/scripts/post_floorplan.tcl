@@ -1,2 +1,3 @@
 source flow/scripts/tap_nets.tcl
 source flow/scripts/scan_swap.tcl
+source flow/scripts/entry_gates.tcl

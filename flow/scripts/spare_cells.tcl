@@ -54,7 +54,6 @@ proc spare_place { inst centre index } {
   $inst setPlacementStatus PLACED
 }
 
-set scan_enable_net [[$block findBTerm scan_en] getNet]
 set created 0
 # A tie cell is added whenever the last one has its share of inputs.
 proc spare_low { cluster centre index_name } {
@@ -79,9 +78,13 @@ proc spare_low { cluster centre index_name } {
 }
 
 dict for {cluster spec} $::spare_clusters {
-  set anchor [spare_registers [dict get $spec anchor]]
-  if { [llength $anchor] == 0 } {
-    utl::error FLW 981 "Spare cells: no register matches the anchor of cluster $cluster."
+  set anchor {}
+  foreach prefix [dict get $spec anchor] {
+    set matched [spare_registers [list $prefix]]
+    if { [llength $matched] == 0 } {
+      utl::error FLW 981 "Spare cells: no register matches $prefix of cluster $cluster."
+    }
+    lappend anchor {*}$matched
   }
   set centre [spare_centre $anchor]
   set index 0
@@ -109,6 +112,7 @@ dict for {cluster spec} $::spare_clusters {
       utl::error FLW 982 "Spare cells: no register $register for cluster $cluster."
     }
     set clock_net [[$reference findITerm CLK] getNet]
+    set scan_enable_net [[$reference findITerm SE] getNet]
     set name spare_${cluster}_${leaf}_flop
     set inst [odb::dbInst_create $block [spare_master $::spare_flop] $name]
     [$inst findITerm CLK] connect $clock_net
