@@ -60,7 +60,9 @@ Checks
        directed lookups are also checked against the outcome that the test
        built into the map
    * - ``cp_valid``, ``cp_epoch``
-     - Equal to the model, low in reset
+     - Equal to the model, low in reset. ``cp_epoch`` reads 0 in the first
+       cycle after a core reset of at least 57 cycles and holds until the
+       next completion
    * - ``ring_out_valid`` and the flit
      - Equal to the model, or within the limits above for core-fed registers;
        valid low in every cycle of a ring reset
@@ -68,6 +70,14 @@ Checks
      - Unchanged while their valid is low, from the first valid after the last reset of their domain
    * - ``scan_out``
      - Not checked, because the chains are stitched in layout
+
+The check of ``cp_epoch`` after a long reset goes beyond the interface note,
+which leaves ``cp_epoch`` unknown from a core reset to the next completion.
+It holds the specification's reset rule instead (Pipeline): every clock gate
+opens in reset, so a reset of at least LATENCY + 4 = 57 core cycles moves the
+zero epoch that the ingress holds in reset through the 55 registers between
+the ingress and ``cp_epoch``. Two mutants that every other check leaves
+alive show only here (see Surviving mutants).
 
 ``scan_en`` and ``scan_in`` are held low. A watchdog ends a run at 120 us of
 simulated time with ``BENCH FAIL``. The last line of a run is ``BENCH PASS``
@@ -101,9 +111,9 @@ A run is selected by its plusargs, and signoff appends ``+period_ns``
        at levels 0, 7 and 15, and single, double and triple errors in an entry
        of each result bank. Every counter and ``STATUS`` is read over the ring
        after each case and compared with the count that the case implies.
-       Then the error sweep below plants a single error in every bit and a
-       double error of every syndrome, in a node at each level and in an entry
-       of each result bank.
+       Then the same-take cases below, and the error sweep below, which plants
+       a single error in every bit and a double error of every syndrome, in a
+       node at each level and in an entry of each result bank.
    * - ``+test=commits``
      - Node commits against lookups of the node in both alternation cases and
        at three lookup rates, the queue full, root commits with lookups in the
@@ -125,6 +135,8 @@ A run is selected by its plusargs, and signoff appends ``+period_ns``
    * - ``+test=reset_core``
      - Core resets of the minimum length (21 cycles) and longer in mid-traffic,
        with a lookup and a command accepted in the first cycle after each.
+       Two of them last 78 and 79 to 108 cycles, and ``cp_epoch`` must be
+       checked after both.
        Then the reset is asserted at every cycle of a node write's pass to
        levels 15, 7 and 0, and lookups check which version each bank kept.
    * - ``+test=reset_ring``
@@ -143,10 +155,13 @@ A run is selected by its plusargs, and signoff appends ``+period_ns``
        cut bursts.
    * - ``+test=workload``
      - 10,000 cycles of lookups at full rate with about 750 updates and ring
-       reads. Prints ``FIGURE result_latency_cycles`` (the
-       largest accept-to-result distance, which must be 53) and
-       ``FIGURE lost_lookup_slots`` (lookup slots lost beyond one per accepted
-       command, which must be 0).
+       reads, on a result window of 544 entries from index 1,776, which
+       straddles the boundary of the two result banks. Prints ``FIGURE
+       result_latency_cycles`` (the largest accept-to-result distance, which
+       must be 53), ``FIGURE lost_lookup_slots`` (lookup slots lost beyond
+       one per accepted command, which must be 0), the reads of every node
+       bank and result bank on a line ``READS``, and ``FIGURE
+       least_bank_reads``. The run fails if any bank goes unread.
 
 Every run starts from a reset of both domains, so every run checks the ready
 and valid outputs in reset.
@@ -187,6 +202,29 @@ takes a single error in each of its 39 bits, a double error of every nonzero
 syndrome and a triple error of every syndrome above 38. The counters and
 ``STATUS`` are checked after the node sweep and after each bank.
 
+Same take
+~~~~~~~~~
+
+A transfer from the core delivers every count and status bit of an event at
+one ring edge, the take. The same-take cases in ``+test=errors`` check this
+for ``NODE_FAILED`` and ``STATUS[1]``. A node at levels 0, 7 and 15 in turn
+takes a double error, and eight failed lookups of it follow, delayed by 0 to
+16 core cycles so that their events fall at different points of the
+handshake loop. Each lookup is made under 48 back-to-back reads that
+alternate between ``STATUS`` and ``NODE_FAILED``, which start before the
+result and end after the delivery bound. Once one read shows the event, no
+later read of the other register may miss it. Across the 24 cases each
+register must be the first to show the event at least once, and the counters
+and ``STATUS`` must then read 24 failed lookups. In every second case the
+reads start one ring period later. Without that, the takes kept one phase to
+the reads in a run under sign-off's simulator seed, and every event showed
+first in ``NODE_FAILED``.
+
+Two takes are at least one handshake loop (4 ring plus 4 core periods)
+apart, so a count that lands at the next take is seen. A lag of a single
+ring period between the two registers cannot be seen, because reads of the
+two alternate.
+
 Running
 -------
 
@@ -198,7 +236,8 @@ kit's ``ICGx1_ASAP7_75t_R`` model with the notifier input of its latch tied
 low. Under Verilator that notifier drives the latch unknown and closes the
 gate in some cycles, and the reset runs then disagree with the gate's
 function. ``+max_errors=N`` raises the limit of 20 errors after which a run
-stops. All eleven runs take about 3 s together on the RTL.
+stops. All eleven runs take about 3 s together on the RTL. ``make sim``
+prints each run's verdict and its ``FIGURE`` and ``READS`` lines.
 
 Each check was seen to fail once. A copy of the model with one rule changed
 was run against the RTL, and every change failed the runs named:
@@ -241,6 +280,111 @@ syndromes: internal bit 2 at level 12, result base bit 1 at level 13 and
 result base bit 5 at level 10. Each copy passes the bench without the sweep,
 and the errors run failed on each.
 
+The checks of the bank reads, the same take and ``cp_epoch`` after a long
+reset were seen to fail on a copy of the RTL or of the bench with one change,
+built with the bench in Verilator and run with all eleven runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Failing runs
+   * - ``NODE_FAILED`` adds the count of each take at the next take
+     - errors (64 errors, all in the same-take cases), random (both seeds,
+       counter limits)
+   * - Workload result window from index 0, all in result bank 0
+     - workload (``the workload never read result bank 1``)
+   * - Reset value of ``select_d`` bit 3 set at level 4 (mutant 28)
+     - reset_core (``cp_epoch`` 202 and 203 after the long resets)
+   * - Reset term of the update unit's ``done_enable`` removed (mutant 97)
+     - reset_core (``cp_epoch`` 31 and 19)
+
+The earlier errors cases pass on the first copy, because after a settle the
+late count has arrived. With the bench's earlier result window the workload
+read result bank 1 only (8,365 reads, 0 on bank 0), and it now fails with
+that window.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The base bench of release 1.0 left three survivors in sign-off's draw (run
+20), and the poison bench the same three under other numbers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Base
+     - Poison
+     - Mutant
+     - Answer
+   * - 17
+     - 18
+     - Reset value of ``control_r`` bit 2 (``op[0]``) set at level 8
+     - Equivalent, proof below
+   * - 28
+     - 29
+     - Reset value of ``select_d`` bit 3 set at level 4
+     - ``cp_epoch`` after a long core reset
+   * - 97
+     - 98
+     - ``done_enable`` without its reset term, so ``done_epoch_delayed``
+       keeps its value through a reset
+     - ``cp_epoch`` after a long core reset
+
+Mutants 28 and 97 change only data that a core reset loads into the gated
+payload registers, and that data reaches a port only as ``cp_epoch`` after a
+reset longer than the pipeline. Each fails ``+test=reset_core`` with the check above
+in both revisions, and every other run passes.
+
+Mutant 17 changes no output. Proof: the mutant differs from the design only
+in the reset value of ``control_r.op`` at level 8, and in both the reset
+value has ``valid`` low. The field ``op`` of a slot is copied unchanged from
+``control_r`` through ``control_c`` and ``control_d`` of each level and into
+``op_t`` of the result stage, and every other use of it is gated by the valid
+bit of the same register: ``node_write`` at each level takes
+``slot_in.valid``, and ``result_write`` and ``commit_r`` take ``valid_t``.
+At the first edge after the reset ``control_r`` loads ``control_in``, which
+is the same in both. By induction over the edges, wherever the two differ the
+register holding the difference has ``valid`` low in both, and its other
+bits are equal. No gated use then changes, and since ``valid``, ``update``,
+``hit`` and the error flags are equal in every register, so are every clock
+gate enable, bank access and output. The poison revision adds no use of
+``op``, so the proof holds for mutant 18 as well. Sign-off's prover found
+mutant 18 equivalent in run 21 and left it undecided in the other runs.
+
+Results
+~~~~~~~
+
+The figures below are from ``signoff run signoff/papeete_lpm.toml --only
+bench,coverage,mutants`` at four threads, on the bench and model of this
+change and the RTL of release 1.0. It gave ``SIGNOFF PARTIAL`` with the three
+checks passed in 3 minutes 56 seconds. The run has no number in the run
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Bench
+     - All eleven runs pass, 2.8 s of RTL simulation together
+   * - Coverage
+     - Every line and branch (100%)
+   * - Mutants
+     - 29 of 30 caught, and 20 of 20 in control logic, with one of each
+       proved equivalent. The survivor is mutant 17, and mutants 28 and 97
+       are caught by ``+test=reset_core``.
+   * - ``+test=workload``
+     - Reads per node bank fall from 8,467 at level 0 to 3,653 at level 15.
+       Result bank 0 is read 4,096 times and result bank 1 4,186 times
+       (``bench_least_bank_reads`` 3,653)
+
+``make sim`` gives slightly different counts (8,637 to 3,683, and 4,115 and
+4,250), because it starts the simulator with its own seed.
+
 Poison revision
 ---------------
 
@@ -276,7 +420,7 @@ Every base run is kept. Under the define three of them change their maps:
   base can reach with bit 51 clear. A node command whose draw gives bit 51
   writes the poisoned word to the same offset 64 entries further on, beyond
   the window that roots and child bases cover. The run fails on any poisoned
-  read and prints the reads of each node and result bank.
+  read, and on any bank that it never reads, as in the base revision.
 
 The twelfth run, ``+test=poison``, builds a path with a match at every level
 and a path with no match at any level, and poisons their nodes at levels 0, 7
@@ -320,6 +464,17 @@ the counters and ``STATUS`` and compares them with the case's own count.
      - A poisoned lookup in every cycle against 40 W1C writes of bit 4, each
        read back at once. At least one must meet an event at the same edge and
        leave the bit set, and at least one must clear it.
+   * - Same take, at each level
+     - Eight poisoned lookups under alternating reads of ``STATUS`` and
+       ``NODE_FAILED``, as in the same-take cases of ``+test=errors``, with
+       ``STATUS`` reading 00h or 12h. Over the three levels each register
+       must be the first to show the event at least once.
+   * - Idle clear, at each level
+     - Three poisoned lookups set bit 4, and the block idles. A W1C of bit 4
+       follows, with the block still idle, and 84 back-to-back reads over
+       eight of the longest handshake loops (9 ring plus 6 core periods)
+       must each read ``STATUS`` as 02h. ``LOOKUPS`` and ``NODE_FAILED`` must
+       then read 3.
    * - Lone events, level 0
      - 45 poisoned lookups, each after a W1C of bits 1 and 4, delayed by 0 to
        44 core cycles from the end of that write, which covers the longest
@@ -396,6 +551,32 @@ The three survivors of run 23 lie in base logic: the reset values of
 ``control_r`` bit 2 at level 8 and of ``select_d`` bit 3 at level 4, and the
 reset term of the update unit's ``done_enable``.
 
+With the bench of this change, ``make poison-test`` at four threads gave
+``SIGNOFF PARTIAL`` with design, bench, coverage and mutants passed in 4
+minutes 4 seconds. The run has no number in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Bench
+     - All twelve runs pass, 3.3 s of RTL simulation together
+   * - Coverage
+     - Every line and branch (100%)
+   * - Mutants
+     - 29 of 30 caught, and 20 of 20 in control logic, with one of each
+       proved equivalent. Mutants 29 and 98 are caught by
+       ``+test=reset_core``, and mutant 18 survives (see Surviving mutants)
+   * - ``+test=poison``
+     - 82.8 us of simulated time, within the 120 us watchdog. In the
+       same-take cases each register showed the event first 12 times
+   * - ``+test=workload``
+     - No poisoned read. Reads per node bank fall from 8,778 at level 0 to
+       3,780 at level 15. Result bank 0 is read 4,663 times and result bank
+       1 3,907 times
+
 Each poison check was seen to fail once. Copies of the revision's RTL with one
 rule changed were built with the bench in Verilator and run with all twelve
 runs:
@@ -447,6 +628,27 @@ lookup term, passed every run. It changes no output, because an update slot
 leaves the ingress with ``hit`` and ``node_failed`` low and only a lookup's
 read sets them.
 
+The two poison cases added with the same-take and idle-clear checks were
+seen to fail on two further copies, run with all twelve runs on the bench of
+this change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change to the RTL
+     - Failing runs
+   * - ``STATUS[4]`` set from the poison flag of the previous take
+     - poison (same take at each level, bound, lone events)
+   * - ``poison_pending`` never cleared
+     - random (both seeds), poison (idle clear at each level and most other
+       cases)
+
+A copy of the revision's bench with the workload's result window from index 0
+failed the workload run (``the workload never read result bank 1``). The
+copies of mutants 29 and 98 failed ``+test=reset_core`` and passed every
+other run, and the copy of mutant 18 passed every run.
+
 Not covered
 -----------
 
@@ -464,10 +666,19 @@ Not covered
 - In the poison revision the lone events cannot be placed on a given cycle of
   the handshake, whose phase is not seen at the ports. The spread of their
   delivery delays stands in for that, and it is checked.
-- The workload's reads per bank are printed by the revision's bench only.
-  The frozen base bench does not print them, and the two revisions have not
-  been compared.
-- The workload never reads result bank 1 (0 reads in run 23, against 8,570
-  on result bank 0). The fakeram's internal power does not follow its reads,
-  so the power figure hardly moves: sign-off gave the two result banks
-  2.988 and 2.982 mW in run 22.
+- Bank reads are counted by the model from the walks, not at the banks'
+  pins.
+- The workload reads both result banks only since its result window was
+  moved. Before, the base workload read result bank 1 alone and the poison
+  workload result bank 0 alone (0 reads of bank 1 in run 23, against 8,570
+  on bank 0). Sign-off's power and drop have not been run on the new
+  workload. The fakeram's internal power hardly follows its reads (2.988 and
+  2.982 mW for the two result banks in run 22), so little change is
+  expected.
+- ``cp_epoch`` after a core reset is checked only after the two long resets
+  of ``+test=reset_core``, and against the specification's reset rule, not
+  the interface note.
+- A lag of one ring period between ``STATUS`` and ``NODE_FAILED`` is not
+  seen (see Same take).
+- Mutant 17 (18 in the poison revision) is answered by the proof above, not
+  by a test.

@@ -37,7 +37,7 @@ sim: sim-build
 	        +verilator+seed+7 > $$log 2>&1; \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$args"; else echo "FAIL $$args: $$last"; status=1; fi; \
-	    grep '^FIGURE' $$log || true; \
+	    grep -E '^(FIGURE|READS) ' $$log || true; \
 	done; \
 	exit $$status
 

@@ -209,6 +209,7 @@ package lpm_model_pkg;
     longint accepted_lookups;
     longint accepted_commands;
     int unknown_reads;
+    longint bank_reads [LEVELS + 2];   // node banks, then result banks 0 and 1
 
     // CORE EVENTS SEEN BY THE RING
     event_mark_t events [$];
@@ -288,6 +289,9 @@ package lpm_model_pkg;
       for (int status_bit = 0; status_bit < 4; status_bit++) begin
         status_clear_low[status_bit] = 0.0;
         status_clear_high[status_bit] = 0.0;
+      end
+      for (int bank = 0; bank < LEVELS + 2; bank++) begin
+        bank_reads[bank] = 0;
       end
       core_defined = 1'b0;
       ring_defined = 1'b0;
@@ -423,6 +427,7 @@ package lpm_model_pkg;
       int level;
       int match_bit;
       level = walk.level;
+      bank_reads[level]++;
       if (!node_known[level][walk.address]) begin
         walk.unknown_read = 1'b1;
       end
@@ -476,6 +481,7 @@ package lpm_model_pkg;
         walk.best_hit = 1'b0;
         return;
       end
+      bank_reads[LEVELS + int'(walk.best_index[11])]++;
       if (!result_known[walk.best_index]) begin
         walk.unknown_read = 1'b1;
       end

@@ -88,6 +88,7 @@ module papeete_lpm_tb;
   localparam int RESULT_SPREAD = 512;   // result bases stay this far inside the window
   localparam int RESULT_WINDOW = RESULT_SPREAD + 32;
   localparam bit [1:0] SWEEP_MAP = 2'd2; // map of the error sweep path
+  localparam int EPOCH_FLUSH_CYCLES = LATENCY + 4;   // core reset cycles that flush the epoch to cp_epoch
 
   string test_name;
   int seed;
@@ -215,6 +216,8 @@ module papeete_lpm_tb;
   longint gap_completion_cycles [$];
   int completion_gaps_checked;
   int epoch_wraps;
+  int core_reset_run;
+  int long_resets_checked;
 
   // WORKLOAD FIGURES
   bit measuring;
@@ -340,6 +343,8 @@ module papeete_lpm_tb;
     last_lookup_tag = '0;
     completion_gaps_checked = 0;
     epoch_wraps = 0;
+    core_reset_run = 0;
+    long_resets_checked = 0;
     measuring = 1'b0;
     max_latency = 0;
     blocked_lookup_cycles = 0;
@@ -383,6 +388,25 @@ module papeete_lpm_tb;
     if (!model.core_defined || model.core_in_reset) begin
       result_outputs_seen = 1'b0;
       completion_epoch_held = 1'b0;
+    end
+
+    // Zero epoch after a long core reset
+    // Every clock gate opens in reset, so a reset this long has moved the zero epoch that the ingress holds in
+    // reset through every payload register into cp_epoch. The interface note leaves cp_epoch open here, and this
+    // check holds the design's reset rule instead.
+    if (model.core_defined && model.core_in_reset) begin
+      core_reset_run++;
+    end else if (model.core_defined && model.core_cycle == model.core_release_cycle) begin
+      if (core_reset_run >= EPOCH_FLUSH_CYCLES) begin
+        long_resets_checked++;
+        if (cp_epoch !== 8'd0) begin
+          fail($sformatf("cp_epoch %0d in the first cycle after a core reset of %0d cycles, expected 0", cp_epoch,
+                         core_reset_run));
+        end
+        completion_epoch_held = 1'b1;
+        last_completion_epoch = cp_epoch;
+      end
+      core_reset_run = 0;
     end
     if (rs_valid === 1'b1) begin
       result_outputs_seen = 1'b1;
@@ -1397,6 +1421,86 @@ module papeete_lpm_tb;
       return word;
     endfunction
 
+    // One failed lookup under back-to-back reads that alternate between STATUS and NODE_FAILED. The take that
+    // delivers the event changes both, so once a read has seen it, no later read of the other register may miss it.
+    // The reads start offset ring cycles late, because the takes can keep one phase to them from case to case.
+    task same_take_case(input path_t path, input int delay, input int offset, input bit [4:0] status_set,
+                        ref int first_seen [2]);
+      ring_response_t response;
+      bit [31:0] failed_before;
+      bit status_read;
+      bit moved;
+      bit seen;
+      int reads;
+      reads = 48;
+      settle();
+      ring_write(REG_STATUS, 32'h1F);
+      ring_read(REG_NODE_FAILED, failed_before);
+      wait_ring(offset);
+      for (int i = 0; i < reads; i++) begin
+        ring_send(RING_READ, 4'd0, (i % 2 == 0) ? REG_STATUS : REG_NODE_FAILED, $urandom, 1'b1);
+      end
+      wait_core(delay);
+      expect_lookup(path.key, path.map, '{hit: 1'b0, length: 7'd0, value: 32'd0, error: 1'b1, check_value: 1'b1});
+      wait_lookups_accepted();
+      seen = 1'b0;
+      for (int i = 0; i < reads; i++) begin
+        ring_collect(response);
+        status_read = i % 2 == 0;
+        if (status_read) begin
+          moved = response.data == {27'd0, status_set};
+          if (!moved && response.data != 32'd0) begin
+            fail($sformatf("STATUS reads %02h after one failed lookup, expected 00 or %02h", response.data,
+                           status_set));
+          end
+        end else begin
+          moved = response.data == failed_before + 32'd1;
+          if (!moved && response.data != failed_before) begin
+            fail($sformatf("NODE_FAILED reads %0d after one failed lookup from %0d", response.data, failed_before));
+          end
+        end
+        if (moved && !seen) begin
+          seen = 1'b1;
+          first_seen[status_read]++;
+          if (i == 0) begin
+            fail("the failed lookup was counted before the first read");
+          end
+        end else if (!moved && seen) begin
+          if (status_read) begin
+            fail($sformatf("STATUS read %0d misses the event that an earlier read of NODE_FAILED showed", i));
+          end else begin
+            fail($sformatf("NODE_FAILED read %0d misses the event that an earlier read of STATUS showed", i));
+          end
+        end
+      end
+      if (!seen) begin
+        fail($sformatf("the failed lookup reached neither register in %0d reads", reads));
+      end
+    endtask
+
+    // Failed lookups at each level, stepped over the core cycles of a transfer
+    task same_take_sweep(input path_t path, input int levels [3], input bit [4:0] status_set);
+      int first_seen [2];
+      bit [63:0] word;
+      first_seen = '{0, 0};
+      for (int i = 0; i < 3; i++) begin
+        phase = $sformatf("errors: NODE_FAILED and STATUS at one take, level %0d", levels[i]);
+        word = flip_bits(model.node_encode(path.node[levels[i]]), 64, 2);
+        command_queue.push_back(raw_node_command(levels[i], path.address[levels[i]], word));
+        wait_commands_issued();
+        for (int trial = 0; trial < 8; trial++) begin
+          same_take_case(path, 2 * trial + i, trial % 2, status_set, first_seen);
+        end
+        command_queue.push_back(node_command(1'b0, levels[i], path.address[levels[i]], path.node[levels[i]]));
+        wait_commands_issued();
+      end
+      $display("NOTE same take: %0d events seen first in NODE_FAILED, %0d in STATUS", first_seen[0], first_seen[1]);
+      if (first_seen[0] == 0 || first_seen[1] == 0) begin
+        fail("the reads did not see the event first in each register");
+      end
+      expect_counters(24, 0, 24, 0, 0, status_set);
+    endtask
+
     task test_errors();
       path_t paths [2];
       bit [63:0] word;
@@ -1489,6 +1593,8 @@ module papeete_lpm_tb;
       lookup_path(paths[0], 2);
       lookup_path(paths[1], 2);
       expect_counters(4, 0, 0, 0, 0, 5'b0);
+
+      same_take_sweep(paths[0], levels, 5'b00010);
 
       node_error_sweep();
       result_error_sweep(paths[0]);
@@ -2252,9 +2358,18 @@ module papeete_lpm_tb;
       wait_core(300);
       core_reset_pulse(core_reset_cycles);
       wait_core(500);
+
+      // Long resets flush the pipeline
+      core_reset_pulse(core_reset_cycles + EPOCH_FLUSH_CYCLES);
+      wait_core(400);
+      core_reset_pulse(core_reset_cycles + EPOCH_FLUSH_CYCLES + $urandom_range(30, 1));
+      wait_core(300);
       stop_mid_traffic();
       if (first_cycle_lookups == 0 || first_cycle_commands == 0) begin
         fail("no access was accepted in the first cycle after a core reset");
+      end
+      if (long_resets_checked < 2) begin
+        fail($sformatf("cp_epoch was checked after %0d long core resets, expected 2", long_resets_checked));
       end
       write_pass_sweep();
     endtask
@@ -2343,7 +2458,11 @@ module papeete_lpm_tb;
     // ================================================================
 
     task test_workload();
+      int least_reads;
       choose_windows(1'b0);
+
+      // The result window straddles the boundary of the two result banks, so that both are read
+      result_window = 2048 - RESULT_WINDOW / 2;
       init_map();
       phase = "workload";
       background_lookups = 1'b1;
@@ -2371,6 +2490,27 @@ module papeete_lpm_tb;
       end
       if (measured_commands < 300) begin
         fail($sformatf("only %0d commands in the workload", measured_commands));
+      end
+
+      // Reads of each bank
+      least_reads = int'(model.bank_reads[0]);
+      $write("READS node banks");
+      for (int bank = 0; bank < LEVELS + 2; bank++) begin
+        if (bank == LEVELS) begin
+          $write(" result banks");
+        end
+        $write(" %0d", model.bank_reads[bank]);
+        if (int'(model.bank_reads[bank]) < least_reads) begin
+          least_reads = int'(model.bank_reads[bank]);
+        end
+      end
+      $display("");
+      $display("FIGURE least_bank_reads %0d", least_reads);
+      for (int bank = 0; bank < LEVELS + 2; bank++) begin
+        if (model.bank_reads[bank] == 0) begin
+          fail($sformatf("the workload never read %s bank %0d", (bank < LEVELS) ? "node" : "result",
+                         (bank < LEVELS) ? bank : bank - LEVELS));
+        end
       end
     endtask
 
