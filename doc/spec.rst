@@ -842,6 +842,7 @@ outputs and the D inputs of registers always exist. Synthesis keeps by name
 the internal nets below (``keep`` set by the synthesis script, with the RTL
 unchanged), and the floorplan stage sets ``dont_touch`` on them, because
 buffer removal in placement otherwise merges them into their drivers' nets.
+The floorplan stage fails if any of the 65 nets is missing.
 
 .. list-table::
    :header-rows: 1
@@ -861,17 +862,34 @@ buffer removal in placement otherwise merges them into their drivers' nets.
    * - ``event_node_failed``
      - The result stage's node-failed event
 
+The poison change reads ``double_error``, ``start``, ``take``, ``read_here``
+and ``write_here``. The others are kept for changes to the event path.
+
 The plan asks for the R-stage register of raw bit 51. The RTL has no such
 register: the node bank's read data is the raw word of the R stage, and bit 51
 of it feeds the syndrome and parity trees, so the net is in every netlist. The
 C-stage register of bit 51 that the change needs is a spare flop of the level's
 cluster on the leaf of ``word_c_clock``, the clock of the syndrome registers.
-The walk-end and failure terms are taken at the D inputs of ``control_d``
-(``live``, ``hit``, ``node_failed``), ``clear_d``, ``select_d`` and, at the
-last level, ``full_d``. Two other keeps were tried and dropped: with
-``control_next`` kept, synthesis named the ``control_d`` registers after it,
-and the kept ``read_good`` net had no loads after technology mapping, which
-rebuilt its loads from the register outputs, so the floorplan removed it.
+Two other keeps were tried and dropped. With ``control_next`` kept, synthesis
+named the ``control_d`` registers after it. The kept ``read_good`` net had no
+loads after technology mapping, which rebuilt its loads from the register
+outputs, so the floorplan removed it.
+
+Entry gates
+~~~~~~~~~~~
+
+The poison change sets or clears eight registers of each level: ``node_failed``,
+``clear_d`` and ``hit`` are set, and ``live`` (``full_d`` at level 15, which
+has no ``live`` register) and the four ``select_d`` bits are cleared. Their D
+paths from the C stage have about 40 ps of setup at SS, which a gate and a
+detour to a spare cluster after routing would take, and no spare can repair
+setup. The floorplan stage therefore puts an OR2 (set) or AND2 (clear) in
+front of each of these D pins, with its second input tied low or high by a
+tie cell of the level. The flow places, sizes and times these 128 gates with
+the rest. A change rewires only the tied input. In the netlists the registers
+appear as ``slot_out[0]`` (``node_failed``), ``slot_out[103]`` (``hit``) and
+``slot_out[104]`` (``live``), because synthesis names them after the level's
+output.
 
 Clusters
 ~~~~~~~~
@@ -882,8 +900,9 @@ inputs are tied low through the cluster's own tie cells (at most 24 inputs
 each), outputs are open, and gates, ties and tie nets are ``dont_touch``. The
 spare flops are scan flops whose clock pin joins the clock net of a named
 register before the tree is built, so the tree builder puts them on that
-register's leaf. Their D is tied low, and the chain stitching takes them into
-the chain of their branch like any other flop.
+register's leaf. Their D is tied low, their scan enable is that register's,
+and the chain stitching takes them into the chain of their branch like any
+other flop.
 
 .. list-table::
    :header-rows: 1
@@ -895,15 +914,14 @@ the chain of their branch like any other flop.
      - Flops (leaf)
    * - ``level0`` to ``level15``
      - ``syndrome_low_c``, ``syndrome_high_c``, ``parity_c`` of the level
-     - NOR3 3, XOR2 2, OR2 5, NOR2 2, AND2 6 (7 at level 15), INV, NAND2,
-       BUF, HB1
+     - NOR3 3, XOR2 2, OR2 2, NOR2 2, AND2, INV, NAND2, BUF, HB1
      - 1 on ``word_c_clock``, 1 on ``core_clk``
    * - ``result``
      - ``hit_t``, ``node_failed_t/r/c/q``, ``lookup_c``
      - NOR3 3, NOR2 2, OR2 2, INV, NAND2, BUF, HB1
      - 4 on ``core_clk``
    * - ``ring``
-     - accumulators, payload, status, ``in_addr``, ``out_data``
+     - accumulators, payload, status, ``in_addr``, ``ring_out_data``
      - AND2 2, NOR3 4, AOI22 2, INV 5, NAND4 2, NAND3 2, OR3 2, NOR2 5, OR2 2,
        BUF, HB1
      - 2 on ``core_clk`` (accumulator leaf), 2 on ``payload_clock``, 2 on
@@ -915,50 +933,86 @@ the chain of their branch like any other flop.
 
 The counts come from the poison change's gate list below, with one of each
 kind left over and a buffer and a delay cell in each cluster for repairs after
-a change. The ``south`` cluster serves no part of this change and holds a
-general set. All spares are LVT, x1 or x2.
+a change. A level's second flop is on ``core_clk``, since a change needs only
+one flop on ``word_c_clock``. The ``south`` cluster serves no part of this
+change and holds a general set. All spares are LVT, x1 or x2. With the entry
+gates and their ties, the base revision carries 521 cells for later changes.
 
 Poison change in spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The flops of the base netlist have only an inverted output, so the gate list
-reads register outputs inverted (``_n``). ``R`` is the core reset taken from
-the reset tree's nearest buffer of the right polarity. Each level uses one
-flop and thirteen gates (fourteen at level 15):
+The flops of the base netlist have only an inverted output, and each flop's D
+is the register's next state, so the gate list reads register outputs
+inverted (``_n``). ``R`` is the core reset and ``RR`` the ring reset, each
+taken from its reset tree's nearest buffer output that carries the reset
+asserted high. Each level uses one flop and five gates:
 
 - ``poison_c``: the ``word_c_clock`` spare flop, D from ``bank_data[51]``
 - ``s = NOR3(parity_c_n, syndrome_high_c_n[7], syndrome_low_c_n[2])``, the
   single error at position 58
 - ``poison_n = XOR2(poison_c_n, s)``, ``np = OR2(read_c_n, poison_n)``
 - ``t = NOR2(R, np)``, ``th = NOR3(R, np, double_error)``
-- D of ``control_d.node_failed`` and ``clear_d``: ``OR2(D, t)``; D of
-  ``control_d.hit``: ``OR2(D, th)``; D of ``control_d.live``, the four
-  ``select_d`` bits and ``full_d``: ``AND2(D, np)``
+- the entry gates of ``node_failed`` and ``clear_d`` take ``t``, that of
+  ``hit`` takes ``th``, and those of ``live`` (``full_d``) and the selects
+  take ``np``
 
 At the result stage, three flops and four gates make ``poisoned_r``,
-``poisoned_c``, ``poisoned_q`` and the inverted event. In the ring unit, two
-core flops (``poison_pending`` on the accumulator leaf, ``payload_poison`` on
-``payload_clock``) and four gates accumulate the event and load it with the
-payload, and one ``ring_clk`` flop (``STATUS[4]``) and thirteen gates decode
-address 0x01, set, clear and read the bit. The ECO script holds this list
-exactly.
+``poisoned_c``, ``poisoned_q`` and the inverted event:
+
+- ``poisoned_r = NOR3(R, hit_t_n, node_failed_t_n)``,
+  ``poisoned_c = NOR2(R, poisoned_r_n)``,
+  ``poisoned_q = NOR3(R, lookup_c_n, poisoned_c_n)``
+- ``event_poison_n = OR2(poisoned_q_n, R)``
+
+In the ring unit, two core flops and four gates accumulate the event and load
+it with the payload. The payload mux is needed because ``payload_clock`` opens
+in core reset.
+
+- ``accumulated_n = AND2(poison_pending_n, event_poison_n)``
+- ``poison_pending = NOR3(R, start, accumulated_n)`` on the accumulator leaf
+- ``payload_poison = AOI22(start, accumulated_n, INV(start),
+  payload_poison_n)`` on ``payload_clock``
+
+One ``ring_clk`` flop on ``register_clock`` and thirteen gates decode address
+0x01, set, clear and read ``STATUS[4]``. A set wins over a W1C at the same
+edge, and the clock gate's enable (``take``, ``write_here`` or ``RR``) already
+covers every edge at which the bit changes.
+
+- ``status_n = OR3(NAND4(in_addr_n[4:1]), NAND3(in_addr_n[7:5]), in_addr_n[0])``
+- ``clear = NOR3(INV(write_here), status_n, in_data_n[4])``,
+  ``set = NOR2(INV(take), payload_poison_n)``
+- ``STATUS[4] = NOR2(RR, NOR2(set, NOR2(status4_n, clear)))``
+- D of ``ring_out_data[4]``: ``OR2(D, NOR3(INV(read_here), status_n,
+  status4_n))``
+
+The ECO script holds this list exactly, 123 spare cells in all.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
 The script works on the base revision's final database and changes only
-connections: it moves spare pins from their tie nets to tap nets and new nets,
-and moves the changed D pins and the loads of ``read_good`` to spare outputs.
-No cell is added, removed, moved or resized, and the fill stays. The
-connected nets are routed again in a session that holds every other wire as
-fixed special wiring, the clock nets among them, and their new wiring is
-spliced into the database. The clock arrival at every bank and register leaf is
-compared with the base in the run record.
+connections: it moves spare and entry-gate pins from their tie nets to tap
+nets and new nets, and the D pin of ``ring_out_data[4]`` to a spare output. No
+cell is added, removed, moved or resized, and the fill stays. The nets routed
+again are those whose pins changed: the new nets, the tap nets that gain a
+load, and the tie nets and the old D net that lose a pin, whose old wires
+would otherwise reach the moved pins. ``dont_touch`` bars any new connection
+to a tie or tap net, so the script lifts it there and sets it again after the
+edit.
+
+These nets are routed in a session read from DEF (the tool notes report that
+this step crashes in a session read from the database, which was not tried
+here), in which every other
+net is made special with its wires as special wiring, so that the global and
+detailed routers treat it as fixed metal. The new wires are then encoded into
+the changed database. No other wire changes, the clock nets included, and the
+clock arrival at every bank and register clock pin is compared with the base
+in the run record.
 
 The poison revision's configuration keeps ``base_layers`` (the same cells in
 the same places, fill included), ``ports``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree`` in ``[frozen]``, with M8, V8 and M9 unchanged,
 and sets goals of zero on ``cells_added``, ``cells_removed``,
 ``cells_resized`` and ``cells_moved`` and a bound on ``nets_rerouted`` at the
-count of connected nets. Timing after the change is repaired from the spare
-buffers and delay cells only.
+count of connected nets. Timing after the change may be repaired from the
+spare buffers and delay cells only.
