@@ -2,6 +2,7 @@
 POISON_DIR := build/poison
 POISON_SRC := $(POISON_DIR)/src
 POISON_CONFIG := signoff/papeete_lpm_poison.toml
+POISON_ALL_LAYERS_CONFIG := signoff/papeete_lpm_poison_all_layers.toml
 # Later patches build on earlier ones, so they are applied in name order.
 POISON_PATCHES := $(sort $(wildcard eco/*.patch))
 
@@ -32,7 +33,8 @@ poison-synth: poison-src | flow-home
 	rm -rf $(POISON_RESULTS)/1_* $(FLOW_WORK)/logs/asap7/papeete_lpm/$(POISON_VARIANT)/1_*
 	$(ORFS) FLOW_VARIANT=$(POISON_VARIANT) VERILOG_FILES="$(POISON_VERILOG)" synth
 
-# FUNCTIONAL ECO
+# ALL-LAYER ECO
+# The poison change of release 1.0, kept as the fallback of the metal-only change (mk/poison_metal.mk).
 # flow/scripts/poison_eco.tcl edits the base revision's final database and routes what changed. Its result is the
 # fill stage of the variant poison, from which the flow's final report and GDS steps make the final design.
 POISON_START ?= $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
@@ -55,11 +57,11 @@ poison-logic: | flow-home
 	mkdir -p $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_LOGIC_VARIANT)
 	$(POISON_ECO) FLOW_VARIANT=$(POISON_LOGIC_VARIANT) ECO_ROUTE=0 \
 	  ECO_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_LOGIC_VARIANT)/6_final.odb
-	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only equiv -D variant=$(POISON_LOGIC_VARIANT) \
+	signoff run $(POISON_ALL_LAYERS_CONFIG) -j $(SIGNOFF_CORES) --only equiv -D variant=$(POISON_LOGIC_VARIANT) \
 	  --out build/signoff/poison-logic
 
-# SIGN-OFF OF THE POISON REVISION
-# The whole sign-off with the poison configuration and the project's own checks on the revision's final database.
+# SIGN-OFF OF THE ALL-LAYER ECO
+# The whole sign-off with the all-layer configuration and the project's own checks on the revision's final database.
 # It reads what poison-synth and poison-eco wrote and runs no flow stage. Every check runs even after another has
 # failed, and the target fails if any of them failed.
 POISON_FINAL_ODB = $(POISON_RESULTS)/6_final.odb
@@ -71,7 +73,7 @@ POISON_CHECKS := signoff-run check-floorplan-final check-floorplan-selftest chec
 poison-signoff: poison-src
 	@failed=""; \
 	for check in $(POISON_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_CONFIG) FINAL_RESULTS=$(POISON_RESULTS) \
+	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_ALL_LAYERS_CONFIG) FINAL_RESULTS=$(POISON_RESULTS) \
 	    PLACED_ODB=$(POISON_FINAL_ODB) SCAN_RESULTS=$(POISON_RESULTS) FOUR_STATE_RESULTS=$(POISON_RESULTS) \
 	    SCAN_DIR=build/scan/poison FOUR_STATE_DIR=build/four_state/poison || failed="$$failed $$check"; \
 	done; \

@@ -6,18 +6,19 @@ SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorp
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
 
-# The poison revision is the ECO on the base revision's final database. It is built and judged even when the base
-# revision's checks failed, and the target fails if either revision did.
+# The poison revision is the metal-only change on the base revision's final database. It is built and judged even
+# when the base revision's checks failed, and the target fails if either revision did.
 signoff:
-	rm -rf $(FLOW_WORK) $(REPAIR_DIR) $(POISON_DIR)
+	rm -rf $(FLOW_WORK) $(REPAIR_DIR) $(POISON_DIR) $(POISON_METAL_DIR)
 	$(MAKE) route
 	$(MAKE) postroute-repair
 	@failed=""; \
 	$(MAKE) signoff-checks || failed="$$failed base"; \
 	$(MAKE) handoff HANDOFF_PARASITICS=build/signoff/papeete_lpm || failed="$$failed base-handoff"; \
-	$(MAKE) poison-synth && $(MAKE) poison-eco || failed="$$failed poison-build"; \
-	$(MAKE) poison-signoff || failed="$$failed poison"; \
-	$(MAKE) handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=poison \
+	$(MAKE) poison-synth && $(MAKE) poison-metal-eco || failed="$$failed poison-build"; \
+	$(MAKE) poison-metal-signoff || failed="$$failed poison"; \
+	$(MAKE) poison-metal-arrivals || failed="$$failed poison-arrivals"; \
+	$(MAKE) handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=$(POISON_METAL_VARIANT) \
 	  HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison || failed="$$failed poison-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions passed"

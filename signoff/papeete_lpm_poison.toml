@@ -2,30 +2,45 @@ include = "signoff/papeete_lpm.limits.toml"
 design = "build/poison/src/design.json"
 patience = 4
 
-# The poison revision is the functional ECO on the signed-off base database. Its sources are the base sources with
-# the patches of eco/ applied to a copy (make poison-src), and its netlist for equivalence is that copy synthesized
-# with the base settings (make poison-synth).
+# The poison revision as a metal-only change of the signed-off base database: spare cells and the entry gates' tied
+# inputs are rewired, and only the nets that the change connects are routed again. Its sources are the base sources
+# with the patches of eco/ applied to a copy (make poison-src), and its netlist for equivalence is that copy
+# synthesized with the base settings (make poison-synth).
 [vars]
-variant = "poison"
+variant = "poison_metal"
 
 [files]
 synth = "build/flow/results/asap7/papeete_lpm/poison/1_2_yosys.v"
 odb = "build/flow/results/asap7/papeete_lpm/$variant/6_final.odb"
 gds = "build/flow/results/asap7/papeete_lpm/$variant/6_final.gds"
 
-# The ECO starts from the base revision's final database. Placement is not kept, since legalization may move start
-# cells, and the goal on cells_moved bounds the moves instead. M8, V8 and M9 carry only the power grid.
+# Every cell, fill included, stays where the base revision put it, and the clock tree keeps its cells, places and
+# sinks. The spare flops that the change uses were sinks of their leaves in the base revision already.
 [frozen]
 start = "build/flow/results/asap7/papeete_lpm/postroute/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["g_level*.u_level.poison_c*", "u_result.poisoned_*", "u_ring.poison_pending*", "u_ring.payload_poison*", "u_ring.status[4]*"]
-reason = "the new registers of the poison revision, each a sink added to an existing clock leaf net; no clock buffer or gate is added, moved or resized"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 0
 
+# The nets that the change connects, counted by the ECO script (build/poison_metal/changed_nets.txt).
+[[goal]]
+figure = "nets_rerouted"
+max = 318
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/papeete_lpm_func.sdc"]
@@ -65,5 +80,5 @@ reason = "the four-phase request and acknowledge between core_clk and ring_clk, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.payload_count*", "u_ring.payload_issued*", "u_ring.payload_completed*", "u_ring.payload_poison*"]
+from = ["u_ring.payload_count*", "u_ring.payload_issued*", "u_ring.payload_completed*", "spare_ring_payload_flop"]
 reason = "the payload is loaded only when a request starts and is held until the acknowledge returns, so the ring takes it when its synchronized request is high"

@@ -69,7 +69,6 @@ proc spare_low { cluster centre index_name } {
   set net [odb::dbNet_create $block spare_${cluster}_low_$number]
   [$tie findITerm L] connect $net
   spare_place $tie $centre $index
-  $tie setDoNotTouch 1
   incr index
   set spare_tie_net($cluster) $net
   set spare_tie_count($cluster) 1
@@ -100,7 +99,6 @@ dict for {cluster spec} $::spare_clusters {
           $iterm connect [spare_low $cluster $centre index]
         }
       }
-      $inst setDoNotTouch 1
     }
   }
 
@@ -129,10 +127,31 @@ dict for {cluster spec} $::spare_clusters {
     [expr { [lindex $centre 0] / $dbu }] [expr { [lindex $centre 1] / $dbu }] [llength $anchor]]
   incr created $index
 }
-# The repairs must not buffer the tie nets. A dont_touch net takes no new pin, so this comes last.
+# SUPPLIES AND DONT_TOUCH
+# A dont_touch cell or net takes no new connection, so the supply pins are joined first. The repairs must not size
+# the spare gates or buffer their tie nets. The flops stay free for the tree builder.
+global_connect
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 foreach net [$block getNets] {
   if { [string match spare_*_low_* [$net getName]] } {
     $net setDoNotTouch 1
   }
+}
+set unpowered 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+        incr unpowered
+      }
+    }
+  }
+}
+if { $unpowered > 0 } {
+  utl::error FLW 983 "Spare cells: $unpowered supply pins of spare cells are on no net."
 }
 puts "Spare cells: $created cells in [dict size $::spare_clusters] clusters"

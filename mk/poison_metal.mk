@@ -1,0 +1,83 @@
+# POISON REVISION AS A METAL-ONLY CHANGE
+# flow/scripts/poison_metal_eco.tcl rewires spare cells and tap nets of the base revision's final database and
+# removes the wires of every net that it connects. eco_route.py routes those nets in a session of their own with
+# every other wire held, and eco_apply.py writes their new wires into the changed database, which becomes the fill
+# stage of the variant poison_metal.
+POISON_METAL_VARIANT := poison_metal
+POISON_METAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_METAL_VARIANT)
+POISON_METAL_DIR := build/poison_metal
+POISON_METAL_CONFIG := $(POISON_CONFIG)
+# The router's result depends on its thread count, which is therefore fixed.
+POISON_METAL_THREADS := 4
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(ASAP7_LEF_DIR)/fakeram_256x64.lef $(ASAP7_LEF_DIR)/fakeram7_2048x39.lef
+
+.PHONY: poison-metal-eco poison-metal-signoff
+
+poison-metal-eco: | flow-home
+	rm -rf $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)
+	mkdir -p $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)
+	ECO_BASE_ODB=$(POISON_START)/6_final.odb ECO_CHANGED_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
+	  ECO_PATCHED_ODB=$(POISON_METAL_DIR)/patched.odb ECO_PATCHED_DEF=$(POISON_METAL_DIR)/patched.def \
+	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
+	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
+	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
+	ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
+	  ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def ECO_THREADS=$(POISON_METAL_THREADS) \
+	  openroad -python -no_splash flow/scripts/eco_route.py > $(POISON_METAL_DIR)/route.log 2>&1 \
+	  || { tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; }
+	grep '^ECO route:\|Number of violations' $(POISON_METAL_DIR)/route.log | tail -n 4
+	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/changed_nets.txt \
+	  $(POISON_METAL_DIR)/nets.def
+	ECO_IN_ODB=$(POISON_METAL_DIR)/patched.odb ECO_NETS_DEF=$(POISON_METAL_DIR)/nets.def \
+	  ECO_OUT_ODB=$(POISON_METAL_RESULTS)/6_1_fill.odb openroad -python -no_splash flow/scripts/eco_apply.py \
+	  > $(POISON_METAL_DIR)/apply.log 2>&1 || { tail -n 20 $(POISON_METAL_DIR)/apply.log; exit 1; }
+	grep '^ECO apply:' $(POISON_METAL_DIR)/apply.log
+	cp $(POISON_START)/5_route.sdc $(POISON_START)/6_1_fill.sdc $(POISON_METAL_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(POISON_METAL_VARIANT) do-6_final.sdc do-6_report do-gds
+
+POISON_METAL_FINAL_ODB = $(POISON_METAL_RESULTS)/6_final.odb
+
+poison-metal-signoff: poison-src
+	@failed=""; \
+	for check in $(POISON_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_METAL_CONFIG) FINAL_RESULTS=$(POISON_METAL_RESULTS) \
+	    PLACED_ODB=$(POISON_METAL_FINAL_ODB) SCAN_RESULTS=$(POISON_METAL_RESULTS) \
+	    FOUR_STATE_RESULTS=$(POISON_METAL_RESULTS) SCAN_DIR=build/scan/poison_metal \
+	    FOUR_STATE_DIR=build/four_state/poison_metal || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make poison-metal-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make poison-metal-signoff: the sign-off run and every own check passed"
+
+# CLOCK ARRIVALS
+# The late arrival at SS at every register and bank clock pin of both revisions, each with its own sign-off
+# parasitics, and their difference.
+ARRIVAL_BASE_ODB ?= $(POISON_START)/6_final.odb
+ARRIVAL_BASE_SPEF ?= build/signoff/papeete_lpm/parasitics/SS.spef
+ARRIVAL_ECO_ODB ?= $(POISON_METAL_FINAL_ODB)
+ARRIVAL_ECO_SPEF ?= build/signoff/papeete_lpm_poison/parasitics/SS.spef
+
+.PHONY: poison-metal-arrivals
+
+poison-metal-arrivals: | flow-home
+	mkdir -p $(POISON_METAL_DIR)
+	$(ORFS) run RUN_SCRIPT=scripts/clock_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_base CORNERS=slow \
+	  ARRIVAL_ODB=$(ARRIVAL_BASE_ODB) ARRIVAL_SPEF=$(ARRIVAL_BASE_SPEF) ARRIVAL_OUT=$(POISON_METAL_DIR)/arrivals_base.txt
+	$(ORFS) run RUN_SCRIPT=scripts/clock_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_eco CORNERS=slow \
+	  ARRIVAL_ODB=$(ARRIVAL_ECO_ODB) ARRIVAL_SPEF=$(ARRIVAL_ECO_SPEF) ARRIVAL_OUT=$(POISON_METAL_DIR)/arrivals_eco.txt
+	python3 scripts/compare_arrivals.py $(POISON_METAL_DIR)/arrivals_base.txt $(POISON_METAL_DIR)/arrivals_eco.txt \
+	  | tee $(POISON_METAL_DIR)/arrivals.txt
+
+# PICTURE OF THE CHANGE
+# Every net whose wire changed over the dimmed base layout. No cell is added, moved or resized.
+.PHONY: poison-metal-picture
+
+poison-metal-picture:
+	@mkdir -p $(IMAGE_DIR)
+	START_ODB=$(POISON_START)/6_final.odb ODB=$(POISON_METAL_FINAL_ODB) SHAPES=$(IMAGE_DIR)/poison_metal.shapes \
+	  openroad -no_init -exit scripts/eco_image.tcl > $(IMAGE_DIR)/poison_metal.log
+	grep '^ECO image' $(IMAGE_DIR)/poison_metal.log
+	klayout -zz -r scripts/layout_image.py -rd shapes=$(IMAGE_DIR)/poison_metal.shapes \
+	  -rd image=$(IMAGE_DIR)/poison_metal.png
