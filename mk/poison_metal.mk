@@ -25,11 +25,12 @@ poison-metal-eco: | flow-home
 	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
 	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
 	ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
-	  ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def ECO_THREADS=$(POISON_METAL_THREADS) \
-	  openroad -python -no_splash flow/scripts/eco_route.py > $(POISON_METAL_DIR)/route.log 2>&1 \
-	  || { tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; }
-	grep '^ECO route:\|Number of violations' $(POISON_METAL_DIR)/route.log | tail -n 4
-	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/changed_nets.txt \
+	  ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt \
+	  ECO_THREADS=$(POISON_METAL_THREADS) openroad -python -no_splash flow/scripts/eco_route.py \
+	  > $(POISON_METAL_DIR)/route.log 2>&1 || { tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; }
+	grep '^ECO route:' $(POISON_METAL_DIR)/route.log
+	cat $(POISON_METAL_DIR)/changed_nets.txt $(POISON_METAL_DIR)/released_nets.txt > $(POISON_METAL_DIR)/routed_nets.txt
+	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/routed_nets.txt \
 	  $(POISON_METAL_DIR)/nets.def
 	ECO_IN_ODB=$(POISON_METAL_DIR)/patched.odb ECO_NETS_DEF=$(POISON_METAL_DIR)/nets.def \
 	  ECO_OUT_ODB=$(POISON_METAL_RESULTS)/6_1_fill.odb openroad -python -no_splash flow/scripts/eco_apply.py \

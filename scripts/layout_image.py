@@ -5,7 +5,7 @@ layout.dbu = 0.001
 top = layout.create_cell("layout")
 kinds = {"row": 1, "cell": 2, "flop": 3, "macro": 4, "die": 5,
          "load0": 10, "load1": 11, "load2": 12, "load3": 13, "load4": 14, "outline": 15,
-         "kept": 20, "wire": 21, "moved": 22, "resized": 23, "added": 24}
+         "kept": 20, "wire": 21, "moved": 22, "resized": 23, "added": 24, "spare": 30, "entry": 31}
 layers = {kind: layout.layer(number, 0) for kind, number in kinds.items()}
 
 # shapes and image are set on the command line by klayout -rd.
@@ -26,7 +26,8 @@ colours = {"row": (0x202a38, 0x202a38, 0), "cell": (0x4f8fd0, 0x4f8fd0, 0), "flo
            "load3": (0xe0c020, 0xe0c020, 0), "load4": (0xe03020, 0xe03020, 0),
            "outline": (0xc0c0c0, 0x000000, 1),
            "kept": (0x303848, 0x303848, 0), "wire": (0x40c0e0, 0x40c0e0, 0), "moved": (0xe0e020, 0xe0e020, 0),
-           "resized": (0x40e040, 0x40e040, 0), "added": (0xff3030, 0xff3030, 0)}
+           "resized": (0x40e040, 0x40e040, 0), "added": (0xff3030, 0xff3030, 0),
+           "spare": (0xff40d0, 0xff40d0, 0), "entry": (0x80ff80, 0x80ff80, 0)}
 for kind, number in kinds.items():
     frame, fill, hollow = colours[kind]
     properties = pya.LayerPropertiesNode()

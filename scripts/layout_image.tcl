@@ -21,6 +21,10 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
+  } elseif {[string match entry_* [$inst getName]]} {
+    set kind entry
   } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
     set kind flop
   } else {

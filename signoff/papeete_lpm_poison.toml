@@ -37,10 +37,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that the change connects, counted by the ECO script (build/poison_metal/changed_nets.txt).
+# The 318 nets that the change connects (build/poison_metal/changed_nets.txt), and at most eight held nets whose
+# wires cover the only access to a spare pin, which the router releases (build/poison_metal/released_nets.txt).
 [[goal]]
 figure = "nets_rerouted"
-max = 318
+max = 326
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/papeete_lpm_func.sdc"]

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 import time
 
@@ -63,11 +64,42 @@ print(f"ECO route: {held} nets held as special wiring ({shapes} shapes), {len(ch
 
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("set_routing_layers -signal M2-M7")
-design.evalTclString("global_route -verbose")
-design.evalTclString("detailed_route -verbose 1 "
-               f"-output_drc {os.path.splitext(routed_def)[0]}.drc.rpt")
+report_stem = os.path.splitext(routed_def)[0]
 
-unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None
+
+def route(name, iterations):
+    design.evalTclString("global_route -verbose")
+    design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {iterations} -output_drc {report_stem}.{name}.drc.rpt")
+    violations = []
+    with open(f"{report_stem}.{name}.drc.rpt") as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                violations.append(re.findall(r"net:(\S+)", line))
+    return violations
+
+
+# A held wire can cover the only access to a spare pin that the base never connected, and the router then leaves a
+# short. Each held net in such a violation is released: its special wiring goes, and it is routed again with the
+# changed nets. A clock or supply net is never released.
+violations = route("first", 12)
+released = sorted({name for names in violations for name in names if name not in changed})
+print(f"ECO route: {len(violations)} violations after the first pass, {len(released)} held nets released: {released}")
+if released:
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getSigType() in ("CLOCK", "POWER", "GROUND"):
+            sys.exit(f"ECO route: {name} is a clock or supply net or unknown, and is not released")
+        for special in list(net.getSWires()):
+            odb.dbSWire.destroy(special)
+        net.clearSpecial()
+    violations = route("second", 64)
+    print(f"ECO route: {len(violations)} violations after the second pass")
+if violations:
+    sys.exit(f"ECO route: {len(violations)} violations remain, e.g. {violations[:3]}")
+with open(os.environ["ECO_RELEASED"], "w") as handle:
+    handle.write("\n".join(released) + ("\n" if released else ""))
+
+unrouted = [name for name in sorted(changed | set(released)) if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     sys.exit(f"ECO route: {len(unrouted)} changed nets have no wire, e.g. {unrouted[:5]}")
