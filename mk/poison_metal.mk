@@ -16,6 +16,13 @@ POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/a
 
 .PHONY: poison-metal-eco poison-metal-signoff
 
+# A first routing session that ends on held nets covering a spare pin lists them and stops, and a second session
+# routes them too.
+ECO_ROUTE = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
+	ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def \
+	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_THREADS=$(POISON_METAL_THREADS) \
+	openroad -python -no_splash flow/scripts/eco_route.py
+
 poison-metal-eco: | flow-home
 	rm -rf $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)
 	mkdir -p $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)
@@ -24,11 +31,15 @@ poison-metal-eco: | flow-home
 	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
 	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
-	ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
-	  ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt \
-	  ECO_THREADS=$(POISON_METAL_THREADS) openroad -python -no_splash flow/scripts/eco_route.py \
-	  > $(POISON_METAL_DIR)/route.log 2>&1 || { tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; }
-	grep '^ECO route:' $(POISON_METAL_DIR)/route.log
+	$(ECO_ROUTE) ECO_RELEASE_IN= > $(POISON_METAL_DIR)/route.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^ECO route: held nets to release' $(POISON_METAL_DIR)/route.log; then \
+	    grep '^ECO route:' $(POISON_METAL_DIR)/route.log; \
+	    cp $(POISON_METAL_DIR)/released_nets.txt $(POISON_METAL_DIR)/release_in.txt; \
+	    $(ECO_ROUTE) ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt > $(POISON_METAL_DIR)/route_released.log 2>&1 \
+	      || { tail -n 20 $(POISON_METAL_DIR)/route_released.log; exit 1; }; \
+	    grep '^ECO route:' $(POISON_METAL_DIR)/route_released.log; \
+	  elif [ $$status -ne 0 ]; then tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; \
+	  else grep '^ECO route:' $(POISON_METAL_DIR)/route.log; fi
 	cat $(POISON_METAL_DIR)/changed_nets.txt $(POISON_METAL_DIR)/released_nets.txt > $(POISON_METAL_DIR)/routed_nets.txt
 	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/routed_nets.txt \
 	  $(POISON_METAL_DIR)/nets.def

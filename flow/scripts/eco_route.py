@@ -28,6 +28,19 @@ found = {net.getName() for net in block.getNets()} & changed
 if found != changed:
     sys.exit(f"ECO route: {len(changed - found)} changed nets are not in the DEF, e.g. {sorted(changed - found)[:5]}")
 
+# Held nets released by an earlier session lose their wires and are routed with the changed nets.
+released = []
+if os.environ.get("ECO_RELEASE_IN"):
+    with open(os.environ["ECO_RELEASE_IN"]) as handle:
+        released = sorted(set(handle.read().split()))
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getSigType() in ("CLOCK", "POWER", "GROUND") or net.isSpecial():
+            sys.exit(f"ECO route: {name} is a clock or supply net or unknown, and is not released")
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+    changed |= set(released)
+
 start = time.time()
 held = 0
 shapes = 0
@@ -79,27 +92,24 @@ def route(name, iterations):
 
 
 # A held wire can cover the only access to a spare pin that the base never connected, and the router then leaves a
-# short. Each held net in such a violation is released: its special wiring goes, and it is routed again with the
-# changed nets. A clock or supply net is never released.
-violations = route("first", 12)
-released = sorted({name for names in violations for name in names if name not in changed})
-print(f"ECO route: {len(violations)} violations after the first pass, {len(released)} held nets released: {released}")
-if released:
-    for name in released:
-        net = block.findNet(name)
-        if net is None or net.getSigType() in ("CLOCK", "POWER", "GROUND"):
-            sys.exit(f"ECO route: {name} is a clock or supply net or unknown, and is not released")
-        for special in list(net.getSWires()):
-            odb.dbSWire.destroy(special)
-        net.clearSpecial()
-    violations = route("second", 64)
-    print(f"ECO route: {len(violations)} violations after the second pass")
+# short. The first session names each held net in a remaining violation (never a clock or supply net) and stops, and
+# a second session releases them: they lose their wires and are routed with the changed nets.
+violations = route("routed", 12 if not released else 64)
+blocking = sorted({name for names in violations for name in names if name not in changed})
+print(f"ECO route: {len(violations)} violations, {len(blocking)} held nets in them: {blocking}")
+if violations and blocking and not released:
+    for name in blocking:
+        if block.findNet(name).getSigType() in ("CLOCK", "POWER", "GROUND"):
+            sys.exit(f"ECO route: a clock or supply net blocks a changed net: {name}")
+    with open(os.environ["ECO_RELEASED"], "w") as handle:
+        handle.write("\n".join(blocking) + "\n")
+    sys.exit("ECO route: held nets to release, route again")
 if violations:
     sys.exit(f"ECO route: {len(violations)} violations remain, e.g. {violations[:3]}")
 with open(os.environ["ECO_RELEASED"], "w") as handle:
     handle.write("\n".join(released) + ("\n" if released else ""))
 
-unrouted = [name for name in sorted(changed | set(released)) if block.findNet(name).getWire() is None
+unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     sys.exit(f"ECO route: {len(unrouted)} changed nets have no wire, e.g. {unrouted[:5]}")
