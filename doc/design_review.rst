@@ -322,3 +322,143 @@ twelve runs passed. Layout checks of the ECO are named by their run record.
      - Wording, and the shift through all 17 chains of the ECO's final
        netlist on the signed-off base database in run 21 (7,903 flops, 0
        mismatches), as on the netlists of runs 18 and 19.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The plan of release 1.1, spare cells in the base revision and the poison
+change as a metal-only change on it (the section Spare cells and metal-only
+changes of the specification), was reviewed twice: the plan's own review
+(V1 to V3) and a separate session that had no part in it, saw the
+requirements, the specification's section and the scripts as they stood, and
+worked truth tables of every gate list against the poison RTL, a Yosys proof of
+the changed level against the base level with the spares wired, and queries
+on run 26's early databases (S1 to S9). The severities are those of the
+reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - V1
+     - The ring unit's cluster had only ``ring_clk`` flops. A ``ring_clk``
+       flop samples a one-cycle event in about one case in four, and a flop
+       on a result-stage leaf is gated off when the transfer is taken, so its
+       accumulator is never cleared and a cleared ``STATUS[4]`` is set again.
+     - serious
+     - The ring cluster holds two ``core_clk`` flops on the accumulator leaf
+       (``poison_pending``) and two on ``payload_clock``
+       (``payload_poison``), besides two ``ring_clk`` flops for the status
+       bit. ``start`` and ``take`` are kept as taps.
+     - The floorplan check places every spare flop on its register's clock
+       gate (run 26). The poison bench's idle-clear case, which clears
+       ``STATUS[4]`` after an idle period and reads it clear 84 times, and
+       the crossings check of the metal-only revision (run 27b).
+   * - V2
+     - The ECO's route can move clock wires and bank inputs with no margin
+       left: the release 1.0 ECO rerouted about 1,500 nets.
+     - serious
+     - Only the nets whose pins change are routed, in a session that holds
+       every other net as fixed special wiring. The configuration bounds
+       ``nets_rerouted`` at that count, and the clock arrival at every
+       register and bank clock pin is compared with the base.
+     - Run 27: ``nets_rerouted`` and the arrival comparison in its record.
+   * - V3
+     - The bit-51 tap does not exist in the base netlist, and each level
+       would need a new flop for it.
+     - minor
+     - The RTL has no register of raw bit 51. The node bank's read data is
+       the raw word, and bit 51 feeds the syndrome and parity trees, so the
+       net exists. Each level cluster holds a spare flop on ``word_c_clock``
+       for the C-stage bit.
+     - The ECO script connects ``rd_out[51]`` of each bank to its level's
+       spare (runs 27 and 27b). Synthesis with the kept nets gave 27,632
+       cells against 27,755 (run 26's record).
+   * - S1
+     - The new gates in front of ``hit``, ``node_failed``, ``clear_d``,
+       ``live`` and ``select_d`` lie on C-to-D paths with about 40 ps of
+       setup at SS (the reset path into level 15's ``hit`` had +37.2 ps in
+       release 1.0's poison revision), 6 to 56 um from their clusters, and
+       no spare can repair setup.
+     - serious
+     - Entry gates: an OR2 or AND2 with a tied input in front of each of
+       these D pins, placed and timed by the base flow (128 gates). The
+       change rewires only the tied input.
+     - Setup of the base with the entry gates (run 26) and of the
+       metal-only revision (run 27b).
+   * - S2
+     - The kept ``read_good`` net had no loads after mapping, and the
+       floorplan removed it, so the selects could not be changed through
+       it. Level 15 has no ``live`` register.
+     - minor
+     - The selects and ``full_d`` have entry gates. Level 15 has an entry
+       gate on ``full_d`` and none on ``live``. Leaving the selects as in
+       the base, which the review showed cannot change an output, was not
+       taken, because it would change the poison RTL and equivalence is
+       judged register by register.
+     - Equivalence of the metal-only revision with the resynthesized
+       poison RTL (run 27b).
+   * - S3
+     - Routing only the connected nets would leave the tie nets' wires on
+       the moved spare inputs, a short. ``dont_touch`` bars every such
+       change.
+     - minor
+     - Every net whose pins change is routed again, tie nets and old D
+       nets included. The script lifts ``dont_touch`` on those nets and sets
+       it again.
+     - Run 27 routed every changed net, tie nets included, and left two
+       shorts where a held wire covered a spare output (its record). Run
+       27b: no short, ``lvs`` passed, but ``routing`` failed on 72
+       corner-spacing violations between rerouted and held wires, which is
+       open.
+   * - S4
+     - The ring cluster's anchor named ``u_ring.out_data``, which matches
+       nothing, without notice. Nets kept for the event path that this
+       change does not read carry ``dont_touch`` and bar repair on them.
+     - minor
+     - The anchor names ``ring_out_data``, and the hook fails on any anchor
+       prefix that matches nothing. The 45 unused taps stay: they are the
+       taps that the plan asks for, and their cost is in the base's timing.
+     - The spare hook of run 26 (every anchor matched). Setup and hold of
+       run 26.
+   * - S5
+     - The ring cluster leaves exactly one of each kind only if both resets
+       are tapped asserted high, and each level has one ``word_c_clock``
+       flop.
+     - minor
+     - Both reset trees have nets asserted high near every cluster (24 core
+       and 2 ring nets). A level's leftover flop is on ``core_clk``.
+     - The ECO script's reset taps and spare counts (run 27b).
+   * - S6
+     - The change adds loads to about 14 existing nets per level on the R
+       and C paths (``bank_data[51]``, the syndrome and parity outputs,
+       ``read_c``), which are routed again around fixed wiring.
+     - minor
+     - Not pre-wired, since that would build the change into the base. The
+       slack of the affected paths is compared between the revisions.
+     - Setup and hold of run 27b against run 26.
+   * - S7
+     - The spare flops' scan enables hung on the port net ahead of its
+       buffer.
+     - minor
+     - Each spare takes the scan enable net of its reference register.
+     - Electrical and shift-mode timing of run 26.
+   * - S8
+     - The poison configuration named the release 1.0 registers, which a
+       metal-only netlist does not have.
+     - minor
+     - The metal-only configuration names ``spare_ring_payload_flop`` in
+       the payload's crossing and has no ``except``. Base equivalence with
+       the 44 spare flops was checked on run 26's placed database.
+     - Crossings, frozen and equivalence of run 27b. Equivalence and
+       structure of run 26.
+   * - S9
+     - The review had no rows here.
+     - minor
+     - This table.
+     - This table.

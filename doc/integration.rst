@@ -620,9 +620,12 @@ The tester must:
   474 shift cycles to load the longest chain of the base revision and 478
   for the poison revision (runs 20 and 21);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
-  the mean arrival. With both clocks in phase at the block's pins, this is
-  432 to 4,101 ps after their common rising edge at every corner (derived
-  from run 11's latencies, while the table above gives run 17's);
+  the mean arrival. With both clocks in phase at the block's pins, the window
+  opens at the latest mean arrival, that of ``core_clk`` at SS, and closes
+  4 ns after the earliest, that of ``ring_clk`` at FF. From sign-off's mean
+  arrivals this is 434 to 4,100 ps after the common rising edge for release
+  1.0 (run 20, the database of run 17: 433.5 and 100.5 ps), and 417 to
+  4,101 ps on the spare-cell base database of run 26 (416.2 and 101.0 ps);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
 - drive both clocks in phase from one source in mode ``shift``. The

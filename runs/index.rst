@@ -269,6 +269,36 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - not run
      - not run
+   * - 26
+     - ec282a8
+     - base with spare cells, entry gates and tap nets, to GDS and whole sign-off: SIGNOFF FAIL on ``grid`` and ``ir`` only (spare supply pins on no net, fixed in fc2c127); own checks passed
+     - +42.5
+     - 0
+     - +17.3 (SS), +0.03 (FF)
+     - 0
+     - 0
+     - 27,958
+     - 5,499
+   * - 27
+     - fc2c127, on run 26's database
+     - poison change in spares, first routing: 318 nets routed with every other wire held, two shorts at spare outputs
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 2 shorts
+     - 27,958
+     - not run
+   * - 27b
+     - 7ad4682 and 200b218, on run 26's database with its spare supplies connected
+     - poison change in spares, 320 nets routed (two held nets released); sign-off: ``frozen``, ``equiv``, ``slack``, ``lvs`` and ``ir`` passed, ``routing`` failed (72 corner-spacing violations against held wires); the run had not finished at the record
+     - +39.5
+     - 0
+     - +17.3 (SS), +0.1 (FF)
+     - not run
+     - 72 (routing check)
+     - not read
+     - 5,499 (no cell added)
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -303,3 +333,6 @@ Records
    run20_make_signoff
    run21_poison_eco
    run22_release
+   run26_spare_base
+   run27_metal_eco_first
+   run27b_metal_eco

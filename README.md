@@ -12,6 +12,39 @@ be reused. A register ring at 250 MHz carries status, error counters and epochs.
 The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
 in blue. The notch is empty on every layer.
 
+## Release 1.1, in progress
+
+Release 1.1 adds spare cells to the base revision and makes the poison revision a metal-only change on it, the form
+that the change would take if the node format were approved after the base masks. It is not signed off yet. What
+stands (see the specification, section Spare cells and metal-only changes, and the design review's table of the
+spare-cell plan):
+
+- The base revision keeps 65 tap nets through synthesis and placement, puts 128 entry gates (an OR2 or AND2 with a
+  tied input) ahead of the walk registers of every level, and places 19 spare clusters (361 cells: 317 gates and
+  ties, 44 scan flops on the clock leaves that a change needs) after global placement. Run 26 built it to GDS with
+  0 routing violations, setup +42.5 ps and hold +0.03 ps at the worst corners, and every check passing but two,
+  which failed because the spare gates' supply pins were on no net; the hook now joins them first (fc2c127).
+- The poison change is 123 spare cells and the entry gates' tied inputs, rewired by a script that adds, removes,
+  moves and resizes nothing; only the nets whose pins change are routed again, with every other wire held. Run 27
+  routed it with two shorts left at spare outputs covered by held wires. Run 27b released those two held nets and
+  routed 320 nets with 0 router violations; its sign-off passed `frozen` (`base_layers` kept), `equiv` against the
+  resynthesized poison RTL, `slack` at every corner (setup +39.5 ps at SS, hold +0.1 ps at FF), `lvs`, `ir`, the
+  crossings and the gate-level runs, and failed `routing` on 72 corner-spacing violations between rerouted and held
+  wires, a rule that the held-wire router does not apply to them. No clock wire changed; clock arrivals moved by
+  at most 0.57 ps. This is the second of the three attempts that the plan allows; it stands in `signoff/pending`.
+- Run 28, `make signoff` of fc2c127 (the base revision with the fixed spare hook, then the metal-only change as
+  run 27 made it), was started in this session and had not finished when it was committed.
+- The findings of the release 1.0 review: the workload reads every node bank and both result banks and fails on an
+  unread one; the three surviving mutants are killed by a first-cycle check after long core resets or proved unable
+  to reach a port; NODE_FAILED and STATUS are checked at the same ring take; the specification's constraints section
+  accounts for each of the 11 exceptions, and the shift-mode cut that covered 495 endpoints now covers its one
+  synchronizer; the post-route repair judges scan inputs with sign-off's constraints; the integration notes' `scan_en`
+  window names the runs that give it.
+
+`make signoff` now builds the metal-only poison revision, and `signoff/papeete_lpm_poison.toml` is its configuration.
+The all-layer ECO of release 1.0 stays buildable with `make poison-eco poison-signoff` and
+`signoff/papeete_lpm_poison_all_layers.toml`. Release 1.0 below is the signed-off release.
+
 ## Release 1.0
 
 Release 1.0 is two revisions of the block, base and poison, and both are signed off. `make signoff` of commit
@@ -108,14 +141,18 @@ which is the project's sign-off.
 | `make check-vt` | The SLVT share of the placed database |
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
 | `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
-| `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison ECO on that database, its sign-off, own checks and views |
+| `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan, spares and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison revision as a metal-only change on that database (`make poison-metal-eco`), its sign-off, own checks, clock-arrival comparison and views |
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
-| `make poison-synth`, `make poison-eco` | Synthesis of the changed RTL (variant `poison`), then `flow/scripts/poison_eco.tcl` on the base revision's final database: the changed next states, the new flops on existing clock leaves and scan chains, legalization and routing of what changed, fill, final report and GDS |
-| `make poison-logic` | The ECO's edits without routing in a scratch variant, and `signoff` equivalence against the changed RTL |
-| `make poison-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` and the own checks on the poison revision's final database |
+| `make poison-synth` | Synthesis of the changed RTL (variant `poison`), the netlist that equivalence compares the poison revision with |
+| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held as fixed special wiring (and releases a held net only where it covers the only access to a spare pin), `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
+| `make poison-metal-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` (metal-only: `base_layers` kept, no cell added, removed, resized or moved) and the own checks on the poison revision's final database |
+| `make poison-metal-arrivals` | The late clock arrival at SS at every register and bank clock pin of both revisions, with their own sign-off parasitics, and the largest change |
+| `make poison-metal-picture` | The metal-only change over the dimmed base layout, as `build/images/poison_metal.png`: every net whose wire changed |
+| `make poison-eco`, `make poison-signoff` | The all-layer poison ECO of release 1.0 (`flow/scripts/poison_eco.tcl`, variant `poison`) and its sign-off with `signoff/papeete_lpm_poison_all_layers.toml`, kept as the fallback |
+| `make poison-logic` | The all-layer ECO's edits without routing in a scratch variant, and `signoff` equivalence against the changed RTL |
 | `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
-| `make poison-picture` | The poison ECO's change over the dimmed base layout, as `build/images/poison_eco.png`: added, moved and resized cells and every net whose wire changed, with their counts |
+| `make poison-picture` | The all-layer ECO's change over the dimmed base layout, as `build/images/poison_eco.png`: added, moved and resized cells and every net whose wire changed, with their counts |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
 
 `make handoff` writes the views of the final design into `build/handoff/base` and reads each one back: the GDS, a LEF
@@ -125,8 +162,9 @@ of modes func and shift as sign-off reads them, written at SS in ps and fF. The 
 is written in a session with only its own corner loaded, with that corner's parasitics and without the input driving
 cell, because with several corners loaded the fast model gets the slow clock-to-output. The abstract blocks M1 to M9
 over the L and leaves the notch free, and gives VDD and VSS on M9. `make signoff` builds the views of both revisions,
-the poison revision's in `build/handoff/poison` with `make handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=poison
-HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison`, which takes the parasitics that its sign-off run extracted. The
+the poison revision's in `build/handoff/poison` with `make handoff HANDOFF_REVISION=poison
+HANDOFF_VARIANT=poison_metal HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison`, which takes the parasitics that its
+sign-off run extracted. The
 views are never committed. In run 20 the base revision's views took 5 minutes with sign-off's parasitics at hand.
 
 The targets that `signoff` does not measure are held by the project's own checks, each with a run on a broken
