@@ -291,13 +291,13 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
    * - 27b
      - 7ad4682 and 200b218, on run 26's database with its spare supplies connected
-     - poison change in spares, 320 nets routed (two held nets released); sign-off: ``frozen``, ``equiv``, ``slack``, ``lvs`` and ``ir`` passed, ``routing`` failed (72 corner-spacing violations against held wires); the run had not finished at the record
+     - poison change in spares, 320 nets routed (two held nets released); SIGNOFF FAIL, 26 passed (``frozen``, ``goals``, ``equiv``, ``slack``, ``lvs``, ``ir`` among them), ``routing`` and ``drc`` failed on 72 corner-spacing violations against held wires
      - +39.5
      - 0
      - +17.3 (SS), +0.1 (FF)
      - not run
      - 72 (routing check)
-     - not read
+     - 27,894
      - 5,499 (no cell added)
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22

@@ -37,13 +37,16 @@ are signal nets whose M2 wires covered the outputs of the NOR3 spares that make 
 Sign-off
 --------
 
-The sign-off run of ``signoff/papeete_lpm_poison.toml`` was still going when the work of this session was committed.
-What it had judged by then:
+The whole sign-off run of ``signoff/papeete_lpm_poison.toml`` (``--record``, six threads, 40 minutes) read::
+
+    SIGNOFF FAIL papeete_lpm_poison (not signed off): 26 passed; failed: routing, drc; not applicable: lock,
+    antenna, rebuilt, levels, faults, record
 
 - ``frozen`` passed, 9 of 9 items: ``base_layers`` (the same cells in the same places, fill included), ports, pins,
-  pin order, outline, clock tree and M8, V8 and M9 unchanged, with no ``except`` list. The goals on cells added,
-  removed, resized and moved (zero) and on ``nets_rerouted`` (at most 326) are judged by ``goals``, not yet reported.
-  The picture's own comparison finds 320 nets with a changed wire, the routed set exactly.
+  pin order, outline, clock tree and M8, V8 and M9 unchanged, with no ``except`` list. ``goals`` passed, 8 of 8:
+  ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0, and ``nets_rerouted`` is 320 (at
+  most 326), the routed set exactly, as the picture's own comparison also finds.
+- ``mutants`` passed (29 of 30, 20 of 20 in control logic), power 136.8 mW, IR drop 1.15%.
 - ``equiv`` passed: the routed metal-only netlist is equivalent to the resynthesized poison RTL, register by
   register, with the 123 rewired spares standing for the new registers under other names. ``rtl``, ``structure``,
   ``crossings`` (with ``spare_ring_payload_flop`` in the payload's qualified crossing), ``lvs``, ``grid``, ``ir``,
@@ -68,11 +71,11 @@ What it had judged by then:
        - +811.7 ps
        - +811.7 ps
 
-- ``routing`` failed: 72 corner-spacing violations (19 on M2, 52 on M3, 1 on M4). Each is between a rerouted net
+- ``routing`` and ``drc`` failed: 72 corner-spacing violations (19 on M2, 52 on M3, 1 on M4). Each is between a rerouted net
   and a held one, for example ``_00270_`` and ``net2049`` on M3, or ``_04284_`` and the tie net
   ``spare_level15_low_0`` on M2. The routing session reported 0 violations, so its router does not hold the
-  corner-spacing rule against special wiring, which is how the held nets were presented to it. Run 26's base has
-  none.
+  corner-spacing rule against special wiring, which is how the held nets were presented to it. The DRC deck found
+  the same rule in its sampled windows (15 ``M2.S.6`` and 50 ``M3.S.6``). Run 26's base has none.
 
 No spare buffer or delay cell was used: setup and hold needed none.
 
@@ -95,6 +98,5 @@ Next
 
 The third attempt has to keep the rerouted wires clear of the held ones by the corner-spacing rule: either present
 the held wires to the router in a form whose spacing rules it checks in full, or release the held partner of each
-violation that sign-off's routing check reports and route once more, as for the two blocked spare pins. The sign-off
-run's remaining checks (``drc``, ``mutants``, ``goals``, ``record``) and its report are in the run's folder and were
-not read.
+violation that sign-off's routing check reports and route once more, as for the two blocked spare pins. Both misses
+stand in ``signoff/pending``.

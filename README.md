@@ -29,9 +29,11 @@ spare-cell plan):
   routed it with two shorts left at spare outputs covered by held wires. Run 27b released those two held nets and
   routed 320 nets with 0 router violations; its sign-off passed `frozen` (`base_layers` kept), `equiv` against the
   resynthesized poison RTL, `slack` at every corner (setup +39.5 ps at SS, hold +0.1 ps at FF), `lvs`, `ir`, the
-  crossings and the gate-level runs, and failed `routing` on 72 corner-spacing violations between rerouted and held
-  wires, a rule that the held-wire router does not apply to them. No clock wire changed; clock arrivals moved by
-  at most 0.57 ps. This is the second of the three attempts that the plan allows; it stands in `signoff/pending`.
+  crossings, mutants, `goals` (0 cells added, removed, resized or moved; 320 nets rerouted) and the gate-level runs,
+  and failed `routing` and `drc` on 72 corner-spacing violations between rerouted and held wires, a rule that the
+  held-wire router does not apply to them (`SIGNOFF FAIL`, 26 passed). No clock wire changed; clock arrivals moved
+  by at most 0.57 ps. This is the second of the three attempts that the plan allows; both misses stand in
+  `signoff/pending`.
 - Run 28, `make signoff` of fc2c127 (the base revision with the fixed spare hook, then the metal-only change as
   run 27 made it), was started in this session and had not finished when it was committed.
 - The findings of the release 1.0 review: the workload reads every node bank and both result banks and fails on an
