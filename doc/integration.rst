@@ -8,11 +8,24 @@ reset pin per clock domain and seventeen scan chains, and takes its supply
 through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
-The base revision is signed off by run 17 (``SIGNOFF PASS``, every own check
-passed). The poison revision, the ECO on that database, is signed off by run
-21.
-Every figure below names the run that measured it, and a later run replaces
-the figure in its table.
+These notes are for release 1.1. Its base revision carries 361 spare cells
+in 19 clusters, among them 44 scan flops that are stitched into the chains,
+and keeps 65 tap nets and 128 entry gates for changes in metal (see the
+specification, Spare cells and metal-only changes). The poison revision is a
+metal-only change on the base revision's final database: it has the same
+cells in the same places, and only the nets whose pins change are routed
+again. Its outline, pins, scan chains and clock tree are therefore those of
+the base revision.
+
+Neither revision of release 1.1 is signed off yet. The figures below come
+from run 26 (base) and run 27b (poison). Run 26's sign-off failed ``grid``
+and ``ir`` only, because the spare cells' supply pins were on no net, and its
+drop figures come from a copy of its final database with those pins joined.
+Run 27b's sign-off failed ``routing`` and ``drc`` on 72 corner-spacing
+violations between rerouted and held wires. The release run will replace
+these figures. Every figure below names the run that measured it, and
+``make integration-figures`` regenerates the measured ones from a final
+database and its sign-off folder.
 
 Outline and placement
 ---------------------
@@ -31,13 +44,14 @@ rows) from every die edge and from both walls of the notch.
      - Source
    * - Bounding box (die)
      - (0, 0) to (275.616, 211.680) um, 1.30:1, 58,342.4 um²
-     - runs 11 and 20
+     - runs 26 and 27b
    * - Notch, northeast corner
-     - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²
-     - runs 11 and 20
+     - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²,
+       placement blockage and obstructions on M1 to M9
+     - runs 26 and 27b
    * - L area
-     - 43,756.8 um², 52.6% used at placement
-     - runs 11 and 20
+     - 43,756.8 um², 52.7% used at placement (own floorplan check)
+     - runs 26 and 27b
    * - Orientation
      - R0, notch at the northeast. No other orientation has been built or
        checked.
@@ -73,8 +87,11 @@ every pin shape, edge and order of the base revision.
 No pin lies on the east edge or on either wall of the notch. Signal pins are
 0.024 um wide and 0.084 um deep, set at the die edge, at a pitch of at least
 0.096 um (two tracks).
-The extents below were read from the final database in run 11 and from the
-hand-off LEF of both revisions in run 20, and all three agree.
+The extents below were read from the final databases of runs 26 and 27b,
+and the two agree. The pin placer ran again on the spare-cell placement, so
+the scan and register-ring pins and the top of the update pins lie elsewhere
+than in release 1.0 (run 20). A chip floorplan made for release 1.0 must take
+the new positions.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +102,7 @@ hand-off LEF of both revisions in run 20, and all three agree.
      - Edge
      - Layer
      - Region (``pins.tcl``)
-     - Extent on the final database, runs 11 and 20 (both revisions)
+     - Extent on the final database, runs 26 and 27b (both revisions)
    * - Lookup request: ``lk_valid``, ``lk_ready``, ``lk_key``, ``lk_map``,
        ``lk_tag``
      - 84
@@ -104,7 +121,7 @@ hand-off LEF of both revisions in run 20, and all three agree.
      - south
      - M5
      - x 2.16 um to 0.3 W
-     - x 73.548 to 82.572 um, and the eleven reserved bits
+     - x 73.548 to 82.476 um, and the eleven reserved bits
        (``up_cmd[73:64]``, ``up_cmd[92]``) at x 2.220 to 3.180 um
    * - Completion: ``cp_*``
      - 9
@@ -117,8 +134,8 @@ hand-off LEF of both revisions in run 20, and all three agree.
      - south
      - M5
      - x 0.3 W to W/2 − 4 um
-     - ``scan_en`` and ``scan_in`` at x 82.764 to 84.396 um, ``scan_out``
-       at x 85.164 to 115.980 um
+     - ``scan_en`` and ``scan_in`` at x 83.148 to 85.644 um, ``scan_out``
+       at x 82.764 to 89.868 um
    * - ``core_clk``, ``core_rst_n``
      - 2
      - south
@@ -131,14 +148,15 @@ hand-off LEF of both revisions in run 20, and all three agree.
      - north
      - M5
      - x 2.16 um to W/2 − 2.16 um, west of the notch
-     - x 87.084 to 111.276 um, ``ring_clk`` at 106.380 um,
-       ``ring_rst_n`` at 104.364 um
+     - x 93.132 to 115.020 um, ``ring_clk`` at 111.276 um,
+       ``ring_rst_n`` at 111.756 um
    * - Total signal pins
      - 382
      -
      -
      -
-     - all on their edges, runs 11 and 20
+     - all on their edges (142 on the west, 144 on the south and 96 on the
+       north edge), runs 26 and 27b
 
 The reserved command bits are read by no logic. Firmware writes them as zero,
 and the chip may tie them low.
@@ -191,7 +209,8 @@ M2 to M7 only, and M8 and M9 carry the grid alone.
 The supply pins are thirteen M9 straps of each net. ``VSS`` straps are centred
 at x = 7.56 + 21.6·k um and ``VDD`` straps 3.2 um east of them. The six pairs
 west of x = 136 um run from y = 2.151 to 209.529 um, and the seven pairs east
-of it stop at y = 104.84 um, below the notch. No pin reaches a die edge.
+of it stop at y = 104.84 um, below the notch (runs 26 and 27b). No pin
+reaches a die edge.
 
 The only layer above M9 in the ASAP7 stack is Pad, so the chip grid owns Pad
 and V9 over the block and joins the block through V9 onto the M9 pins. Every one
@@ -212,26 +231,33 @@ its grid, from its supply to the block's M9 pins.
      - ``VDD``
      - ``VSS``
      - Run
-   * - Static drop inside the block
-     - 1.04% (6.53 mV)
+   * - Static drop inside the block, base
+     - 1.10% (6.96 mV)
      - 1.15% (7.25 mV)
-     - run 17
+     - run 26, supply pins joined
+   * - Static drop inside the block, poison
+     - 1.11% (6.97 mV)
+     - 1.15% (7.26 mV)
+     - run 27b
    * - Left for the chip grid to the block's pins
-     - 1.96% (12.37 mV)
+     - 1.89% (11.93 mV)
      - 1.85% (11.65 mV)
-     - derived from run 17
+     - derived from run 27b
    * - Block power, of which the banks
-     - 136.3 mW, 112.0 mW
+     - 136.5 mW, 112.0 mW (base), 136.8 mW, 112.0 mW (poison)
      -
-     - run 17
+     - runs 26 and 27b
    * - Block current at 0.63 V
-     - 216.3 mA
+     - 217.1 mA
      -
-     - derived from run 17
+     - derived from run 27b
 
 Power and drop are estimates (see Estimates). The grid was sized for the
 specification's 83 mW, and it met the limit at the larger figure that
-sign-off reads.
+sign-off reads. The base figures of run 26 were measured by ``signoff run
+--only grid,ir,lvs`` on a copy of its final database whose spare cells had
+their supply pins joined by ``global_connect``, which changes no shape. The
+flow now joins them itself.
 
 Clocks
 ------
@@ -260,14 +286,17 @@ bounded to 900 ps and have no hold check.
 
 Both clocks need a propagated tree on the chip up to the block's clock pins,
 and the block's own tree takes them from there. The table gives the insertion
-delay from each clock pin to the block's registers. We measured it read-only
-on run 17's final database, one session per corner, with sign-off's Liberty
-files, sign-off's extracted SPEF of that database and the constraints of mode
-``func`` as sign-off reads them. Each register's latency is taken midway
-between its early and late arrival, as sign-off does, and the early minimum and
-late maximum include the 5% derates. Latencies are the same in mode
-``shift``. The BUFx2 driver that the constraints put on each clock pin shapes
-its slew, and its own delay is not part of the figures.
+delay from each clock pin to the block's registers, the 44 spare flops
+included. ``make integration-figures`` measured it read-only on run 26's
+final database, one session per corner, with sign-off's Liberty files,
+sign-off's extracted SPEF of that database and sign-off's constraints of mode
+``func`` at that corner. Each register's latency is taken midway between its
+early and late arrival, as sign-off does, so the means equal sign-off's mean
+arrivals, and the early minimum and late maximum include the 5% derates.
+Sign-off's mean arrivals are the same in mode ``shift``. The BUFx2 driver
+that the constraints put on each clock pin shapes its slew, and its own delay
+is not part of the figures. In the poison revision (run 27b) no clock wire
+changed, and every figure of the table is within 0.5 ps of the base's.
 
 .. list-table::
    :header-rows: 1
@@ -281,78 +310,78 @@ its slew, and its own delay is not part of the figures.
      - Max (ps)
      - Late max (ps)
      - Run
-   * - ``core_clk``, 7,570 registers
+   * - ``core_clk``, 7,612 registers
      - SS
-     - 356.8
-     - 383.9
-     - 433.5
-     - 457.9
-     - 490.5
-     - run 17
+     - 353.9
+     - 381.8
+     - 416.2
+     - 461.9
+     - 493.8
+     - run 26
    * -
      - TT
-     - 266.9
-     - 286.8
-     - 321.2
-     - 337.0
-     - 360.3
-     - run 17
+     - 265.3
+     - 285.9
+     - 308.3
+     - 337.7
+     - 360.5
+     - run 26
    * -
      - FF
-     - 215.9
-     - 231.7
-     - 257.1
-     - 268.1
-     - 286.0
-     - run 17
-   * - ``ring_clk``, 311 registers
+     - 214.5
+     - 229.9
+     - 246.7
+     - 267.3
+     - 284.8
+     - run 26
+   * - ``ring_clk``, 313 registers
      - SS
-     - 135.5
-     - 148.4
-     - 175.8
-     - 189.4
-     - 206.0
-     - run 17
+     - 137.5
+     - 150.4
+     - 177.1
+     - 189.0
+     - 205.6
+     - run 26
    * -
      - TT
-     - 98.1
-     - 106.9
-     - 127.5
-     - 138.0
-     - 149.5
-     - run 17
+     - 99.3
+     - 108.0
+     - 128.3
+     - 137.4
+     - 148.8
+     - run 26
    * -
      - FF
-     - 77.1
-     - 83.6
-     - 100.5
-     - 109.4
-     - 118.1
-     - run 17
+     - 77.9
+     - 84.4
+     - 101.0
+     - 108.8
+     - 117.5
+     - run 26
    * - ``core_clk``, 18 bank clock pins
      - SS
-     -
-     - 360.5
-     -
-     - 407.1
-     -
-     - run 17
+     - 331.6
+     - 354.1
+     - 379.8
+     - 415.3
+     - 440.7
+     - run 26
    * -
      - TT
-     -
-     - 270.8
-     -
-     - 303.2
-     -
-     - run 17
+     - 248.7
+     - 265.6
+     - 281.3
+     - 302.6
+     - 320.9
+     - run 26
    * -
      - FF
-     -
-     - 219.6
-     -
-     - 244.5
-     -
-     - run 17
+     - 201.3
+     - 214.2
+     - 224.8
+     - 238.1
+     - 252.1
+     - run 26
 
 The bank clock pins are early on purpose (see the specification, Clock tree).
 
@@ -381,18 +410,26 @@ each clock.
      - SS
      - Run
    * - ``core_clk`` (at most 47.15 ps)
-     - 271
-     - 25.1 ps
-     - run 17
+     - 269
+     - 45.7 ps
+     - run 26
    * - ``ring_clk`` (at most 200 ps)
      - 96
-     - 27.4 ps
-     - run 17
+     - 26.7 ps
+     - run 26
 
-The least hold slack inside the block is 5.0 ps at FF (run 17). Flat timing at
-the chip, with the chip's own clock tree and crosstalk around the block, can
-read a few picoseconds less, so we advise timing the block flat with its SPEF
-at the chip's hold sign-off rather than only through the Liberty model.
+The furthest ``core_clk`` port register, ``u_ingress.slot_key[32]``, is
+clocked 45.7 ps after the mean at SS, 1.5 ps inside sign-off's bound (45.6 ps
+in run 27b). In release 1.0 the furthest was 25.1 ps from the mean (run 17).
+
+The least hold slack inside the block is 0.03 ps at FF in the base revision
+(run 26) and 0.08 ps in the poison revision (run 27b), both from
+``u_result.word_t[17]`` into ``wd_in[17]`` of result bank 1, against 5.0 ps
+in release 1.0 (run 17). Flat timing at the chip, with the chip's own clock
+tree and crosstalk around the block, can read a few picoseconds less, so the
+block must be timed flat with its SPEF at the chip's hold sign-off rather
+than only through the Liberty model. That path has no margin for it in runs
+26 and 27b.
 
 Port budgets
 ------------
@@ -484,8 +521,8 @@ cells 10%.
 
 The time left inside the block is the period less the budget and the setup
 uncertainty (see the specification, Timing budget). Sign-off's worst setup
-slack in run 17 was +43.8 ps at SS, on ``lk_valid`` into a clock gate's
-enable.
+slack at SS was +42.5 ps in run 26 and +39.5 ps in run 27b, in both from
+``scan_in[0]`` to the first flop of its chain.
 
 Resets
 ------
@@ -527,7 +564,12 @@ Scan
 The scan flops are ASAP7 SDFH cells, and every clock gate has its test enable
 on ``scan_en``. Chains 0 to 15 hold the ``core_clk`` flops by location, in the
 order of the node banks, and chain 16 holds the ``ring_clk`` flops. The banks
-are not in any chain.
+are not in any chain. The 44 spare flops are stitched into the chain of their
+clock branch like any other flop, with D tied low in the base revision. The
+poison revision uses 22 of them (21 on ``core_clk`` and 1 on ``ring_clk``)
+and changes no cell, so its chains are the base revision's. The counts below
+follow each chain from ``scan_in`` through the SI pins to ``scan_out`` in the
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -538,75 +580,26 @@ are not in any chain.
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Run
-   * - 0 to 6, 8 to 14
-     - ``core_clk``
-     - 473
-     - inverted
-     - runs 11 and 20
-   * - 7, 15
-     - ``core_clk``
-     - 474
-     - not inverted
-     - runs 11 and 20
-   * - 16
-     - ``ring_clk``
-     - 311
-     - inverted
-     - runs 11 and 20
-   * - All seventeen
-     -
-     - 7,881 in all
-     -
-     - runs 11 and 20
-
-The poison revision adds its 22 flops to these chains, each ahead of an
-existing flop of its own clock domain, so the chains grow as follows (run
-21, the same database as run 20's).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 24 18
-
-   * - Chains
-     - Clock
-     - Flops each
-     - ``scan_out`` against ``scan_in``
-     - Run
-   * - 1, 3, 5, 8, 10, 12
-     - ``core_clk``
-     - 473
-     - inverted
-     - run 21
-   * - 0
-     - ``core_clk``
-     - 474
-     - not inverted
-     - run 21
-   * - 2, 4, 6, 9, 11, 13, 15
+   * - 0, 4, 8, 12
      - ``core_clk``
      - 475
      - inverted
-     - run 21
-   * - 7
+     - runs 26 and 27b
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``core_clk``
      - 476
      - not inverted
-     - run 21
-   * - 14
-     - ``core_clk``
-     - 478
-     - not inverted
-     - run 21
+     - runs 26 and 27b
    * - 16
      - ``ring_clk``
-     - 312
-     - not inverted
-     - run 21
+     - 313
+     - inverted
+     - runs 26 and 27b
    * - All seventeen
      -
-     - 7,903 in all
+     - 7,925 in all, none left out
      -
-     - run 21
+     - runs 26 and 27b
 
 The SDFH has only a QN output, and each flop's scan input takes the QN of the
 flop before it. Every flop of a chain therefore holds the complement of its
@@ -617,15 +610,15 @@ generated from the final netlist, which gives each flop's polarity.
 The tester must:
 
 - hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
-  474 shift cycles to load the longest chain of the base revision and 478
-  for the poison revision (runs 20 and 21);
+  476 shift cycles to load the longest chain of either revision (runs 26 and
+  27b);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
   the mean arrival. With both clocks in phase at the block's pins, the window
   opens at the latest mean arrival, that of ``core_clk`` at SS, and closes
   4 ns after the earliest, that of ``ring_clk`` at FF. From sign-off's mean
-  arrivals this is 434 to 4,100 ps after the common rising edge for release
-  1.0 (run 20, the database of run 17: 433.5 and 100.5 ps), and 417 to
-  4,101 ps on the spare-cell base database of run 26 (416.2 and 101.0 ps);
+  arrivals this is 417 to 4,101 ps after the common rising edge in both
+  revisions (run 26: 416.2 and 101.0 ps, run 27b: 416.3 and 101.2 ps),
+  against 434 to 4,100 ps in release 1.0 (run 20);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
 - drive both clocks in phase from one source in mode ``shift``. The
@@ -637,10 +630,10 @@ The tester must:
   land in synchronizers and must be masked unless the clocks are pulsed one
   at a time.
 
-The shift through all seventeen chains of the final netlist passed in runs 11
-and 20 (730 cycles, none of the 4,529 checked bits wrong), and for the poison
-revision in runs 20 and 21 (734 cycles, none of 4,575 bits wrong). That simulation held both
-resets low and ran ``ring_clk`` 2 ns behind ``core_clk``.
+The shift through all seventeen chains of the final netlist passed for both
+revisions in runs 26 and 27b (732 cycles, none of the 4,519 checked bits
+wrong). That simulation held both resets low and ran ``ring_clk`` 2 ns behind
+``core_clk``.
 
 Run 11 missed hold on two scan inputs against the 0 ps minimum, by 5.8 ps at
 SS and 2.5 ps at TT and FF (``scan_in[4]`` and ``scan_in[13]``), because the
@@ -653,10 +646,13 @@ Revisions
 ---------
 
 The block ships in two revisions, base and poison, with their own views. The
-poison revision is a functional ECO of the base revision's final database
-that keeps the ports, pin shapes, pin order, outline, clock tree and the grid
-on M8 and M9. A chip floorplan made for one takes the other, but its timing
-must be closed against the Liberty of the revision that it instantiates.
+poison revision is a metal-only change of the base revision's final database.
+It rewires 123 spare cells and the entry gates' tied inputs and routes again
+the 320 nets whose pins change, with every other wire held. It keeps every
+cell and its place, the ports, pin shapes, pin order, outline, clock tree and
+the grid on M8 and M9 (sign-off's ``frozen`` check, run 27b). A chip
+floorplan made for one takes the other, but its timing must be closed against
+the Liberty of the revision that it instantiates.
 
 .. list-table::
    :header-rows: 1
@@ -677,34 +673,40 @@ must be closed against the Liberty of the revision that it instantiates.
      - set by a poisoned read, cleared by a W1C, at the same ring edge as
        ``STATUS[1]`` and ``NODE_FAILED``
    * - Flops
-     - 7,881 (run 17)
-     - 7,903 (run 21): 22 more, 21 on ``core_clk`` and 1 on ``ring_clk``,
-       each in a chain of its own clock domain
+     - 7,925 (run 26): 7,612 on ``core_clk`` and 313 on ``ring_clk``, 44 of
+       them spare with D tied low
+     - the same cells (run 27b): 22 spares in use, 21 on ``core_clk`` and 1
+       on ``ring_clk``
    * - Scan chains
-     - 16 of 473 or 474 flops on ``core_clk``, 311 on ``ring_clk``
-     - 16 of 473 to 478 flops on ``core_clk``, 312 on ``ring_clk``; 734
-       shift cycles (run 21)
+     - 16 of 475 or 476 flops on ``core_clk``, 313 on ``ring_clk``; 732
+       shift cycles (run 26)
+     - the same (run 27b)
    * - Setup, func, SS / TT / FF
-     - +43.8 / +180.0 / +245.2 ps (run 17)
-     - +37.2 / +179.7 / +247.1 ps (run 21)
+     - +42.5 / +165.8 / +218.9 ps (run 26)
+     - +39.5 / +165.8 / +219.1 ps (run 27b)
    * - Hold, SS / TT / FF
-     - +11.3 / +9.3 / +5.0 ps (run 17)
-     - +12.4 / +9.5 / +4.4 ps (run 21)
+     - +17.3 / +10.1 / +0.03 ps (run 26)
+     - +17.3 / +10.1 / +0.08 ps (run 27b)
    * - Port registers from the mean, ``core_clk`` at SS
-     - 25.1 ps (run 17)
-     - 25.6 ps (run 21)
+     - 45.7 ps (run 26)
+     - 45.6 ps (run 27b)
    * - Power, static drop VDD / VSS
-     - 136.3 mW, 1.04% / 1.15% (run 17)
-     - 136.5 mW, 1.04% / 1.15% (run 21)
+     - 136.5 mW (run 26), 1.10% / 1.15% (run 26, supply pins joined)
+     - 136.8 mW, 1.11% / 1.15% (run 27b)
+   * - Sign-off
+     - failed ``grid`` and ``ir`` on the spare cells' supply pins, every
+       other check passed (run 26)
+     - failed ``routing`` and ``drc`` on 72 corner-spacing violations, 26
+       checks passed (run 27b)
    * - Views
      - ``build/handoff/base/``
      - ``build/handoff/poison/``
 
-Sign-off's mean clock arrival at SS is 433.5 ps for ``core_clk`` and 175.8 ps
-for ``ring_clk`` in the base revision (run 22), and 433.9 and 176.6 ps in the
-poison revision (run 21), so a chip clock tree balanced to one serves the other
-within 1 ps. The hold margin of the poison revision at FF
-is 0.6 ps smaller, and the advice on flat timing above applies to it as well.
+Sign-off's mean clock arrival at SS is 416.2 ps for ``core_clk`` and 177.1 ps
+for ``ring_clk`` in the base revision (run 26), and 416.3 and 177.5 ps in the
+poison revision (run 27b), so a chip clock tree balanced to one serves the
+other within 1 ps. Both revisions have almost no hold margin at FF, and the
+advice on flat timing above applies to both.
 
 Firmware runs unchanged on both revisions, and no register names the
 revision. With the poison revision it must:
