@@ -364,10 +364,14 @@ reviews.
        left: the release 1.0 ECO rerouted about 1,500 nets.
      - serious
      - Only the nets whose pins change are routed, in a session that holds
-       every other net as fixed special wiring. The configuration bounds
+       every other net and fails if a held wire changed. The held nets
+       near the new wires are read as ``FIXED`` ordinary wiring, the rest as
+       special wiring (run 27b held all as special wiring, against which the
+       router skips the corner-spacing rule). The configuration bounds
        ``nets_rerouted`` at that count, and the clock arrival at every
        register and bank clock pin is compared with the base.
-     - Run 27: ``nets_rerouted`` and the arrival comparison in its record.
+     - Runs 27b and 29: ``nets_rerouted`` and the arrival comparison in
+       their records.
    * - V3
      - The bit-51 tap does not exist in the base netlist, and each level
        would need a new flop for it.

@@ -1000,14 +1000,30 @@ would otherwise reach the moved pins. ``dont_touch`` bars any new connection
 to a tie or tap net, so the script lifts it there and sets it again after the
 edit.
 
-These nets are routed in a session read from DEF (the tool notes report that
+These nets are routed in sessions read from DEF (the tool notes report that
 this step crashes in a session read from the database, which was not tried
-here), in which every other
-net is made special with its wires as special wiring, so that the global and
-detailed routers treat it as fixed metal. The new wires are then encoded into
-the changed database. No other wire changes, the clock nets included, and the
-clock arrival at every bank and register clock pin is compared with the base
-in the run record.
+here). Every other net keeps its wires and is held in one of two forms. As
+special wiring, the router leaves it alone and works fast, but it does not
+apply the corner-spacing rule against it: run 27b, routed that way, left 72
+corner-spacing violations between rerouted and held wires that its session
+did not report. Read as ``FIXED`` ordinary wiring, the router never rips it
+up and checks every rule against it, but every routing pass over it slows
+down (in run 30, a session with all 33,473 held nets read as ``FIXED`` took about 75
+minutes for its first pass at four threads and was stopped).
+
+The first session holds every net as special wiring and routes the change.
+It names the held nets in its remaining violations, whose wires cover the
+only access to a spare pin, and the held nets within 0.05 um of its new
+wires, more than the largest corner-spacing rule of M2 to M7 (0.04 um). The
+second session starts from the first one's wires, releases the blocking nets
+(their wires are removed and routed with the change), reads the near ones as
+``FIXED`` and the rest as special wiring, and repairs what the first session
+could not see. It then fails if a wire read as ``FIXED`` changed, and
+measures again how close each new wire comes to special wiring; a held net
+within 0.05 um is read as ``FIXED`` in one more session. The new wires are
+then encoded into the changed database. No other wire changes, the clock
+nets included, and the clock arrival at every bank and register clock pin is
+compared with the base in the run record.
 
 The poison revision's configuration keeps ``base_layers`` (the same cells in
 the same places, fill included), ``ports``, ``pins``, ``pin_order``,

@@ -8,7 +8,7 @@ POISON_METAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_METAL_VAR
 POISON_METAL_DIR := build/poison_metal
 POISON_METAL_CONFIG := $(POISON_CONFIG)
 # The router's result depends on its thread count, which is therefore fixed.
-POISON_METAL_THREADS := 4
+POISON_METAL_THREADS := 8
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -16,12 +16,19 @@ POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/a
 
 .PHONY: poison-metal-eco poison-metal-signoff
 
-# A first routing session that ends on held nets covering a spare pin lists them and stops, and a second session
-# routes them too.
+# Routing sessions (flow/scripts/eco_route.py): a first, quick session with every held net as special wiring routes
+# the change and names the held nets that block it and those that lie near its new wires; a second session starts
+# from its wires, releases the first and reads the second as FIXED, and if it still ends on held nets or near special
+# wiring, one more session starts from its wires with the longer lists.
 ECO_ROUTE = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
 	ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def \
-	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_THREADS=$(POISON_METAL_THREADS) \
-	openroad -python -no_splash flow/scripts/eco_route.py
+	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_FIXED_OUT=$(POISON_METAL_DIR)/fixed_nets.txt \
+	ECO_THREADS=$(POISON_METAL_THREADS) openroad -python -no_splash flow/scripts/eco_route.py
+ECO_ROUTE_AGAIN = cp $(POISON_METAL_DIR)/released_nets.txt $(POISON_METAL_DIR)/release_in.txt; \
+	cp $(POISON_METAL_DIR)/fixed_nets.txt $(POISON_METAL_DIR)/fixed_in.txt; \
+	mv $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/start.def; \
+	$(ECO_ROUTE) ECO_HOLD=fixed ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt \
+	ECO_FIXED_IN=$(POISON_METAL_DIR)/fixed_in.txt ECO_START_DEF=$(POISON_METAL_DIR)/start.def
 
 poison-metal-eco: | flow-home
 	rm -rf $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)
@@ -31,15 +38,16 @@ poison-metal-eco: | flow-home
 	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
 	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
-	$(ECO_ROUTE) ECO_RELEASE_IN= > $(POISON_METAL_DIR)/route.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q '^ECO route: held nets to release' $(POISON_METAL_DIR)/route.log; then \
-	    grep '^ECO route:' $(POISON_METAL_DIR)/route.log; \
-	    cp $(POISON_METAL_DIR)/released_nets.txt $(POISON_METAL_DIR)/release_in.txt; \
-	    $(ECO_ROUTE) ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt > $(POISON_METAL_DIR)/route_released.log 2>&1 \
-	      || { tail -n 20 $(POISON_METAL_DIR)/route_released.log; exit 1; }; \
-	    grep '^ECO route:' $(POISON_METAL_DIR)/route_released.log; \
-	  elif [ $$status -ne 0 ]; then tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; \
-	  else grep '^ECO route:' $(POISON_METAL_DIR)/route.log; fi
+	$(ECO_ROUTE) ECO_HOLD=special ECO_RELEASE_IN= > $(POISON_METAL_DIR)/route_first.log 2>&1 \
+	  || { tail -n 20 $(POISON_METAL_DIR)/route_first.log; exit 1; }
+	grep '^ECO route:' $(POISON_METAL_DIR)/route_first.log
+	$(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=1 > $(POISON_METAL_DIR)/route.log 2>&1; status=$$?; \
+	  grep '^ECO route:' $(POISON_METAL_DIR)/route.log; \
+	  if [ $$status -ne 0 ] && grep -q '^ECO route: .*route again$$' $(POISON_METAL_DIR)/route.log; then \
+	    $(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=0 > $(POISON_METAL_DIR)/route_again.log 2>&1 \
+	      || { tail -n 20 $(POISON_METAL_DIR)/route_again.log; exit 1; }; \
+	    grep '^ECO route:' $(POISON_METAL_DIR)/route_again.log; \
+	  elif [ $$status -ne 0 ]; then tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; fi
 	cat $(POISON_METAL_DIR)/changed_nets.txt $(POISON_METAL_DIR)/released_nets.txt > $(POISON_METAL_DIR)/routed_nets.txt
 	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/routed_nets.txt \
 	  $(POISON_METAL_DIR)/nets.def

@@ -7,49 +7,203 @@ import odb
 from openroad import Design, Tech
 
 # ROUTE ONLY THE CHANGED NETS
-# The session is read from DEF. Every other routed net becomes special, with its wires as special wiring, so that
-# the global and detailed routers treat it as fixed metal and leave it exactly as it was.
+# The session is read from DEF, and every other routed net keeps its wires and is held in one of two forms:
+# - special: the net becomes special, with its wires as special wiring. The router leaves it exactly as it was and
+#   works fast, but it does not apply the corner-spacing rule against special wiring (run 27b: 72 corner-spacing
+#   violations between rerouted and held wires that the routing session did not report).
+# - fixed: the net stays an ordinary net and its DEF wiring is read as FIXED. The router never rips it up and checks
+#   every rule against it, but each such net slows every routing pass that it lies in.
+# A first session (ECO_HOLD=special) holds every net as special wiring and routes the change. It names the held nets
+# in its remaining violations, which cover the only access to a spare pin and are released (their wires removed and
+# routed with the change), and the held nets within MARGIN of its new wires. A second session (ECO_HOLD=fixed) starts
+# from the first one's wires (ECO_START_DEF), reads those neighbours as FIXED and the rest as special wiring, and
+# repairs what the first session could not see. It then measures how close each new wire comes to special wiring on
+# its layer: a held net within MARGIN, wider than the largest corner-spacing rule of M2 to M7 (0.04 um), is read as
+# FIXED in one more session.
 lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
-changed_list = os.environ["ECO_NETS"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
+hold = os.environ.get("ECO_HOLD", "fixed")
+may_release = os.environ.get("ECO_MAY_RELEASE") == "1"
+MARGIN = 0.05  # um
+
+
+def stop(message):
+    # openroad -python reports any sys.exit only as a traceback, so the message is printed first for make to read.
+    print(message, flush=True)
+    sys.exit(1)
+
+
+def read_list(variable):
+    if not os.environ.get(variable):
+        return set()
+    with open(os.environ[variable]) as handle:
+        return set(handle.read().split())
+
+
+def write_list(variable, names):
+    with open(os.environ[variable], "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(names)))
+
+
+if hold not in ("fixed", "special"):
+    stop(f"ECO route: ECO_HOLD is {hold}, not fixed or special")
+changed = read_list("ECO_NETS")
+released = read_list("ECO_RELEASE_IN")
+fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
+
+# SESSION DEF
+# The changed nets' statements come from the start DEF with their wires, if there is one, and '+ ROUTED' becomes
+# '+ FIXED' in the statements of the nets read as FIXED, and only there.
+starts = {}
+if hold == "fixed" and os.environ.get("ECO_START_DEF"):
+    with open(os.environ["ECO_START_DEF"]) as handle:
+        text = handle.read()
+    with open(patched_def) as handle:
+        base_text = handle.read()
+    vias = [re.search(r"\nVIAS .*?\nEND VIAS", content, re.S) for content in (text, base_text)]
+    if (vias[0].group(0) if vias[0] else "") != (vias[1].group(0) if vias[1] else ""):
+        stop("ECO route: the start DEF defines other vias than the changed database's DEF")
+    body = text.split("\nNETS ", 1)[1].split("\nEND NETS", 1)[0]
+    for statement in body.split(";\n")[:-1]:
+        words = statement.split()
+        if words[:1] == ["-"] and words[1] in changed - released and "+ ROUTED" in statement:
+            starts[words[1]] = statement.lstrip("\n") + ";\n"
+    print(f"ECO route: {len(starts)} changed nets start from the wires of {os.environ['ECO_START_DEF']}")
+
+session_def = patched_def
+if fixed_names or starts:
+    session_def = os.path.splitext(routed_def)[0] + ".held.def"
+    converted = set()
+    with open(patched_def) as source, open(session_def, "w") as target:
+        section = None
+        name = None
+        for line in source:
+            stripped = line.strip()
+            if section is None and stripped.startswith("NETS "):
+                section = "nets"
+            elif section == "nets" and stripped == "END NETS":
+                section = "done"
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    name = stripped.split()[1]
+                    if name in starts:
+                        target.write(starts[name])
+                if name in starts:
+                    continue
+                if "+ ROUTED" in line and name in fixed_names:
+                    if line.count("+ ROUTED") != 1:
+                        stop(f"ECO route: net {name} has more than one '+ ROUTED' on a line")
+                    line = line.replace("+ ROUTED", "+ FIXED")
+                    converted.add(name)
+            target.write(line)
+    if section != "done":
+        stop(f"ECO route: no complete NETS section in {patched_def}")
+    if converted != fixed_names:
+        stop(f"ECO route: {len(fixed_names - converted)} nets to read as FIXED have no routed wiring,"
+             f" e.g. {sorted(fixed_names - converted)[:5]}")
 
 tech = Tech()
 for lef in lefs:
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(patched_def)
+design.readDef(session_def)
 block = design.getBlock()
-
-with open(changed_list) as handle:
-    changed = set(handle.read().split())
+dbu = block.getDbUnitsPerMicron()
 found = {net.getName() for net in block.getNets()} & changed
 if found != changed:
-    sys.exit(f"ECO route: {len(changed - found)} changed nets are not in the DEF, e.g. {sorted(changed - found)[:5]}")
+    stop(f"ECO route: {len(changed - found)} changed nets are not in the DEF, e.g. {sorted(changed - found)[:5]}")
 
-# Held nets released by an earlier session lose their wires and are routed with the changed nets.
-released = []
-if os.environ.get("ECO_RELEASE_IN"):
-    with open(os.environ["ECO_RELEASE_IN"]) as handle:
-        released = sorted(set(handle.read().split()))
-    for name in released:
-        net = block.findNet(name)
-        if net is None or net.getSigType() in ("CLOCK", "POWER", "GROUND") or net.isSpecial():
-            sys.exit(f"ECO route: {name} is a clock or supply net or unknown, and is not released")
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-    changed |= set(released)
+# RELEASED NETS
+for name in sorted(released):
+    net = block.findNet(name)
+    if net is None or net.getSigType() in ("CLOCK", "POWER", "GROUND") or net.isSpecial():
+        stop(f"ECO route: {name} is a clock or supply net or unknown, and is not released")
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+routed_names = changed | released
+
+
+def wire_items(net):
+    """The shapes of the net's wire: ("rect", layer, box) for a segment, ("via", via, x, y) for a via."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                yield ("via", shape.getTechVia() or shape.getVia(), x, y)
+            else:
+                yield ("rect", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def wire_shapes(net):
+    """The net's wire as a sorted tuple, to compare it before and after routing."""
+    return tuple(sorted((item[0], item[1].getName()) + tuple(item[2:]) for item in wire_items(net)))
+
+
+def metal_rects(net):
+    """Every metal rectangle of the net's wire, vias' enclosures included, as (layer, xl, yl, xh, yh)."""
+    rects = []
+    for item in wire_items(net):
+        if item[0] == "rect":
+            rects.append((item[1].getName(),) + tuple(item[2:]))
+            continue
+        kind, via, x, y = item
+        for box in via.getBoxes():
+            layer = box.getTechLayer()
+            if layer is not None and layer.getType() == "ROUTING":
+                rects.append((layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return rects
+
+
+# SPECIAL WIRING
+# Its metal is indexed on a grid of 2 um cells for the distance measurements.
+CELL = 2 * dbu
+special_grid = {}
+
+
+def index_rect(rect, name):
+    layer, xl, yl, xh, yh = rect
+    for ix in range(xl // CELL, xh // CELL + 1):
+        for iy in range(yl // CELL, yh // CELL + 1):
+            special_grid.setdefault((layer, ix, iy), []).append((xl, yl, xh, yh, name))
+
+
+def special_near(rect, margin):
+    layer, xl, yl, xh, yh = rect
+    margin = int(round(margin * dbu))
+    xl, yl, xh, yh = xl - margin, yl - margin, xh + margin, yh + margin
+    names = set()
+    for ix in range(xl // CELL, xh // CELL + 1):
+        for iy in range(yl // CELL, yh // CELL + 1):
+            for other in special_grid.get((layer, ix, iy), ()):
+                if other[0] < xh and other[2] > xl and other[1] < yh and other[3] > yl:
+                    names.add(other[4])
+    return names
+
 
 start = time.time()
-held = 0
-shapes = 0
+held_special = 0
+held_fixed = {}
 for net in block.getNets():
-    if net.getName() in changed or net.isSpecial():
+    if net.getName() in routed_names or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is None:
         continue
+    if net.getName() in fixed_names:
+        held_fixed[net.getName()] = hash(wire_shapes(net))
+        continue
+    for rect in metal_rects(net):
+        index_rect(rect, net.getName())
     special = odb.dbSWire.create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
@@ -68,50 +222,81 @@ for net in block.getNets():
             else:
                 odb.dbSBox.create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                   shape.yMax(), "NONE")
-            shapes += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
-    held += 1
-print(f"ECO route: {held} nets held as special wiring ({shapes} shapes), {len(changed)} nets to route,"
-      f" {time.time() - start:.0f} s")
+    held_special += 1
+print(f"ECO route: {len(routed_names)} nets to route ({len(released)} of them released), held nets:"
+      f" {len(held_fixed)} read as FIXED, {held_special} as special wiring, {time.time() - start:.0f} s")
 
+# ROUTING
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("set_routing_layers -signal M2-M7")
-report_stem = os.path.splitext(routed_def)[0]
-
-
-def route(name, iterations):
-    design.evalTclString("global_route -verbose")
-    design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {iterations} -output_drc {report_stem}.{name}.drc.rpt")
-    violations = []
-    with open(f"{report_stem}.{name}.drc.rpt") as handle:
-        for line in handle:
-            if line.strip().startswith("srcs:"):
-                violations.append(re.findall(r"net:(\S+)", line))
-    return violations
-
-
-# A held wire can cover the only access to a spare pin that the base never connected, and the router then leaves a
-# short. The first session names each held net in a remaining violation (never a clock or supply net) and stops, and
-# a second session releases them: they lose their wires and are routed with the changed nets.
-violations = route("routed", 12 if not released else 64)
-blocking = sorted({name for names in violations for name in names if name not in changed})
+report = os.path.splitext(routed_def)[0] + f".{hold}.drc.rpt"
+design.evalTclString("global_route -verbose")
+design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {12 if hold == 'special' else 64}"
+                     f" -output_drc {report}")
+violations = []
+with open(report) as handle:
+    for line in handle:
+        if line.strip().startswith("srcs:"):
+            violations.append(re.findall(r"net:(\S+)", line))
+blocking = sorted({name for names in violations for name in names if name not in routed_names})
 print(f"ECO route: {len(violations)} violations, {len(blocking)} held nets in them: {blocking}")
-if violations and blocking and not released:
-    for name in blocking:
-        if block.findNet(name).getSigType() in ("CLOCK", "POWER", "GROUND"):
-            sys.exit(f"ECO route: a clock or supply net blocks a changed net: {name}")
-    with open(os.environ["ECO_RELEASED"], "w") as handle:
-        handle.write("\n".join(blocking) + "\n")
-    sys.exit("ECO route: held nets to release, route again")
-if violations:
-    sys.exit(f"ECO route: {len(violations)} violations remain, e.g. {violations[:3]}")
-with open(os.environ["ECO_RELEASED"], "w") as handle:
-    handle.write("\n".join(released) + ("\n" if released else ""))
+for name in blocking:
+    if block.findNet(name).getSigType() in ("CLOCK", "POWER", "GROUND"):
+        stop(f"ECO route: a clock or supply net is in a violation with a changed net: {name}")
 
-unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None
-            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
-if unrouted:
-    sys.exit(f"ECO route: {len(unrouted)} changed nets have no wire, e.g. {unrouted[:5]}")
-design.evalTclString(f"write_def {routed_def}")
-print(f"ECO route: done in {time.time() - start:.0f} s")
+
+def special_neighbours(margin):
+    names = set()
+    for name in routed_names:
+        for rect in metal_rects(block.findNet(name)):
+            names |= special_near(rect, margin)
+    return names
+
+
+def finish_fixed():
+    """The end of a fixed-form session: release more held nets, fail, or check the held wires and write the DEF."""
+    if violations and blocking and may_release:
+        write_list("ECO_RELEASED", released | set(blocking))
+        write_list("ECO_FIXED_OUT", fixed_names)
+        design.evalTclString(f"write_def {routed_def}")
+        stop("ECO route: held nets to release, route again")
+    if violations:
+        stop(f"ECO route: {len(violations)} violations remain, e.g. {violations[:3]}")
+
+    moved = sorted(name for name, before in held_fixed.items() if hash(wire_shapes(block.findNet(name))) != before)
+    print(f"ECO route: {len(held_fixed) - len(moved)} of {len(held_fixed)} nets read as FIXED keep their wires exactly")
+    if moved:
+        stop(f"ECO route: the router changed the wires of {len(moved)} held nets, e.g. {moved[:5]}")
+
+    near = special_neighbours(MARGIN)
+    print(f"ECO route: {len(near)} nets held as special wiring within {MARGIN} um of a new wire")
+    if near and may_release:
+        write_list("ECO_RELEASED", released)
+        write_list("ECO_FIXED_OUT", fixed_names | near)
+        design.evalTclString(f"write_def {routed_def}")
+        stop("ECO route: held nets to read as FIXED, route again")
+    if near:
+        stop(f"ECO route: new wires come within {MARGIN} um of special wiring, e.g. {sorted(near)[:5]}")
+
+    unrouted = [name for name in sorted(routed_names) if block.findNet(name).getWire() is None
+                and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+    if unrouted:
+        stop(f"ECO route: {len(unrouted)} changed nets have no wire, e.g. {unrouted[:5]}")
+    write_list("ECO_RELEASED", released)
+    write_list("ECO_FIXED_OUT", fixed_names)
+    design.evalTclString(f"write_def {routed_def}")
+    print(f"ECO route: done in {time.time() - start:.0f} s")
+
+
+# openroad -python ends with status 1 on any sys.exit, so a session that succeeds reaches the end of the script.
+if hold == "special":
+    neighbours = special_neighbours(MARGIN) - set(blocking)
+    write_list("ECO_RELEASED", released | set(blocking))
+    write_list("ECO_FIXED_OUT", neighbours)
+    design.evalTclString(f"write_def {routed_def}")
+    print(f"ECO route: first session done in {time.time() - start:.0f} s, {len(blocking)} held nets to release,"
+          f" {len(neighbours)} to read as FIXED")
+else:
+    finish_fixed()
