@@ -1013,14 +1013,17 @@ minutes for its first pass at four threads and was stopped).
 
 The first session holds every net as special wiring and routes the change.
 It names the held nets in its remaining violations, whose wires cover the
-only access to a spare pin, and the held nets within 0.05 um of its new
-wires, more than the largest corner-spacing rule of M2 to M7 (0.04 um). The
+only access to a spare pin, and the held nets whose wires lie corner to
+corner with its new wires less than 0.05 um apart, more than the largest
+corner-spacing rule of M2 to M7 (0.04 um). The
 second session starts from the first one's wires, releases the blocking nets
 (their wires are removed and routed with the change), reads the near ones as
 ``FIXED`` and the rest as special wiring, and repairs what the first session
 could not see. It then fails if a wire read as ``FIXED`` changed, and
-measures again how close each new wire comes to special wiring; a held net
-within 0.05 um is read as ``FIXED`` in one more session. The new wires are
+measures again how close each new wire comes to special wiring corner to
+corner; a held net less than 0.05 um away is read as ``FIXED`` in one more
+session. Every other rule the router applies against special wiring as
+well. The new wires are
 then encoded into the changed database. No other wire changes, the clock
 nets included, and the clock arrival at every bank and register clock pin is
 compared with the base in the run record.

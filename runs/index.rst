@@ -299,6 +299,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 72 (routing check)
      - 27,894
      - 5,499 (no cell added)
+   * - 28
+     - fc2c127, ``make signoff`` in a clean clone
+     - base revision to GDS and its whole sign-off run: SIGNOFF PASS, 27 passed; stopped by the end of the session during the own checks, before the poison revision
+     - +42.5
+     - 0
+     - +17.3 (SS), +0.03 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958
+     - 5,499
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give

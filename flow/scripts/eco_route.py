@@ -15,11 +15,11 @@ from openroad import Design, Tech
 #   every rule against it, but each such net slows every routing pass that it lies in.
 # A first session (ECO_HOLD=special) holds every net as special wiring and routes the change. It names the held nets
 # in its remaining violations, which cover the only access to a spare pin and are released (their wires removed and
-# routed with the change), and the held nets within MARGIN of its new wires. A second session (ECO_HOLD=fixed) starts
-# from the first one's wires (ECO_START_DEF), reads those neighbours as FIXED and the rest as special wiring, and
-# repairs what the first session could not see. It then measures how close each new wire comes to special wiring on
-# its layer: a held net within MARGIN, wider than the largest corner-spacing rule of M2 to M7 (0.04 um), is read as
-# FIXED in one more session.
+# routed with the change), and the held nets whose wires lie corner to corner with its new wires, less than MARGIN
+# apart. A second session (ECO_HOLD=fixed) starts from the first one's wires (ECO_START_DEF), reads those neighbours
+# as FIXED and the rest as special wiring, and repairs what the first session could not see. It then measures the
+# corner-to-corner distance from each new wire to special wiring on its layer: a held net less than MARGIN away, more
+# than the largest corner-spacing rule of M2 to M7 (0.04 um), is read as FIXED in one more session.
 lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
@@ -178,14 +178,19 @@ def index_rect(rect, name):
 
 
 def special_near(rect, margin):
+    """Held special nets with a rectangle corner to corner with this one and less than margin away on both axes.
+
+    Corner spacing applies only where the two shapes' projections do not overlap on either axis; every other rule
+    the router applies against special wiring as well."""
     layer, xl, yl, xh, yh = rect
     margin = int(round(margin * dbu))
-    xl, yl, xh, yh = xl - margin, yl - margin, xh + margin, yh + margin
     names = set()
-    for ix in range(xl // CELL, xh // CELL + 1):
-        for iy in range(yl // CELL, yh // CELL + 1):
+    for ix in range((xl - margin) // CELL, (xh + margin) // CELL + 1):
+        for iy in range((yl - margin) // CELL, (yh + margin) // CELL + 1):
             for other in special_grid.get((layer, ix, iy), ()):
-                if other[0] < xh and other[2] > xl and other[1] < yh and other[3] > yl:
+                gap_x = max(other[0] - xh, xl - other[2])
+                gap_y = max(other[1] - yh, yl - other[3])
+                if 0 <= gap_x < margin and 0 <= gap_y < margin:
                     names.add(other[4])
     return names
 
@@ -271,14 +276,16 @@ def finish_fixed():
         stop(f"ECO route: the router changed the wires of {len(moved)} held nets, e.g. {moved[:5]}")
 
     near = special_neighbours(MARGIN)
-    print(f"ECO route: {len(near)} nets held as special wiring within {MARGIN} um of a new wire")
+    print(f"ECO route: {len(near)} nets held as special wiring corner to corner with a new wire, less than {MARGIN} um"
+          f" apart")
     if near and may_release:
         write_list("ECO_RELEASED", released)
         write_list("ECO_FIXED_OUT", fixed_names | near)
         design.evalTclString(f"write_def {routed_def}")
         stop("ECO route: held nets to read as FIXED, route again")
     if near:
-        stop(f"ECO route: new wires come within {MARGIN} um of special wiring, e.g. {sorted(near)[:5]}")
+        stop(f"ECO route: new wires come corner to corner within {MARGIN} um of special wiring,"
+             f" e.g. {sorted(near)[:5]}")
 
     unrouted = [name for name in sorted(routed_names) if block.findNet(name).getWire() is None
                 and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
