@@ -1,19 +1,20 @@
 name,figure,value
+papeete_lpm,bench_least_bank_reads,3653
 papeete_lpm,bench_lost_lookup_slots,0
 papeete_lpm,bench_result_latency_cycles,53
-papeete_lpm,cell_area_um2,5392.53
+papeete_lpm,cell_area_um2,5498.69
 papeete_lpm,core_area_um2,56255.9
 papeete_lpm,die_area_um2,58342.4
-papeete_lpm,excepted_endpoints,8531
+papeete_lpm,excepted_endpoints,8079
 papeete_lpm,exceptions,11
-papeete_lpm,hold_slack_ns,0.005035
+papeete_lpm,hold_slack_ns,3.3e-05
 papeete_lpm,max_delays_ns,0.9
 papeete_lpm,period_ns,0.943
-papeete_lpm,power_mw,136.309
-papeete_lpm,setup_slack_ns,0.043843
-papeete_lpm,synth_cells,27737
-papeete_lpm,timed_endpoints,42535
-papeete_lpm,wire_length_um,205274
+papeete_lpm,power_mw,136.678
+papeete_lpm,setup_slack_ns,0.042543
+papeete_lpm,synth_cells,27958
+papeete_lpm,timed_endpoints,42667
+papeete_lpm,wire_length_um,205865
 papeete_lpm_poison,bench_lost_lookup_slots,0
 papeete_lpm_poison,bench_result_latency_cycles,53
 papeete_lpm_poison,cell_area_um2,5425.36
