@@ -1016,10 +1016,12 @@ It names the held nets in its remaining violations, whose wires cover the
 only access to a spare pin, and the held nets whose wires lie corner to
 corner with its new wires less than 0.05 um apart, more than the largest
 corner-spacing rule of M2 to M7 (0.04 um). The
-second session starts from the first one's wires, releases the blocking nets
-(their wires are removed and routed with the change), reads the near ones as
-``FIXED`` and the rest as special wiring, and repairs what the first session
-could not see. It then fails if a wire read as ``FIXED`` changed, and
+second session routes the change again, releases the blocking nets (their
+wires are removed and routed with the change), and reads the near ones as
+``FIXED`` and the rest as special wiring. It does not start from the first
+session's wires: the router treats wires that it reads as settled and does
+not check them against ``FIXED`` wiring, so run 30c, which started from them,
+kept 65 of the corner-spacing violations. It then fails if a wire read as ``FIXED`` changed, and
 measures again how close each new wire comes to special wiring corner to
 corner; a held net less than 0.05 um away is read as ``FIXED`` in one more
 session. Every other rule the router applies against special wiring as

@@ -17,18 +17,17 @@ POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/a
 .PHONY: poison-metal-eco poison-metal-signoff
 
 # Routing sessions (flow/scripts/eco_route.py): a first, quick session with every held net as special wiring routes
-# the change and names the held nets that block it and those that lie near its new wires; a second session starts
-# from its wires, releases the first and reads the second as FIXED, and if it still ends on held nets or near special
-# wiring, one more session starts from its wires with the longer lists.
+# the change and names the held nets that block it and those that lie near its new wires; a second session routes
+# the change again, releases the first and reads the second as FIXED, and if it still ends on held nets or near
+# special wiring, one more session routes it with the longer lists.
 ECO_ROUTE = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
 	ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def \
 	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_FIXED_OUT=$(POISON_METAL_DIR)/fixed_nets.txt \
 	ECO_THREADS=$(POISON_METAL_THREADS) openroad -python -no_splash flow/scripts/eco_route.py
 ECO_ROUTE_AGAIN = cp $(POISON_METAL_DIR)/released_nets.txt $(POISON_METAL_DIR)/release_in.txt; \
 	cp $(POISON_METAL_DIR)/fixed_nets.txt $(POISON_METAL_DIR)/fixed_in.txt; \
-	mv $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/start.def; \
 	$(ECO_ROUTE) ECO_HOLD=fixed ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt \
-	ECO_FIXED_IN=$(POISON_METAL_DIR)/fixed_in.txt ECO_START_DEF=$(POISON_METAL_DIR)/start.def
+	ECO_FIXED_IN=$(POISON_METAL_DIR)/fixed_in.txt
 
 poison-metal-eco: | flow-home
 	rm -rf $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)

@@ -16,10 +16,10 @@ from openroad import Design, Tech
 # A first session (ECO_HOLD=special) holds every net as special wiring and routes the change. It names the held nets
 # in its remaining violations, which cover the only access to a spare pin and are released (their wires removed and
 # routed with the change), and the held nets whose wires lie corner to corner with its new wires, less than MARGIN
-# apart. A second session (ECO_HOLD=fixed) starts from the first one's wires (ECO_START_DEF), reads those neighbours
-# as FIXED and the rest as special wiring, and repairs what the first session could not see. It then measures the
-# corner-to-corner distance from each new wire to special wiring on its layer: a held net less than MARGIN away, more
-# than the largest corner-spacing rule of M2 to M7 (0.04 um), is read as FIXED in one more session.
+# apart. A second session (ECO_HOLD=fixed) routes the change again, with those neighbours read as FIXED and the rest
+# as special wiring. It then measures the corner-to-corner distance from each new wire to special wiring on its
+# layer: a held net less than MARGIN away, more than the largest corner-spacing rule of M2 to M7 (0.04 um), is read
+# as FIXED in one more session.
 lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
@@ -54,26 +54,10 @@ released = read_list("ECO_RELEASE_IN")
 fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
 
 # SESSION DEF
-# The changed nets' statements come from the start DEF with their wires, if there is one, and '+ ROUTED' becomes
-# '+ FIXED' in the statements of the nets read as FIXED, and only there.
-starts = {}
-if hold == "fixed" and os.environ.get("ECO_START_DEF"):
-    with open(os.environ["ECO_START_DEF"]) as handle:
-        text = handle.read()
-    with open(patched_def) as handle:
-        base_text = handle.read()
-    vias = [re.search(r"\nVIAS .*?\nEND VIAS", content, re.S) for content in (text, base_text)]
-    if (vias[0].group(0) if vias[0] else "") != (vias[1].group(0) if vias[1] else ""):
-        stop("ECO route: the start DEF defines other vias than the changed database's DEF")
-    body = text.split("\nNETS ", 1)[1].split("\nEND NETS", 1)[0]
-    for statement in body.split(";\n")[:-1]:
-        words = statement.split()
-        if words[:1] == ["-"] and words[1] in changed - released and "+ ROUTED" in statement:
-            starts[words[1]] = statement.lstrip("\n") + ";\n"
-    print(f"ECO route: {len(starts)} changed nets start from the wires of {os.environ['ECO_START_DEF']}")
-
+# '+ ROUTED' becomes '+ FIXED' in the statements of the nets read as FIXED, and only there. The changed nets start
+# without wires: wires read from an earlier session are not rechecked against FIXED wiring (run 30c).
 session_def = patched_def
-if fixed_names or starts:
+if fixed_names:
     session_def = os.path.splitext(routed_def)[0] + ".held.def"
     converted = set()
     with open(patched_def) as source, open(session_def, "w") as target:
@@ -88,10 +72,6 @@ if fixed_names or starts:
             elif section == "nets":
                 if stripped.startswith("- "):
                     name = stripped.split()[1]
-                    if name in starts:
-                        target.write(starts[name])
-                if name in starts:
-                    continue
                 if "+ ROUTED" in line and name in fixed_names:
                     if line.count("+ ROUTED") != 1:
                         stop(f"ECO route: net {name} has more than one '+ ROUTED' on a line")
@@ -265,7 +245,6 @@ def finish_fixed():
     if violations and blocking and may_release:
         write_list("ECO_RELEASED", released | set(blocking))
         write_list("ECO_FIXED_OUT", fixed_names)
-        design.evalTclString(f"write_def {routed_def}")
         stop("ECO route: held nets to release, route again")
     if violations:
         stop(f"ECO route: {len(violations)} violations remain, e.g. {violations[:3]}")
@@ -281,7 +260,6 @@ def finish_fixed():
     if near and may_release:
         write_list("ECO_RELEASED", released)
         write_list("ECO_FIXED_OUT", fixed_names | near)
-        design.evalTclString(f"write_def {routed_def}")
         stop("ECO route: held nets to read as FIXED, route again")
     if near:
         stop(f"ECO route: new wires come corner to corner within {MARGIN} um of special wiring,"
@@ -302,7 +280,6 @@ if hold == "special":
     neighbours = special_neighbours(MARGIN) - set(blocking)
     write_list("ECO_RELEASED", released | set(blocking))
     write_list("ECO_FIXED_OUT", neighbours)
-    design.evalTclString(f"write_def {routed_def}")
     print(f"ECO route: first session done in {time.time() - start:.0f} s, {len(blocking)} held nets to release,"
           f" {len(neighbours)} to read as FIXED")
 else:
