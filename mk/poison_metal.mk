@@ -20,13 +20,14 @@ POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/a
 # the change and names the held nets that block it and those that lie near its new wires; a second session routes
 # the change again, releases the first and reads the second as FIXED, and if it still ends on held nets or near
 # special wiring, one more session routes it with the longer lists.
-ECO_ROUTE = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
+ECO_ROUTE_ENV = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
 	ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def \
 	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_FIXED_OUT=$(POISON_METAL_DIR)/fixed_nets.txt \
-	ECO_THREADS=$(POISON_METAL_THREADS) openroad -python -no_splash flow/scripts/eco_route.py
+	ECO_THREADS=$(POISON_METAL_THREADS)
+ECO_ROUTE = openroad -python -no_splash flow/scripts/eco_route.py
 ECO_ROUTE_AGAIN = cp $(POISON_METAL_DIR)/released_nets.txt $(POISON_METAL_DIR)/release_in.txt; \
 	cp $(POISON_METAL_DIR)/fixed_nets.txt $(POISON_METAL_DIR)/fixed_in.txt; \
-	$(ECO_ROUTE) ECO_HOLD=fixed ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt \
+	$(ECO_ROUTE_ENV) ECO_HOLD=fixed ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt \
 	ECO_FIXED_IN=$(POISON_METAL_DIR)/fixed_in.txt
 
 poison-metal-eco: | flow-home
@@ -37,13 +38,13 @@ poison-metal-eco: | flow-home
 	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
 	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
-	$(ECO_ROUTE) ECO_HOLD=special ECO_RELEASE_IN= > $(POISON_METAL_DIR)/route_first.log 2>&1 \
+	$(ECO_ROUTE_ENV) ECO_HOLD=special ECO_RELEASE_IN= $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_first.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/route_first.log; exit 1; }
 	grep '^ECO route:' $(POISON_METAL_DIR)/route_first.log
-	$(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=1 > $(POISON_METAL_DIR)/route.log 2>&1; status=$$?; \
+	$(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=1 $(ECO_ROUTE) > $(POISON_METAL_DIR)/route.log 2>&1; status=$$?; \
 	  grep '^ECO route:' $(POISON_METAL_DIR)/route.log; \
 	  if [ $$status -ne 0 ] && grep -q '^ECO route: .*route again$$' $(POISON_METAL_DIR)/route.log; then \
-	    $(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=0 > $(POISON_METAL_DIR)/route_again.log 2>&1 \
+	    $(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=0 $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_again.log 2>&1 \
 	      || { tail -n 20 $(POISON_METAL_DIR)/route_again.log; exit 1; }; \
 	    grep '^ECO route:' $(POISON_METAL_DIR)/route_again.log; \
 	  elif [ $$status -ne 0 ]; then tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; fi

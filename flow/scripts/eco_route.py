@@ -24,7 +24,7 @@ lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
-hold = os.environ.get("ECO_HOLD", "fixed")
+hold = os.environ.get("ECO_HOLD", "")
 may_release = os.environ.get("ECO_MAY_RELEASE") == "1"
 MARGIN = 0.05  # um
 
@@ -48,7 +48,7 @@ def write_list(variable, names):
 
 
 if hold not in ("fixed", "special"):
-    stop(f"ECO route: ECO_HOLD is {hold}, not fixed or special")
+    stop(f"ECO route: ECO_HOLD is '{hold}', not fixed or special")
 changed = read_list("ECO_NETS")
 released = read_list("ECO_RELEASE_IN")
 fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
