@@ -309,6 +309,26 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958
      - 5,499
+   * - 29
+     - efd9cc7; the poison revision at e85a736 (routing of the change only), started by hand
+     - ``make signoff`` in a clean clone: base revision SIGNOFF PASS, 27 passed, every own check passed, hand-off views; the poison revision as recorded in its record
+     - +42.5
+     - 0
+     - +17.3 (SS), +0.03 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958
+     - 5,499
+   * - 30
+     - 8deb9ba to ad80dad, on run 27b's changed database
+     - trials of held wires read as ``FIXED`` (30a to 30d); 30c applied: ``routing`` failed on 65 corner-spacing violations
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 65 (routing check, 30c)
+     - 27,894
+     - 5,499 (no cell added)
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -346,3 +366,5 @@ Records
    run26_spare_base
    run27_metal_eco_first
    run27b_metal_eco
+   run29_make_signoff
+   run30_metal_eco_fixed_hold

@@ -1,0 +1,52 @@
+Run 29: make signoff of release 1.1
+===================================
+
+``make signoff`` in a clean clone of efd9cc7 at eight threads, from an empty build folder, started at 07:12. The base
+revision's flow and its checks ran as committed there. The routing of the poison change was rewritten while the base
+was built (run 30), and the clone moved to e85a736 before the poison revision started; those commits change only
+``flow/scripts/eco_route.py``, ``mk/poison_metal.mk``, documents and records, none of the base revision's inputs.
+
+Base revision
+-------------
+
+The flow reached the final database at 09:13 (2 h 1 min), the post-route repair at 09:22, and the whole
+``signoff run`` (``--record``) at 09:55::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_result_latency_cycles=53 bench_lost_lookup_slots=0 bench_least_bank_reads=3653 synth_cells=27958
+             die_area_um2=58342 core_area_um2=56256 cell_area_um2=5498.7 wire_length_um=2.0587e+05 power_mw=136.68
+             period_ns=0.943 setup_slack_ns=0.042543 hold_slack_ns=3.3e-05 timed_endpoints=42667 exceptions=11
+             excepted_endpoints=8079 max_delays_ns=0.9
+    SIGNOFF PASS papeete_lpm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed and each failed on its broken input: the floorplan check on the placed and the final
+database (every spare cluster complete, within 12 um of its registers, every spare flop on its register's clock gate
+and in a chain), the threshold-voltage share (SLVT 3,015 of 33,268 cells, 9.1%), the scan shift through all 17 chains
+(475 or 476 flops on ``core_clk``, 0 mismatches) and the four-state run. ``make signoff`` printed ``the sign-off run
+and every own check passed`` and wrote the hand-off views (GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, and
+the constraints of both modes) by 10:08.
+
+.. image:: images/run29_layout.png
+
+Spare cells in pink, entry gates in light green, flops in orange, other cells in blue. The congestion map of global
+routing (the load of each GCell, red at full):
+
+.. image:: images/run29_congestion.png
+
+The figures equal run 26's and run 28's (the same flow since fc2c127 apart from the spare cells' supply pins, which
+change no shape): setup +42.5 / +165.8 / +218.9 ps at SS / TT / FF, hold +17.3 / +10.1 / +0.03 ps, setup in mode
+shift +811.7 ps at SS, IR drop 1.15% (7.26 mV), 136.7 mW. Run 26's record compares them with run 17. The hold of
+0.03 ps at FF is the one endpoint named there (``u_result.word_t[17]`` into result bank 1's ``wd_in[17]``).
+
+Poison revision
+---------------
+
+The first start of the poison revision in this run passed the sessions' variables to the routing script as
+arguments instead of its environment, so its first session routed in the default form for 64 passes. It was stopped,
+the make file was corrected (e85a736), and the poison part of ``make signoff`` (``make poison-metal-eco
+poison-metal-signoff poison-metal-arrivals`` and the poison revision's ``make handoff``) was started again by hand
+in the same clone at that commit, on the base revision above.
