@@ -10,20 +10,20 @@ note, and the plan of the block in the specification.
 
 These notes are for release 1.1. Its base revision carries 361 spare cells
 in 19 clusters, among them 44 scan flops that are stitched into the chains,
-and keeps 65 tap nets and 128 entry gates for changes in metal (see the
-specification, Spare cells and metal-only changes). The poison revision is a
-metal-only change on the base revision's final database: it has the same
-cells in the same places, and only the nets whose pins change are routed
+and keeps 65 tap nets and 128 entry gates for changes in metal (run 29, see
+the specification, Spare cells and metal-only changes). The poison revision
+is a metal-only change on the base revision's final database: it has the
+same cells in the same places, and only the nets whose pins change are routed
 again. Its outline, pins, scan chains and clock tree are therefore those of
 the base revision.
 
-Neither revision of release 1.1 is signed off yet. The figures below come
-from run 26 (base) and run 27b (poison). Run 26's sign-off failed ``grid``
-and ``ir`` only, because the spare cells' supply pins were on no net, and its
-drop figures come from a copy of its final database with those pins joined.
-Run 27b's sign-off failed ``routing`` and ``drc`` on 72 corner-spacing
-violations between rerouted and held wires. The release run will replace
-these figures. Every figure below names the run that measured it, and
+The base revision is signed off by run 29, the ``make signoff`` of release
+1.1. Its sign-off passed on the final database as built, ``grid`` and ``ir``
+included, and the base figures below come from that run. The poison revision
+is not signed off yet. Its figures still come from run 27b, whose sign-off
+failed ``routing`` and ``drc`` on 72 corner-spacing violations between
+rerouted and held wires, and they stand until the poison revision of run 29
+is signed off. Every figure below names the run that measured it, and
 ``make integration-figures`` regenerates the measured ones from a final
 database and its sign-off folder.
 
@@ -44,14 +44,14 @@ rows) from every die edge and from both walls of the notch.
      - Source
    * - Bounding box (die)
      - (0, 0) to (275.616, 211.680) um, 1.30:1, 58,342.4 um²
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - Notch, northeast corner
      - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²,
        placement blockage and obstructions on M1 to M9
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - L area
      - 43,756.8 um², 52.7% used at placement (own floorplan check)
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - Orientation
      - R0, notch at the northeast. No other orientation has been built or
        checked.
@@ -87,7 +87,7 @@ every pin shape, edge and order of the base revision.
 No pin lies on the east edge or on either wall of the notch. Signal pins are
 0.024 um wide and 0.084 um deep, set at the die edge, at a pitch of at least
 0.096 um (two tracks).
-The extents below were read from the final databases of runs 26 and 27b,
+The extents below were read from the final databases of runs 29 and 27b,
 and the two agree. The pin placer ran again on the spare-cell placement, so
 the scan and register-ring pins and the top of the update pins lie elsewhere
 than in release 1.0 (run 20). A chip floorplan made for release 1.0 must take
@@ -102,7 +102,7 @@ the new positions.
      - Edge
      - Layer
      - Region (``pins.tcl``)
-     - Extent on the final database, runs 26 and 27b (both revisions)
+     - Extent on the final database, runs 29 and 27b (both revisions)
    * - Lookup request: ``lk_valid``, ``lk_ready``, ``lk_key``, ``lk_map``,
        ``lk_tag``
      - 84
@@ -156,7 +156,7 @@ the new positions.
      -
      -
      - all on their edges (142 on the west, 144 on the south and 96 on the
-       north edge), runs 26 and 27b
+       north edge), runs 29 and 27b
 
 The reserved command bits are read by no logic. Firmware writes them as zero,
 and the chip may tie them low.
@@ -209,7 +209,7 @@ M2 to M7 only, and M8 and M9 carry the grid alone.
 The supply pins are thirteen M9 straps of each net. ``VSS`` straps are centred
 at x = 7.56 + 21.6·k um and ``VDD`` straps 3.2 um east of them. The six pairs
 west of x = 136 um run from y = 2.151 to 209.529 um, and the seven pairs east
-of it stop at y = 104.84 um, below the notch (runs 26 and 27b). No pin
+of it stop at y = 104.84 um, below the notch (runs 29 and 27b). No pin
 reaches a die edge.
 
 The only layer above M9 in the ASAP7 stack is Pad, so the chip grid owns Pad
@@ -234,7 +234,7 @@ its grid, from its supply to the block's M9 pins.
    * - Static drop inside the block, base
      - 1.10% (6.96 mV)
      - 1.15% (7.25 mV)
-     - run 26, supply pins joined
+     - run 29
    * - Static drop inside the block, poison
      - 1.11% (6.97 mV)
      - 1.15% (7.26 mV)
@@ -244,9 +244,9 @@ its grid, from its supply to the block's M9 pins.
      - 1.85% (11.65 mV)
      - derived from run 27b
    * - Block power, of which the banks
-     - 136.5 mW, 112.0 mW (base), 136.8 mW, 112.0 mW (poison)
+     - 136.7 mW, 112.0 mW (base), 136.8 mW, 112.0 mW (poison)
      -
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - Block current at 0.63 V
      - 217.1 mA
      -
@@ -254,10 +254,9 @@ its grid, from its supply to the block's M9 pins.
 
 Power and drop are estimates (see Estimates). The grid was sized for the
 specification's 83 mW, and it met the limit at the larger figure that
-sign-off reads. The base figures of run 26 were measured by ``signoff run
---only grid,ir,lvs`` on a copy of its final database whose spare cells had
-their supply pins joined by ``global_connect``, which changes no shape. The
-flow now joins them itself.
+sign-off reads. The flow joins the spare cells' supply pins to the grid
+itself, so the base figures are those of run 29's own sign-off on its final
+database, which passed ``grid`` and ``ir``.
 
 Clocks
 ------
@@ -287,7 +286,7 @@ bounded to 900 ps and have no hold check.
 Both clocks need a propagated tree on the chip up to the block's clock pins,
 and the block's own tree takes them from there. The table gives the insertion
 delay from each clock pin to the block's registers, the 44 spare flops
-included. ``make integration-figures`` measured it read-only on run 26's
+included. ``make integration-figures`` measured it read-only on run 29's
 final database, one session per corner, with sign-off's Liberty files,
 sign-off's extracted SPEF of that database and sign-off's constraints of mode
 ``func`` at that corner. Each register's latency is taken midway between its
@@ -317,7 +316,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 416.2
      - 461.9
      - 493.8
-     - run 26
+     - run 29
    * -
      - TT
      - 265.3
@@ -325,7 +324,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 308.3
      - 337.7
      - 360.5
-     - run 26
+     - run 29
    * -
      - FF
      - 214.5
@@ -333,7 +332,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 246.7
      - 267.3
      - 284.8
-     - run 26
+     - run 29
    * - ``ring_clk``, 313 registers
      - SS
      - 137.5
@@ -341,7 +340,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 177.1
      - 189.0
      - 205.6
-     - run 26
+     - run 29
    * -
      - TT
      - 99.3
@@ -349,7 +348,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 128.3
      - 137.4
      - 148.8
-     - run 26
+     - run 29
    * -
      - FF
      - 77.9
@@ -357,7 +356,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 101.0
      - 108.8
      - 117.5
-     - run 26
+     - run 29
    * - ``core_clk``, 18 bank clock pins
      - SS
      - 331.6
@@ -365,7 +364,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 379.8
      - 415.3
      - 440.7
-     - run 26
+     - run 29
    * -
      - TT
      - 248.7
@@ -373,7 +372,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 281.3
      - 302.6
      - 320.9
-     - run 26
+     - run 29
    * -
      - FF
      - 201.3
@@ -381,7 +380,7 @@ changed, and every figure of the table is within 0.5 ps of the base's.
      - 224.8
      - 238.1
      - 252.1
-     - run 26
+     - run 29
 
 The bank clock pins are early on purpose (see the specification, Clock tree).
 
@@ -412,24 +411,25 @@ each clock.
    * - ``core_clk`` (at most 47.15 ps)
      - 269
      - 45.7 ps
-     - run 26
+     - run 29
    * - ``ring_clk`` (at most 200 ps)
      - 96
      - 26.7 ps
-     - run 26
+     - run 29
 
 The furthest ``core_clk`` port register, ``u_ingress.slot_key[32]``, is
-clocked 45.7 ps after the mean at SS, 1.5 ps inside sign-off's bound (45.6 ps
-in run 27b). In release 1.0 the furthest was 25.1 ps from the mean (run 17).
+clocked 45.7 ps after the mean at SS in run 29, 1.5 ps inside sign-off's
+bound (45.6 ps in run 27b). In release 1.0 the furthest was 25.1 ps from the
+mean (run 17).
 
 The least hold slack inside the block is 0.03 ps at FF in the base revision
-(run 26) and 0.08 ps in the poison revision (run 27b), both from
+(run 29) and 0.08 ps in the poison revision (run 27b), both from
 ``u_result.word_t[17]`` into ``wd_in[17]`` of result bank 1, against 5.0 ps
 in release 1.0 (run 17). Flat timing at the chip, with the chip's own clock
 tree and crosstalk around the block, can read a few picoseconds less, so the
 block must be timed flat with its SPEF at the chip's hold sign-off rather
 than only through the Liberty model. That path has no margin for it in runs
-26 and 27b.
+29 and 27b.
 
 Port budgets
 ------------
@@ -521,7 +521,7 @@ cells 10%.
 
 The time left inside the block is the period less the budget and the setup
 uncertainty (see the specification, Timing budget). Sign-off's worst setup
-slack at SS was +42.5 ps in run 26 and +39.5 ps in run 27b, in both from
+slack at SS was +42.5 ps in run 29 and +39.5 ps in run 27b, in both from
 ``scan_in[0]`` to the first flop of its chain.
 
 Resets
@@ -584,22 +584,22 @@ final database.
      - ``core_clk``
      - 475
      - inverted
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``core_clk``
      - 476
      - not inverted
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - 16
      - ``ring_clk``
      - 313
      - inverted
-     - runs 26 and 27b
+     - runs 29 and 27b
    * - All seventeen
      -
      - 7,925 in all, none left out
      -
-     - runs 26 and 27b
+     - runs 29 and 27b
 
 The SDFH has only a QN output, and each flop's scan input takes the QN of the
 flop before it. Every flop of a chain therefore holds the complement of its
@@ -610,14 +610,14 @@ generated from the final netlist, which gives each flop's polarity.
 The tester must:
 
 - hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
-  476 shift cycles to load the longest chain of either revision (runs 26 and
+  476 shift cycles to load the longest chain of either revision (runs 29 and
   27b);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
   the mean arrival. With both clocks in phase at the block's pins, the window
   opens at the latest mean arrival, that of ``core_clk`` at SS, and closes
   4 ns after the earliest, that of ``ring_clk`` at FF. From sign-off's mean
   arrivals this is 417 to 4,101 ps after the common rising edge in both
-  revisions (run 26: 416.2 and 101.0 ps, run 27b: 416.3 and 101.2 ps),
+  revisions (run 29: 416.2 and 101.0 ps, run 27b: 416.3 and 101.2 ps),
   against 434 to 4,100 ps in release 1.0 (run 20);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
@@ -631,7 +631,7 @@ The tester must:
   at a time.
 
 The shift through all seventeen chains of the final netlist passed for both
-revisions in runs 26 and 27b (732 cycles, none of the 4,519 checked bits
+revisions in runs 29 and 27b (732 cycles, none of the 4,519 checked bits
 wrong). That simulation held both resets low and ran ``ring_clk`` 2 ns behind
 ``core_clk``.
 
@@ -673,29 +673,28 @@ the Liberty of the revision that it instantiates.
      - set by a poisoned read, cleared by a W1C, at the same ring edge as
        ``STATUS[1]`` and ``NODE_FAILED``
    * - Flops
-     - 7,925 (run 26): 7,612 on ``core_clk`` and 313 on ``ring_clk``, 44 of
+     - 7,925 (run 29): 7,612 on ``core_clk`` and 313 on ``ring_clk``, 44 of
        them spare with D tied low
      - the same cells (run 27b): 22 spares in use, 21 on ``core_clk`` and 1
        on ``ring_clk``
    * - Scan chains
      - 16 of 475 or 476 flops on ``core_clk``, 313 on ``ring_clk``; 732
-       shift cycles (run 26)
+       shift cycles (run 29)
      - the same (run 27b)
    * - Setup, func, SS / TT / FF
-     - +42.5 / +165.8 / +218.9 ps (run 26)
+     - +42.5 / +165.8 / +218.9 ps (run 29)
      - +39.5 / +165.8 / +219.1 ps (run 27b)
    * - Hold, SS / TT / FF
-     - +17.3 / +10.1 / +0.03 ps (run 26)
+     - +17.3 / +10.1 / +0.03 ps (run 29)
      - +17.3 / +10.1 / +0.08 ps (run 27b)
    * - Port registers from the mean, ``core_clk`` at SS
-     - 45.7 ps (run 26)
+     - 45.7 ps (run 29)
      - 45.6 ps (run 27b)
    * - Power, static drop VDD / VSS
-     - 136.5 mW (run 26), 1.10% / 1.15% (run 26, supply pins joined)
+     - 136.7 mW, 1.10% / 1.15% (run 29)
      - 136.8 mW, 1.11% / 1.15% (run 27b)
    * - Sign-off
-     - failed ``grid`` and ``ir`` on the spare cells' supply pins, every
-       other check passed (run 26)
+     - passed, every one of the 27 checks that apply (run 29)
      - failed ``routing`` and ``drc`` on 72 corner-spacing violations, 26
        checks passed (run 27b)
    * - Views
@@ -703,7 +702,7 @@ the Liberty of the revision that it instantiates.
      - ``build/handoff/poison/``
 
 Sign-off's mean clock arrival at SS is 416.2 ps for ``core_clk`` and 177.1 ps
-for ``ring_clk`` in the base revision (run 26), and 416.3 and 177.5 ps in the
+for ``ring_clk`` in the base revision (run 29), and 416.3 and 177.5 ps in the
 poison revision (run 27b), so a chip clock tree balanced to one serves the
 other within 1 ps. Both revisions have almost no hold margin at FF, and the
 advice on flat timing above applies to both.

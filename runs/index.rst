@@ -329,6 +329,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 65 (routing check, 30c)
      - 27,894
      - 5,499 (no cell added)
+   * - 31
+     - 39245fd, in the main checkout on run 29's base database
+     - ``signoff run --release`` of the base revision: SIGNOFF PASS, 29 passed (``lock`` and ``record`` among them)
+     - +42.5
+     - 0
+     - +17.3 (SS), +0.03 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958
+     - 5,499
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give

@@ -39,8 +39,26 @@ routing (the load of each GCell, red at full):
 
 The figures equal run 26's and run 28's (the same flow since fc2c127 apart from the spare cells' supply pins, which
 change no shape): setup +42.5 / +165.8 / +218.9 ps at SS / TT / FF, hold +17.3 / +10.1 / +0.03 ps, setup in mode
-shift +811.7 ps at SS, IR drop 1.15% (7.26 mV), 136.7 mW. Run 26's record compares them with run 17. The hold of
+shift +811.7 ps at SS, IR drop 1.15% on VSS (7.25 mV) and 1.10% on VDD (6.96 mV), 136.7 mW. Run 26's record compares them with run 17. The hold of
 0.03 ps at FF is the one endpoint named there (``u_result.word_t[17]`` into result bank 1's ``wd_in[17]``).
+
+Release sign-off of the base revision (run 31)
+----------------------------------------------
+
+``signoff run signoff/papeete_lpm.toml --release -j 4 --out <scratch folder>`` in the main checkout at 39245fd, with
+``build/flow`` linked to run 29's flow folder, from 10:14 to 10:54 (the commits made during it change only the poison
+revision's routing script, its make file and records). ``lock`` compared the project's locked limits, and ``record``
+compared the run's figures with ``runs/signoff.csv`` as run 29 wrote it::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS papeete_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as well. The DRC deck ran on sign-off's sample of 124 of 616 windows, as in every run.
 
 Poison revision
 ---------------
