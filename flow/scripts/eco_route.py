@@ -18,8 +18,8 @@ from openroad import Design, Tech
 # routed with the change), and the held nets whose wires lie corner to corner with its new wires, less than MARGIN
 # apart. A second session (ECO_HOLD=fixed) routes the change again, with those neighbours read as FIXED and the rest
 # as special wiring. It then measures the corner-to-corner distance from each new wire to special wiring on its
-# layer: a held net less than MARGIN away, more than the largest corner-spacing rule of M2 to M7 (0.04 um), is read
-# as FIXED in one more session.
+# layer: a held net nearer than the layer's corner spacing (read from the technology LEF; MARGIN is more than the
+# largest of M2 to M7, 0.04 um) is read as FIXED in one more session.
 lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
@@ -49,6 +49,19 @@ def write_list(variable, names):
 
 if hold not in ("fixed", "special"):
     stop(f"ECO route: ECO_HOLD is '{hold}', not fixed or special")
+# CORNER SPACING OF EACH LAYER
+# The largest SPACING of the LEF58_CORNERSPACING property of each routing layer in the technology LEF.
+corner_spacing = {}
+with open(lefs[0]) as handle:
+    layer_name = None
+    for block_text in re.split(r"\n\s*LAYER\s+", "\n" + handle.read())[1:]:
+        layer_name = block_text.split()[0]
+        match = re.search(r'LEF58_CORNERSPACING\s+"([^"]*)"', block_text)
+        if match:
+            corner_spacing[layer_name] = max(float(value) for value in re.findall(r"SPACING\s+([0-9.]+)", match.group(1)))
+if not all(name in corner_spacing for name in ("M2", "M3", "M4", "M5", "M6", "M7")):
+    stop(f"ECO route: no corner spacing read for every layer of M2 to M7 from {lefs[0]}: {corner_spacing}")
+print(f"ECO route: corner spacing {corner_spacing}")
 changed = read_list("ECO_NETS")
 released = read_list("ECO_RELEASE_IN")
 fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
@@ -157,12 +170,14 @@ def index_rect(rect, name):
             special_grid.setdefault((layer, ix, iy), []).append((xl, yl, xh, yh, name))
 
 
-def special_near(rect, margin):
+def special_near(rect, margin=None):
     """Held special nets with a rectangle corner to corner with this one and less than margin away on both axes.
 
     Corner spacing applies only where the two shapes' projections do not overlap on either axis; every other rule
-    the router applies against special wiring as well."""
+    the router applies against special wiring as well. Without a margin, the layer's corner spacing is taken."""
     layer, xl, yl, xh, yh = rect
+    if margin is None:
+        margin = corner_spacing.get(layer, 0)
     margin = int(round(margin * dbu))
     names = set()
     for ix in range((xl - margin) // CELL, (xh + margin) // CELL + 1):
@@ -232,7 +247,7 @@ for name in blocking:
         stop(f"ECO route: a clock or supply net is in a violation with a changed net: {name}")
 
 
-def special_neighbours(margin):
+def special_neighbours(margin=None):
     names = set()
     for name in routed_names:
         for rect in metal_rects(block.findNet(name)):
@@ -254,15 +269,15 @@ def finish_fixed():
     if moved:
         stop(f"ECO route: the router changed the wires of {len(moved)} held nets, e.g. {moved[:5]}")
 
-    near = special_neighbours(MARGIN)
-    print(f"ECO route: {len(near)} nets held as special wiring corner to corner with a new wire, less than {MARGIN} um"
-          f" apart")
+    near = special_neighbours()
+    print(f"ECO route: {len(near)} nets held as special wiring corner to corner with a new wire, nearer than the"
+          f" layer's corner spacing")
     if near and may_release:
         write_list("ECO_RELEASED", released)
         write_list("ECO_FIXED_OUT", fixed_names | near)
         stop("ECO route: held nets to read as FIXED, route again")
     if near:
-        stop(f"ECO route: new wires come corner to corner within {MARGIN} um of special wiring,"
+        stop(f"ECO route: new wires come corner to corner nearer than the corner spacing to special wiring,"
              f" e.g. {sorted(near)[:5]}")
 
     unrouted = [name for name in sorted(routed_names) if block.findNet(name).getWire() is None
