@@ -1022,10 +1022,11 @@ wires are removed and routed with the change), and reads the near ones as
 session's wires: the router treats wires that it reads as settled and does
 not check them against ``FIXED`` wiring, so run 30c, which started from them,
 kept 65 of the corner-spacing violations. It then fails if a wire read as ``FIXED`` changed, and
-measures again how close each new wire comes to special wiring corner to
-corner; a held net less than 0.05 um away is read as ``FIXED`` in one more
-session. Every other rule the router applies against special wiring as
-well. The new wires are
+measures how close each new wire comes to special wiring corner to corner;
+a held net nearer than its layer's corner spacing (0.02 um on M2 and M3,
+0.04 um on M4 to M7, read from the technology LEF) is read as ``FIXED`` in
+one more session. Every other rule the router applies against special wiring
+as well. The new wires are
 then encoded into the changed database. No other wire changes, the clock
 nets included, and the clock arrival at every bank and register clock pin is
 compared with the base in the run record.

@@ -64,7 +64,25 @@ Poison revision
 ---------------
 
 The first start of the poison revision in this run passed the sessions' variables to the routing script as
-arguments instead of its environment, so its first session routed in the default form for 64 passes. It was stopped,
-the make file was corrected (e85a736), and the poison part of ``make signoff`` (``make poison-metal-eco
-poison-metal-signoff poison-metal-arrivals`` and the poison revision's ``make handoff``) was started again by hand
-in the same clone at that commit, on the base revision above.
+arguments instead of its environment, so its first session routed in the default form and was still at its 49th
+pass when it was stopped. The make file was corrected (e85a736), and ``make poison-metal-eco`` was started again by
+hand in the same clone at 10:44, on the base revision above::
+
+    Poison ECO: 123 spare cells used, 318 nets connected or changed
+    ECO route: 318 nets to route (0 of them released), held nets: 0 read as FIXED, 33475 as special wiring, 13 s
+    ECO route: 2 violations, 2 held nets in them: ['_00270_', '_05635_']
+    ECO route: first session done in 972 s, 2 held nets to release, 1105 to read as FIXED
+    ECO route: 320 nets to route (2 of them released), held nets: 1105 read as FIXED, 32368 as special wiring, 12 s
+    ECO route: 0 violations, 0 held nets in them: []
+    ECO route: 1105 of 1105 nets read as FIXED keep their wires exactly
+    ECO route: 341 nets held as special wiring corner to corner with a new wire, less than 0.05 um apart
+    ECO route: held nets to read as FIXED, route again
+
+The first session released the same two nets as run 27b. The second, with 1,105 held nets read as ``FIXED``, went
+from 725 violations after its first pass to 0 after its sixth in 22 minutes, and kept every ``FIXED`` wire. Its
+last check then found 341 special nets corner to corner with new wires within 0.05 um, the margin that selects the
+``FIXED`` nets, because a session that routes afresh does not lay the wires of the one before. That margin is wider
+than any corner-spacing rule, so the check now measures each layer's own spacing from the technology LEF (68d0244),
+and the third session, which make had started with 1,446 ``FIXED`` nets, was stopped and run again by hand with that
+script, followed by the rest of the make recipe, the poison revision's sign-off, the clock-arrival comparison and its
+hand-off views.
