@@ -9,6 +9,9 @@ POISON_METAL_DIR := build/poison_metal
 POISON_METAL_CONFIG := $(POISON_CONFIG)
 # The router's result depends on its thread count, which is therefore fixed.
 POISON_METAL_THREADS := 8
+# Each routing session from scratch meets some held nets that the one before did not (run 29: 1,105, then 1,446
+# nets read as FIXED).
+POISON_METAL_ROUNDS := 4
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -17,9 +20,9 @@ POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/a
 .PHONY: poison-metal-eco poison-metal-signoff
 
 # Routing sessions (flow/scripts/eco_route.py): a first, quick session with every held net as special wiring routes
-# the change and names the held nets that block it and those that lie near its new wires; a second session routes
-# the change again, releases the first and reads the second as FIXED, and if it still ends on held nets or near
-# special wiring, one more session routes it with the longer lists.
+# the change and names the held nets that block it and those that lie near its new wires; then up to
+# POISON_METAL_ROUNDS sessions route the change again, each releasing the first kind and reading the second as FIXED,
+# and each that still ends on held nets or near special wiring lengthens the lists for the next.
 ECO_ROUTE_ENV = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
 	ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def \
 	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_FIXED_OUT=$(POISON_METAL_DIR)/fixed_nets.txt \
@@ -41,13 +44,14 @@ poison-metal-eco: | flow-home
 	$(ECO_ROUTE_ENV) ECO_HOLD=special ECO_RELEASE_IN= $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_first.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/route_first.log; exit 1; }
 	grep '^ECO route:' $(POISON_METAL_DIR)/route_first.log
-	$(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=1 $(ECO_ROUTE) > $(POISON_METAL_DIR)/route.log 2>&1; status=$$?; \
-	  grep '^ECO route:' $(POISON_METAL_DIR)/route.log; \
-	  if [ $$status -ne 0 ] && grep -q '^ECO route: .*route again$$' $(POISON_METAL_DIR)/route.log; then \
-	    $(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=0 $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_again.log 2>&1 \
-	      || { tail -n 20 $(POISON_METAL_DIR)/route_again.log; exit 1; }; \
-	    grep '^ECO route:' $(POISON_METAL_DIR)/route_again.log; \
-	  elif [ $$status -ne 0 ]; then tail -n 20 $(POISON_METAL_DIR)/route.log; exit 1; fi
+	for round in $$(seq 1 $(POISON_METAL_ROUNDS)); do \
+	  may=$$([ $$round -lt $(POISON_METAL_ROUNDS) ] && echo 1 || echo 0); \
+	  $(ECO_ROUTE_AGAIN) ECO_MAY_RELEASE=$$may $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_$$round.log 2>&1; status=$$?; \
+	  grep '^ECO route:' $(POISON_METAL_DIR)/route_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  grep -q '^ECO route: .*route again$$' $(POISON_METAL_DIR)/route_$$round.log \
+	    || { tail -n 20 $(POISON_METAL_DIR)/route_$$round.log; exit 1; }; \
+	done
 	cat $(POISON_METAL_DIR)/changed_nets.txt $(POISON_METAL_DIR)/released_nets.txt > $(POISON_METAL_DIR)/routed_nets.txt
 	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/routed_nets.txt \
 	  $(POISON_METAL_DIR)/nets.def

@@ -277,6 +277,7 @@ def finish_fixed():
         write_list("ECO_FIXED_OUT", fixed_names | near)
         stop("ECO route: held nets to read as FIXED, route again")
     if near:
+        write_list("ECO_FIXED_OUT", fixed_names | near)
         stop(f"ECO route: new wires come corner to corner nearer than the corner spacing to special wiring,"
              f" e.g. {sorted(near)[:5]}")
 
