@@ -86,3 +86,24 @@ than any corner-spacing rule, so the check now measures each layer's own spacing
 and the third session, which make had started with 1,446 ``FIXED`` nets, was stopped and run again by hand with that
 script, followed by the rest of the make recipe, the poison revision's sign-off, the clock-arrival comparison and its
 hand-off views.
+
+The third session::
+
+    ECO route: corner spacing {'M1': 0.018, 'M2': 0.02, 'M3': 0.02, 'M4': 0.04, 'M5': 0.04, 'M6': 0.04, 'M7': 0.04}
+    ECO route: 320 nets to route (2 of them released), held nets: 1446 read as FIXED, 32027 as special wiring, 18 s
+    ECO route: 0 violations, 0 held nets in them: []
+    ECO route: 1446 of 1446 nets read as FIXED keep their wires exactly
+    ECO route: 18 nets held as special wiring corner to corner with a new wire, nearer than the layer's corner spacing
+    ECO route: new wires come corner to corner nearer than the corner spacing to special wiring, e.g. ['_03106_',
+    '_05983_', '_07388_', '_08820_', '_13430_']
+
+Its router went from 705 violations to 0 in six passes, but the new wires met 18 held special nets nearer than the
+corner spacing (measured between rectangles, so some may not be polygon corners and may not break the rule), and
+the session wrote no wires. So the poison revision of run 29 has no final database, and its sign-off, clock-arrival
+comparison and hand-off views were not run. The make file now runs up to four sessions after the first, each adding
+the nets that the one before found (499ceec); two more sessions of that loop were started on run 29's changed
+database when this record was written, and their outcome is not in it.
+
+Not run in this run: the poison revision's sign-off, own checks, clock arrivals and views. The all-layer ECO of
+release 1.0 was not built on the spare-cell base.
+

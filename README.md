@@ -15,37 +15,56 @@ in blue. The notch is empty on every layer.
 ## Release 1.1, in progress
 
 Release 1.1 adds spare cells to the base revision and makes the poison revision a metal-only change on it, the form
-that the change would take if the node format were approved after the base masks. It is not signed off yet. What
-stands (see the specification, section Spare cells and metal-only changes, and the design review's table of the
-spare-cell plan):
+that the change would take if the node format were approved after the base masks. The base revision of 1.1 is
+signed off; the poison revision is not yet. Release 1.0 below stays the signed-off pair of revisions until both of
+1.1 pass.
 
-- The base revision keeps 65 tap nets through synthesis and placement, puts 128 entry gates (an OR2 or AND2 with a
-  tied input) ahead of the walk registers of every level, and places 19 spare clusters (361 cells: 317 gates and
-  ties, 44 scan flops on the clock leaves that a change needs) after global placement. Run 26 built it to GDS with
-  0 routing violations, setup +42.5 ps and hold +0.03 ps at the worst corners, and every check passing but two,
-  which failed because the spare gates' supply pins were on no net; the hook now joins them first (fc2c127).
-- The poison change is 123 spare cells and the entry gates' tied inputs, rewired by a script that adds, removes,
-  moves and resizes nothing; only the nets whose pins change are routed again, with every other wire held. Run 27
-  routed it with two shorts left at spare outputs covered by held wires. Run 27b released those two held nets and
-  routed 320 nets with 0 router violations; its sign-off passed `frozen` (`base_layers` kept), `equiv` against the
-  resynthesized poison RTL, `slack` at every corner (setup +39.5 ps at SS, hold +0.1 ps at FF), `lvs`, `ir`, the
-  crossings, mutants, `goals` (0 cells added, removed, resized or moved; 320 nets rerouted) and the gate-level runs,
-  and failed `routing` and `drc` on 72 corner-spacing violations between rerouted and held wires, a rule that the
-  held-wire router does not apply to them (`SIGNOFF FAIL`, 26 passed). No clock wire changed; clock arrivals moved
-  by at most 0.57 ps. This is the second of the three attempts that the plan allows; both misses stand in
-  `signoff/pending`.
-- Run 28, `make signoff` of fc2c127 (the base revision with the fixed spare hook, then the metal-only change as
-  run 27 made it), was started in this session and had not finished when it was committed.
-- The findings of the release 1.0 review: the workload reads every node bank and both result banks and fails on an
-  unread one; the three surviving mutants are killed by a first-cycle check after long core resets or proved unable
-  to reach a port; NODE_FAILED and STATUS are checked at the same ring take; the specification's constraints section
-  accounts for each of the 11 exceptions, and the shift-mode cut that covered 495 endpoints now covers its one
-  synchronizer; the post-route repair judges scan inputs with sign-off's constraints; the integration notes' `scan_en`
-  window names the runs that give it.
+| Revision | What it is | `make signoff` (run 29) | Release sign-off |
+|---|---|---|---|
+| base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed, hand-off views written | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
+| poison | the poison change in 123 spare cells and the entry gates' tied inputs, with no cell added, removed, moved or resized, and only the nets whose pins change routed again | not signed off: the metal-only routing has not closed (see below and `signoff/pending`) | not run |
 
-`make signoff` now builds the metal-only poison revision, and `signoff/papeete_lpm_poison.toml` is its configuration.
+The base revision's figures (run 29, equal to runs 26 and 28): setup +42.5 / +165.8 / +218.9 ps at SS / TT / FF,
+hold +17.3 / +10.1 / +0.03 ps, setup in mode shift +811.7 ps, IR drop 1.10% on VDD and 1.15% on VSS, 136.7 mW,
+27,958 cells at synthesis and 33,268 placed (cell area 5,498.7 um²), SLVT 9.1%. Against release 1.0 (run 17) it
+has 221 more synthesized cells and 947 more placed ones, 1.3 ps less setup at SS, and hold at FF fell from +5.0 to
++0.03 ps: the one endpoint is `u_result.word_t[17]` into result bank 1, through cells that are all RVT already (run
+26's record). The port-register spread grew from 25.1 to 45.7 ps at SS (bound 47.15 ps). Several pins moved with the
+placement; the integration notes give their new extents.
+
+The metal-only routing holds every wire that the change does not connect. Run 27b held them as special wiring,
+against which the router does not apply the corner-spacing rule, and its sign-off failed `routing` and `drc` on 72
+corner-spacing violations; every other check passed, among them `frozen` (`base_layers` kept), `goals` (0 cells
+added, removed, resized or moved), `equiv`, `slack` and `lvs`. The third attempt reads the held nets next to the new
+wires as `FIXED` wiring, which the router checks fully but which slows every pass (runs 30a to 30d; started from
+earlier wires, the router left 65 of the violations unchecked). In run 29 it routes the change first with every held
+net as special wiring, then again with the held nets that lie corner to corner with the new wires read as `FIXED`,
+and fails if a `FIXED` wire changes. Each later session ended with 0 router violations and every `FIXED` wire kept,
+but met held nets that the session before had not: 341 within 0.05 um after the second, then 18 nearer than the
+corner spacing after the third, so no session has written wires yet. The make file now runs up to four such
+sessions, each adding the nets that the one before found. Until it closes, the poison revision stays open in
+`signoff/pending`; if it cannot be closed, release 1.1 ships the spare-cell base with the all-layer poison ECO.
+
+The findings of the release 1.0 review are closed: the workload reads every node bank and both result banks and
+fails on an unread one; the three surviving mutants are killed by a first-cycle check after long core resets or
+proved unable to reach a port; NODE_FAILED and STATUS are checked at the same ring take; the specification's
+constraints section accounts for each of the 11 exceptions, and the shift-mode cut that covered 495 endpoints now
+covers its one synchronizer; the post-route repair judges scan inputs with sign-off's constraints; every figure of
+the integration notes names its run (run 29 for the base revision, run 27b for the poison revision until it is
+signed off), and `make integration-figures` measures them.
+
+Open or thin in release 1.1, besides the poison revision:
+
+- Hold at FF in the base revision is +0.03 ps on one endpoint, which leaves no margin for flat chip timing (the
+  integration notes, Clocks). The post-route repair's cell tier, which could add a delay cell there, is off.
+- The port-register spread of `core_clk` is 45.7 ps at SS against sign-off's 47.15 ps (run 29).
+- The DRC deck ran on sign-off's sample of 124 of 616 windows; the rest of the layout was not checked by the deck.
+- `make integration-figures` derives the supply voltage from rounded figures, so its block current reads 217.1 mA
+  where 136.68 mW at 0.63 V gives 217.0 mA.
+
+`make signoff` builds the metal-only poison revision, and `signoff/papeete_lpm_poison.toml` is its configuration.
 The all-layer ECO of release 1.0 stays buildable with `make poison-eco poison-signoff` and
-`signoff/papeete_lpm_poison_all_layers.toml`. Release 1.0 below is the signed-off release.
+`signoff/papeete_lpm_poison_all_layers.toml`.
 
 ## Release 1.0
 
@@ -147,7 +166,7 @@ which is the project's sign-off.
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
 | `make poison-synth` | Synthesis of the changed RTL (variant `poison`), the netlist that equivalence compares the poison revision with |
-| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one starts from its wires with the held nets near them read as `FIXED`, so that every spacing rule applies, and with the held nets that cover a spare pin released; it fails if a held wire changed, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
+| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one routes the change again with the held nets that lie corner to corner with its wires read as `FIXED`, so that the corner-spacing rule applies to them too, and with the held nets that cover a spare pin released; it fails if a `FIXED` wire changed, and a third session follows if new wires come near special wiring, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
 | `make poison-metal-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` (metal-only: `base_layers` kept, no cell added, removed, resized or moved) and the own checks on the poison revision's final database |
 | `make poison-metal-arrivals` | The late clock arrival at SS at every register and bank clock pin of both revisions, with their own sign-off parasitics, and the largest change |
 | `make poison-metal-picture` | The metal-only change over the dimmed base layout, as `build/images/poison_metal.png`: every net whose wire changed |
@@ -156,6 +175,7 @@ which is the project's sign-off.
 | `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
 | `make poison-picture` | The all-layer ECO's change over the dimmed base layout, as `build/images/poison_eco.png`: added, moved and resized cells and every net whose wire changed, with their counts |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
+| `make integration-figures` | The measured figures of the integration notes from a final database and its sign-off folder (`INTEGRATION_ODB`, `INTEGRATION_SIGNOFF`, `INTEGRATION_OUT`): outline, pins, clock latency per corner in sessions of one corner, flops and chains, and sign-off's slack, power and drop |
 
 `make handoff` writes the views of the final design into `build/handoff/base` and reads each one back: the GDS, a LEF
 abstract, timing models at SS, TT and FF, the logical netlist `papeete_lpm.v` (no fill, tap or decap cells) and the
