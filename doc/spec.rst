@@ -1025,7 +1025,7 @@ kept 65 of the corner-spacing violations. It then fails if a wire read as ``FIXE
 measures how close each new wire comes to special wiring corner to corner;
 a held net nearer than its layer's corner spacing (0.02 um on M2 and M3,
 0.04 um on M4 to M7, read from the technology LEF) is read as ``FIXED`` in
-one more session. Every other rule the router applies against special wiring
+the next session, up to four sessions after the first. Every other rule the router applies against special wiring
 as well. The new wires are
 then encoded into the changed database. No other wire changes, the clock
 nets included, and the clock arrival at every bank and register clock pin is
