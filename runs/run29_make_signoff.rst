@@ -101,8 +101,17 @@ Its router went from 705 violations to 0 in six passes, but the new wires met 18
 corner spacing (measured between rectangles, so some may not be polygon corners and may not break the rule), and
 the session wrote no wires. So the poison revision of run 29 has no final database, and its sign-off, clock-arrival
 comparison and hand-off views were not run. The make file now runs up to four sessions after the first, each adding
-the nets that the one before found (499ceec); two more sessions of that loop were started on run 29's changed
-database when this record was written, and their outcome is not in it.
+the nets that the one before found (499ceec). Two more sessions of that loop ran on run 29's changed database by
+hand (the loop's commands in a script, at 499ceec). The fourth, with the third's inputs, repeated it exactly (705,
+31, 5, 1, 1 and 0 violations after its passes, the same 18 nets), so a session repeats at eight threads. The fifth::
+
+    ECO route: 320 nets to route (2 of them released), held nets: 1464 read as FIXED, 32009 as special wiring, 20 s
+    ECO route: 0 violations, 0 held nets in them: []
+    ECO route: 1464 of 1464 nets read as FIXED keep their wires exactly
+    ECO route: 3 nets held as special wiring corner to corner with a new wire, nearer than the layer's corner spacing
+
+The near nets fell from 341 (within 0.05 um) to 18 and then 3 (nearer than the corner spacing), each session about
+25 minutes at eight threads. No session has written wires yet.
 
 Not run in this run: the poison revision's sign-off, own checks, clock arrivals and views. The all-layer ECO of
 release 1.0 was not built on the spare-cell base.

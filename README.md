@@ -40,8 +40,8 @@ wires as `FIXED` wiring, which the router checks fully but which slows every pas
 earlier wires, the router left 65 of the violations unchecked). In run 29 it routes the change first with every held
 net as special wiring, then again with the held nets that lie corner to corner with the new wires read as `FIXED`,
 and fails if a `FIXED` wire changes. Each later session ended with 0 router violations and every `FIXED` wire kept,
-but met held nets that the session before had not: 341 within 0.05 um after the second, then 18 nearer than the
-corner spacing after the third, so no session has written wires yet. The make file now runs up to four such
+but met held nets that the session before had not: 341 within 0.05 um after the second, then 18 and, in a fifth
+session, 3 nearer than the corner spacing, so no session has written wires yet. The make file now runs up to four such
 sessions, each adding the nets that the one before found. Until it closes, the poison revision stays open in
 `signoff/pending`; if it cannot be closed, release 1.1 ships the spare-cell base with the all-layer poison ECO.
 
