@@ -15,18 +15,30 @@ from openroad import Design, Tech
 #   every rule against it, but each such net slows every routing pass that it lies in.
 # A first session (ECO_HOLD=special) holds every net as special wiring and routes the change. It names the held nets
 # in its remaining violations, which cover the only access to a spare pin and are released (their wires removed and
-# routed with the change), and the held nets whose wires lie corner to corner with its new wires, less than MARGIN
-# apart. A second session (ECO_HOLD=fixed) routes the change again, with those neighbours read as FIXED and the rest
-# as special wiring. It then measures the corner-to-corner distance from each new wire to special wiring on its
-# layer: a held net nearer than the layer's corner spacing (read from the technology LEF; MARGIN is more than the
-# largest of M2 to M7, 0.04 um) is read as FIXED in one more session.
+# routed with the change), and the held nets that come near its new wires (below), each distance widened by MARGIN.
+# A second session (ECO_HOLD=fixed) routes the change again, with those neighbours read as FIXED and the rest as
+# special wiring. It then measures how near each new wire comes to special wiring on its layer, and a held net that
+# comes near is read as FIXED in one more session.
+#
+# NEAR
+# The router builds no polygon edges or corners for special wiring, so no rule that starts from a held wire's corner
+# or line end is applied to it: run 27b left 72 corner-spacing violations, and run 29's sixth session, which measured
+# corners only, one corner-spacing and four end-of-line violations. A held rectangle is near a new one on its layer
+# - corner to corner, when the larger of the two gaps is within the layer's corner spacing (LEF58_CORNERSPACING), or
+# - facing it from a line end (a rectangle side shorter than the end-of-line width of LEF58_SPACING ENDOFLINE),
+#   when the gap is within the end-to-end spacing or the keep-out's forward extension (LEF58_SPACING ENDTOEND,
+#   LEF58_EOLKEEPOUT) and the sideways offset within the rule's WITHIN or the keep-out's side extension.
+# Each distance is widened by TOLERANCE: the router's markers in run 29's sign-off lay up to 0.007 um nearer than the
+# rectangles of the wire segments and via enclosures that are measured here. Rectangles, not polygons, are measured,
+# so a rectangle's end inside a longer wire counts as a line end: the check may name more nets than break a rule.
 lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
 hold = os.environ.get("ECO_HOLD", "")
 may_release = os.environ.get("ECO_MAY_RELEASE") == "1"
-MARGIN = 0.05  # um
+MARGIN = 0.03  # um, added to each distance for the first session
+TOLERANCE = 0.01  # um
 
 
 def stop(message):
@@ -49,19 +61,39 @@ def write_list(variable, names):
 
 if hold not in ("fixed", "special"):
     stop(f"ECO route: ECO_HOLD is '{hold}', not fixed or special")
-# CORNER SPACING OF EACH LAYER
-# The largest SPACING of the LEF58_CORNERSPACING property of each routing layer in the technology LEF.
-corner_spacing = {}
+# RULES OF EACH LAYER
+# From the technology LEF: the largest SPACING of LEF58_CORNERSPACING; of LEF58_SPACING ... ENDOFLINE, the
+# end-of-line width, WITHIN and ENDTOEND; of LEF58_EOLKEEPOUT, the side and forward extensions.
+rules = {}
+number = r"([0-9]*\.?[0-9]+)"
 with open(lefs[0]) as handle:
-    layer_name = None
     for block_text in re.split(r"\n\s*LAYER\s+", "\n" + handle.read())[1:]:
         layer_name = block_text.split()[0]
-        match = re.search(r'LEF58_CORNERSPACING\s+"([^"]*)"', block_text)
+        if not re.search(r"TYPE\s+ROUTING", block_text.split("END " + layer_name)[0]):
+            continue
+        text = block_text.split("END " + layer_name)[0]
+        layer_rules = {}
+        match = re.search(r'LEF58_CORNERSPACING\s+"([^"]*)"', text)
         if match:
-            corner_spacing[layer_name] = max(float(value) for value in re.findall(r"SPACING\s+([0-9.]+)", match.group(1)))
-if not all(name in corner_spacing for name in ("M2", "M3", "M4", "M5", "M6", "M7")):
-    stop(f"ECO route: no corner spacing read for every layer of M2 to M7 from {lefs[0]}: {corner_spacing}")
-print(f"ECO route: corner spacing {corner_spacing}")
+            layer_rules["corner"] = max(float(value) for value in re.findall(r"SPACING\s+" + number, match.group(1)))
+        match = re.search(r'LEF58_SPACING\s+"[^"]*?ENDOFLINE\s+' + number + r"\s+WITHIN\s+" + number
+                          + r"\s+ENDTOEND\s+" + number, text)
+        if match:
+            layer_rules["eol_width"] = float(match.group(1))
+            layer_rules["side"] = float(match.group(2))
+            layer_rules["forward"] = float(match.group(3))
+        match = re.search(r'LEF58_EOLKEEPOUT\s+"\s*EOLKEEPOUT\s+' + number + r"\s+EXTENSION\s+" + number + r"\s+"
+                          + number + r"\s+" + number, text)
+        if match and "eol_width" in layer_rules:
+            layer_rules["eol_width"] = max(layer_rules["eol_width"], float(match.group(1)))
+            layer_rules["side"] = max(layer_rules["side"], float(match.group(3)))
+            layer_rules["forward"] = max(layer_rules["forward"], float(match.group(4)))
+        rules[layer_name] = layer_rules
+for name in ("M2", "M3", "M4", "M5", "M6", "M7"):
+    if sorted(rules.get(name, {})) != ["corner", "eol_width", "forward", "side"]:
+        stop(f"ECO route: the corner and end-of-line rules of {name} were not all read from {lefs[0]}:"
+             f" {rules.get(name)}")
+print("ECO route: rules " + ", ".join(f"{name} {rules[name]}" for name in ("M2", "M3", "M4", "M5", "M6", "M7")))
 changed = read_list("ECO_NETS")
 released = read_list("ECO_RELEASE_IN")
 fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
@@ -170,22 +202,30 @@ def index_rect(rect, name):
             special_grid.setdefault((layer, ix, iy), []).append((xl, yl, xh, yh, name))
 
 
-def special_near(rect, margin=None):
-    """Held special nets with a rectangle corner to corner with this one and less than margin away on both axes.
-
-    Corner spacing applies only where the two shapes' projections do not overlap on either axis; every other rule
-    the router applies against special wiring as well. Without a margin, the layer's corner spacing is taken."""
+def special_near(rect, extra):
+    """Held special nets with a rectangle near this new one (see NEAR), each distance widened by extra (um)."""
     layer, xl, yl, xh, yh = rect
-    if margin is None:
-        margin = corner_spacing.get(layer, 0)
-    margin = int(round(margin * dbu))
+    layer_rules = rules.get(layer)
+    if not layer_rules:
+        return set()
+    widen = extra + TOLERANCE
+    corner = int(round((layer_rules["corner"] + widen) * dbu))
+    forward = int(round((layer_rules["forward"] + widen) * dbu))
+    side = int(round((layer_rules["side"] + widen) * dbu))
+    eol_width = int(round(layer_rules["eol_width"] * dbu))
+    reach = max(corner, forward)
     names = set()
-    for ix in range((xl - margin) // CELL, (xh + margin) // CELL + 1):
-        for iy in range((yl - margin) // CELL, (yh + margin) // CELL + 1):
+    for ix in range((xl - reach) // CELL, (xh + reach) // CELL + 1):
+        for iy in range((yl - reach) // CELL, (yh + reach) // CELL + 1):
             for other in special_grid.get((layer, ix, iy), ()):
                 gap_x = max(other[0] - xh, xl - other[2])
                 gap_y = max(other[1] - yh, yl - other[3])
-                if 0 <= gap_x < margin and 0 <= gap_y < margin:
+                if gap_x >= 0 and gap_y >= 0 and max(gap_x, gap_y) <= corner:
+                    names.add(other[4])
+                # a line end of the held rectangle facing along y (its x extent is short), or along x
+                elif 0 <= gap_y <= forward and gap_x <= side and other[2] - other[0] < eol_width:
+                    names.add(other[4])
+                elif 0 <= gap_x <= forward and gap_y <= side and other[3] - other[1] < eol_width:
                     names.add(other[4])
     return names
 
@@ -247,11 +287,11 @@ for name in blocking:
         stop(f"ECO route: a clock or supply net is in a violation with a changed net: {name}")
 
 
-def special_neighbours(margin=None):
+def special_neighbours(extra):
     names = set()
     for name in routed_names:
         for rect in metal_rects(block.findNet(name)):
-            names |= special_near(rect, margin)
+            names |= special_near(rect, extra)
     return names
 
 
@@ -269,17 +309,15 @@ def finish_fixed():
     if moved:
         stop(f"ECO route: the router changed the wires of {len(moved)} held nets, e.g. {moved[:5]}")
 
-    near = special_neighbours()
-    print(f"ECO route: {len(near)} nets held as special wiring corner to corner with a new wire, nearer than the"
-          f" layer's corner spacing")
+    near = special_neighbours(0)
+    print(f"ECO route: {len(near)} nets held as special wiring near a new wire (corner or line end)")
     if near and may_release:
         write_list("ECO_RELEASED", released)
         write_list("ECO_FIXED_OUT", fixed_names | near)
         stop("ECO route: held nets to read as FIXED, route again")
     if near:
         write_list("ECO_FIXED_OUT", fixed_names | near)
-        stop(f"ECO route: new wires come corner to corner nearer than the corner spacing to special wiring,"
-             f" e.g. {sorted(near)[:5]}")
+        stop(f"ECO route: new wires come near special wiring (corner or line end), e.g. {sorted(near)[:5]}")
 
     unrouted = [name for name in sorted(routed_names) if block.findNet(name).getWire() is None
                 and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
