@@ -16,7 +16,8 @@ test:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
-ci: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state four-state-selftest
+ci: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state four-state-selftest \
+	eco-near-test
 
 # VT MIX OF THE PLACED DATABASE
 .PHONY: check-vt check-vt-selftest

@@ -17,7 +17,11 @@ POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/a
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/fakeram_256x64.lef $(ASAP7_LEF_DIR)/fakeram7_2048x39.lef
 
-.PHONY: poison-metal-eco poison-metal-signoff
+.PHONY: poison-metal-eco poison-metal-signoff eco-near-test
+
+# The routing sessions' measurement of held wiring near new wiring, on run 29's geometries and cases beyond reach.
+eco-near-test: | flow-home
+	python3 tests/eco/near_test.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Routing sessions (flow/scripts/eco_route.py): a first, quick session with every held net as special wiring routes
 # the change and names the held nets that block it and those that lie near its new wires; then up to

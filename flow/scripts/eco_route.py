@@ -6,6 +6,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_near  # noqa: E402
+
 # ROUTE ONLY THE CHANGED NETS
 # The session is read from DEF, and every other routed net keeps its wires and is held in one of two forms:
 # - special: the net becomes special, with its wires as special wiring. The router leaves it exactly as it was and
@@ -21,16 +24,7 @@ from openroad import Design, Tech
 # comes near is read as FIXED in one more session.
 #
 # NEAR
-# The router builds no polygon edges or corners for special wiring, so no rule that starts from a held wire's corner
-# or line end is applied to it: run 27b left 72 corner-spacing violations, and run 29's sixth session, which measured
-# corners only, one corner-spacing and four end-of-line violations. A held rectangle is near a new one on its layer
-# - corner to corner, when the larger of the two gaps is within the layer's corner spacing (LEF58_CORNERSPACING), or
-# - facing it from a line end (a rectangle side shorter than the end-of-line width of LEF58_SPACING ENDOFLINE),
-#   when the gap is within the end-to-end spacing or the keep-out's forward extension (LEF58_SPACING ENDTOEND,
-#   LEF58_EOLKEEPOUT) and the sideways offset within the rule's WITHIN or the keep-out's side extension.
-# Each distance is widened by TOLERANCE: the router's markers in run 29's sign-off lay up to 0.007 um nearer than the
-# rectangles of the wire segments and via enclosures that are measured here. Rectangles, not polygons, are measured,
-# so a rectangle's end inside a longer wire counts as a line end: the check may name more nets than break a rule.
+# Which held wires count as near new wires is in eco_near.py.
 lefs = os.environ["ECO_LEFS"].split()
 patched_def = os.environ["ECO_DEF"]
 routed_def = os.environ["ECO_ROUTED_DEF"]
@@ -38,7 +32,6 @@ threads = int(os.environ.get("ECO_THREADS", "4"))
 hold = os.environ.get("ECO_HOLD", "")
 may_release = os.environ.get("ECO_MAY_RELEASE") == "1"
 MARGIN = 0.03  # um, added to each distance for the first session
-TOLERANCE = 0.01  # um
 
 
 def stop(message):
@@ -62,38 +55,12 @@ def write_list(variable, names):
 if hold not in ("fixed", "special"):
     stop(f"ECO route: ECO_HOLD is '{hold}', not fixed or special")
 # RULES OF EACH LAYER
-# From the technology LEF: the largest SPACING of LEF58_CORNERSPACING; of LEF58_SPACING ... ENDOFLINE, the
-# end-of-line width, WITHIN and ENDTOEND; of LEF58_EOLKEEPOUT, the side and forward extensions.
-rules = {}
-number = r"([0-9]*\.?[0-9]+)"
-with open(lefs[0]) as handle:
-    for block_text in re.split(r"\n\s*LAYER\s+", "\n" + handle.read())[1:]:
-        layer_name = block_text.split()[0]
-        if not re.search(r"TYPE\s+ROUTING", block_text.split("END " + layer_name)[0]):
-            continue
-        text = block_text.split("END " + layer_name)[0]
-        layer_rules = {}
-        match = re.search(r'LEF58_CORNERSPACING\s+"([^"]*)"', text)
-        if match:
-            layer_rules["corner"] = max(float(value) for value in re.findall(r"SPACING\s+" + number, match.group(1)))
-        match = re.search(r'LEF58_SPACING\s+"[^"]*?ENDOFLINE\s+' + number + r"\s+WITHIN\s+" + number
-                          + r"\s+ENDTOEND\s+" + number, text)
-        if match:
-            layer_rules["eol_width"] = float(match.group(1))
-            layer_rules["side"] = float(match.group(2))
-            layer_rules["forward"] = float(match.group(3))
-        match = re.search(r'LEF58_EOLKEEPOUT\s+"\s*EOLKEEPOUT\s+' + number + r"\s+EXTENSION\s+" + number + r"\s+"
-                          + number + r"\s+" + number, text)
-        if match and "eol_width" in layer_rules:
-            layer_rules["eol_width"] = max(layer_rules["eol_width"], float(match.group(1)))
-            layer_rules["side"] = max(layer_rules["side"], float(match.group(3)))
-            layer_rules["forward"] = max(layer_rules["forward"], float(match.group(4)))
-        rules[layer_name] = layer_rules
-for name in ("M2", "M3", "M4", "M5", "M6", "M7"):
-    if sorted(rules.get(name, {})) != ["corner", "eol_width", "forward", "side"]:
-        stop(f"ECO route: the corner and end-of-line rules of {name} were not all read from {lefs[0]}:"
-             f" {rules.get(name)}")
-print("ECO route: rules " + ", ".join(f"{name} {rules[name]}" for name in ("M2", "M3", "M4", "M5", "M6", "M7")))
+# The corner and end-of-line rules of M2 to M7, from the technology LEF (eco_near.py).
+try:
+    rules = eco_near.read_rules(lefs[0])
+except ValueError as error:
+    stop(f"ECO route: {error}")
+print("ECO route: rules " + ", ".join(f"{name} {rules[name]}" for name in eco_near.ROUTING_LAYERS))
 changed = read_list("ECO_NETS")
 released = read_list("ECO_RELEASE_IN")
 fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
@@ -190,44 +157,8 @@ def metal_rects(net):
 
 
 # SPECIAL WIRING
-# Its metal is indexed on a grid of 2 um cells for the distance measurements.
-CELL = 2 * dbu
-special_grid = {}
-
-
-def index_rect(rect, name):
-    layer, xl, yl, xh, yh = rect
-    for ix in range(xl // CELL, xh // CELL + 1):
-        for iy in range(yl // CELL, yh // CELL + 1):
-            special_grid.setdefault((layer, ix, iy), []).append((xl, yl, xh, yh, name))
-
-
-def special_near(rect, extra):
-    """Held special nets with a rectangle near this new one (see NEAR), each distance widened by extra (um)."""
-    layer, xl, yl, xh, yh = rect
-    layer_rules = rules.get(layer)
-    if not layer_rules:
-        return set()
-    widen = extra + TOLERANCE
-    corner = int(round((layer_rules["corner"] + widen) * dbu))
-    forward = int(round((layer_rules["forward"] + widen) * dbu))
-    side = int(round((layer_rules["side"] + widen) * dbu))
-    eol_width = int(round(layer_rules["eol_width"] * dbu))
-    reach = max(corner, forward)
-    names = set()
-    for ix in range((xl - reach) // CELL, (xh + reach) // CELL + 1):
-        for iy in range((yl - reach) // CELL, (yh + reach) // CELL + 1):
-            for other in special_grid.get((layer, ix, iy), ()):
-                gap_x = max(other[0] - xh, xl - other[2])
-                gap_y = max(other[1] - yh, yl - other[3])
-                if gap_x >= 0 and gap_y >= 0 and max(gap_x, gap_y) <= corner:
-                    names.add(other[4])
-                # a line end of the held rectangle facing along y (its x extent is short), or along x
-                elif 0 <= gap_y <= forward and gap_x <= side and other[2] - other[0] < eol_width:
-                    names.add(other[4])
-                elif 0 <= gap_x <= forward and gap_y <= side and other[3] - other[1] < eol_width:
-                    names.add(other[4])
-    return names
+# Its metal is indexed for the distance measurements.
+special_wiring = eco_near.HeldWiring(rules, dbu)
 
 
 start = time.time()
@@ -243,7 +174,7 @@ for net in block.getNets():
         held_fixed[net.getName()] = hash(wire_shapes(net))
         continue
     for rect in metal_rects(net):
-        index_rect(rect, net.getName())
+        special_wiring.add(rect, net.getName())
     special = odb.dbSWire.create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
@@ -291,7 +222,7 @@ def special_neighbours(extra):
     names = set()
     for name in routed_names:
         for rect in metal_rects(block.findNet(name)):
-            names |= special_near(rect, extra)
+            names |= special_wiring.near(rect, extra)
     return names
 
 
