@@ -1003,8 +1003,9 @@ edit.
 These nets are routed in sessions read from DEF (the tool notes report that
 this step crashes in a session read from the database, which was not tried
 here). Every other net keeps its wires and is held in one of two forms. As
-special wiring, the router leaves it alone and works fast, but it does not
-apply the corner-spacing rule against it: run 27b, routed that way, left 72
+special wiring, the router leaves it alone and works fast, but it builds no
+polygon edges or corners for it, so no rule that starts from a held wire's
+corner or line end is applied: run 27b, routed that way, left 72
 corner-spacing violations between rerouted and held wires that its session
 did not report. Read as ``FIXED`` ordinary wiring, the router never rips it
 up and checks every rule against it, but every routing pass over it slows
@@ -1013,20 +1014,28 @@ minutes for its first pass at four threads and was stopped).
 
 The first session holds every net as special wiring and routes the change.
 It names the held nets in its remaining violations, whose wires cover the
-only access to a spare pin, and the held nets whose wires lie corner to
-corner with its new wires less than 0.05 um apart, more than the largest
-corner-spacing rule of M2 to M7 (0.04 um). The
+only access to a spare pin, and the held nets that come near its new wires
+(below), each distance widened by 0.03 um. The
 second session routes the change again, releases the blocking nets (their
 wires are removed and routed with the change), and reads the near ones as
 ``FIXED`` and the rest as special wiring. It does not start from the first
 session's wires: the router treats wires that it reads as settled and does
 not check them against ``FIXED`` wiring, so run 30c, which started from them,
 kept 65 of the corner-spacing violations. It then fails if a wire read as ``FIXED`` changed, and
-measures how close each new wire comes to special wiring corner to corner;
-a held net nearer than its layer's corner spacing (0.02 um on M2 and M3,
-0.04 um on M4 to M7, read from the technology LEF) is read as ``FIXED`` in
-the next session, up to four sessions after the first. Every other rule the router applies against special wiring
-as well. The new wires are
+measures how near each new wire comes to special wiring on its layer. A held
+rectangle is near a new one corner to corner when the larger of the two gaps
+is within the layer's corner spacing (0.018 um on M1, 0.02 um on M2 and M3,
+0.04 um on M4 to M7), and from a line end (a side shorter than the layer's
+end-of-line width) when the gap is within the end-to-end spacing or the
+end-of-line keep-out (0.031 um on M2 and M3, 0.048 um on M4 to M7) and the
+sideways offset within the rule's reach (0.02, 0.0125 and 0.04 um), all read
+from the technology LEF and widened by 0.01 um, because the router's markers
+in run 29's sign-off lay up to 0.007 um nearer than the rectangles measured.
+Run 29's sixth session, measured at corners only and without the widening,
+passed and still failed sign-off's routing check on one corner-spacing and
+four end-of-line violations against held wires; ``make eco-near-test`` runs the
+measurement on those two geometries. A near net is read as ``FIXED`` in the
+next session, up to four sessions after the first. The new wires are
 then encoded into the changed database. No other wire changes, the clock
 nets included, and the clock arrival at every bank and register clock pin is
 compared with the base in the run record.

@@ -111,8 +111,44 @@ hand (the loop's commands in a script, at 499ceec). The fourth, with the third's
     ECO route: 3 nets held as special wiring corner to corner with a new wire, nearer than the layer's corner spacing
 
 The near nets fell from 341 (within 0.05 um) to 18 and then 3 (nearer than the corner spacing), each session about
-25 minutes at eight threads. No session has written wires yet.
+25 minutes at eight threads.
 
-Not run in this run: the poison revision's sign-off, own checks, clock arrivals and views. The all-layer ECO of
-release 1.0 was not built on the spare-cell base.
+The sixth session (1,467 nets read as ``FIXED``, the loop's last form with ``ECO_MAY_RELEASE=0``) went from 715
+violations to 0 in six passes (715, 37, 5, 1, 1, 0) and wrote wires::
+
+    ECO route: 320 nets to route (2 of them released), held nets: 1467 read as FIXED, 32006 as special wiring, 13 s
+    ECO route: 0 violations, 0 held nets in them: []
+    ECO route: 1467 of 1467 nets read as FIXED keep their wires exactly
+    ECO route: 0 nets held as special wiring corner to corner with a new wire, nearer than the layer's corner spacing
+    ECO route: done in 1546 s
+    ECO apply: wires of 288 nets encoded into build/flow/results/asap7/papeete_lpm/poison_metal/6_1_fill.odb
+
+The rest of the recipe (final report, GDS) and ``make poison-metal-signoff`` followed::
+
+    FAIL  routing      5 of 8 items passed, 911 s
+            fail rules/Corner_Spacing/M3: 1 ...: _07725_ and _13133_ at 246.735 31.003 um
+            fail rules/Lef58EolKeepOut/M3: 3 ...: _20366_ and g_level[1].u_level.double_error at 110.988 24.221 um, ...
+            fail rules/Lef58SpacingEndOfLine/M3: 1 ...: _20366_ and g_level[1].u_level.double_error at 110.997 24.221 um
+    FAIL  drc          3 of 4 items passed, 1519 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (246.74, 31.00) in papeete_lpm
+    SIGNOFF FAIL papeete_lpm_poison (not signed off): 26 passed; failed: routing, drc; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+
+Every other check passed, among them ``frozen`` (9 of 9), ``goals`` (8 of 8: no cell added, removed, resized or
+moved), ``slack`` (36 of 36), ``equiv``, ``lvs``, ``clocks``, ``ir`` and ``mutants``. In each violation a new
+wire (``_07725_``, ``double_error`` of level 1) meets a held net that was special wiring in the session
+(``_13133_``, ``_20366_``). The database's rectangles there: ``_13133_``'s VIA34 enclosure on M3 lies 0.018 um
+beside and 0.020 um above ``_07725_``'s VIA23 enclosure, which the corner-only measurement, strictly nearer than
+0.02 um on both axes, let pass; and ``_20366_``'s line end lies 0.038 um below ``double_error``'s on the same M3
+track, a rule (end of line) that the router also skips for special wiring and that the measurement did not cover.
+The router's and the deck's markers lie up to 0.007 um nearer than those rectangles; the cause of that difference
+was not found. The own checks after sign-off were stopped (this database would not ship), and the clock arrivals
+and views were not run.
+
+So the measurement now also covers held line ends, and each distance is widened by 0.01 um (a715683 and 3516a7b,
+``flow/scripts/eco_near.py``, tested by ``make eco-near-test`` on these two geometries). Run 32 builds the poison
+revision through make with it.
+
+Not run in this run: the poison revision's own checks, clock arrivals and views. The all-layer ECO of release 1.0
+was not built on the spare-cell base.
 
