@@ -365,9 +365,12 @@ reviews.
      - serious
      - Only the nets whose pins change are routed, in a session that holds
        every other net and fails if a held wire changed. The held nets
-       near the new wires are read as ``FIXED`` ordinary wiring, the rest as
-       special wiring (run 27b held all as special wiring, against which the
-       router skips the corner-spacing rule). The configuration bounds
+       near the new wires (corner to corner or at a line end) are read as
+       ``FIXED`` ordinary wiring, the rest as special wiring (run 27b held
+       all as special wiring, against which the router skips the rules that
+       start from a held wire's corners and line ends; run 29's sixth
+       session, measured at corners only, still failed on one corner and
+       four line-end violations). The configuration bounds
        ``nets_rerouted`` at that count, and the clock arrival at every
        register and bank clock pin is compared with the base.
      - Runs 27b and 29: ``nets_rerouted`` and the arrival comparison in

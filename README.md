@@ -166,7 +166,7 @@ which is the project's sign-off.
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
 | `make poison-synth` | Synthesis of the changed RTL (variant `poison`), the netlist that equivalence compares the poison revision with |
-| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one routes the change again with the held nets that lie corner to corner with its wires read as `FIXED`, so that the corner-spacing rule applies to them too, and with the held nets that cover a spare pin released; it fails if a `FIXED` wire changed, and up to four such sessions follow while new wires come nearer than the corner spacing to special wiring, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
+| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one routes the change again with the held nets near its wires (corner to corner or at a line end, `flow/scripts/eco_near.py`) read as `FIXED`, so that the corner and end-of-line rules apply to them too, and with the held nets that cover a spare pin released; it fails if a `FIXED` wire changed, and up to four such sessions follow while new wires come near special wiring, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
 | `make poison-metal-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` (metal-only: `base_layers` kept, no cell added, removed, resized or moved) and the own checks on the poison revision's final database |
 | `make poison-metal-arrivals` | The late clock arrival at SS at every register and bank clock pin of both revisions, with their own sign-off parasitics, and the largest change |
 | `make poison-metal-picture` | The metal-only change over the dimmed base layout, as `build/images/poison_metal.png`: every net whose wire changed |
@@ -175,6 +175,7 @@ which is the project's sign-off.
 | `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
 | `make poison-picture` | The all-layer ECO's change over the dimmed base layout, as `build/images/poison_eco.png`: added, moved and resized cells and every net whose wire changed, with their counts |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
+| `make eco-near-test` | The metal-only routing's measurement of held wiring near new wiring (`flow/scripts/eco_near.py`) on run 29's two geometries that sign-off failed and on cases beyond the rules' reach |
 | `make integration-figures` | The measured figures of the integration notes from a final database and its sign-off folder (`INTEGRATION_ODB`, `INTEGRATION_SIGNOFF`, `INTEGRATION_OUT`): outline, pins, clock latency per corner in sessions of one corner, flops and chains, and sign-off's slack, power and drop |
 
 `make handoff` writes the views of the final design into `build/handoff/base` and reads each one back: the GDS, a LEF
@@ -196,7 +197,9 @@ The SDC sets no slew limit on clock paths, so no clock-slew measurement of the p
 clocks check reads the slew at every register clock pin at each corner.
 
 CI (`.ci/run`) runs `make ci`: the test command, the flow through global placement, the early sign-off run, the
-floorplan, Vt and four-state checks, and for each of the project's own checks a run on a broken input that must fail.
+floorplan, Vt and four-state checks, for each of the project's own checks a run on a broken input that must fail, and
+`make eco-near-test`, the metal-only routing's near measurement on run 29's two missed geometries and on cases beyond
+reach.
 
 ## Layout of the repository
 
