@@ -149,6 +149,11 @@ So the measurement now also covers held line ends, and each distance is widened 
 ``flow/scripts/eco_near.py``, tested by ``make eco-near-test`` on these two geometries). Run 32 builds the poison
 revision through make with it.
 
+A seventh session by hand, at six threads with 3516a7b's script, read the sixth's 1,467 nets and the two of the
+violations as ``FIXED``; its passes went 721, 31, 5, 1, 1, 0 violations, every ``FIXED`` wire was kept, and the new
+measurement found 60 held special nets near its wires, so it wrote none. It was run only to see the new measurement
+on a session like the sixth, ahead of run 32.
+
 Not run in this run: the poison revision's own checks, clock arrivals and views. The all-layer ECO of release 1.0
 was not built on the spare-cell base.
 
