@@ -11,7 +11,7 @@ POISON_METAL_CONFIG := $(POISON_CONFIG)
 POISON_METAL_THREADS := 8
 # Each routing session from scratch meets some held nets that the one before did not (run 29: 1,105, then 1,446
 # nets read as FIXED).
-POISON_METAL_ROUNDS := 4
+POISON_METAL_ROUNDS := 6
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -26,7 +26,8 @@ eco-near-test: | flow-home
 # Routing sessions (flow/scripts/eco_route.py): a first, quick session with every held net as special wiring routes
 # the change and names the held nets that block it and those that lie near its new wires; then up to
 # POISON_METAL_ROUNDS sessions route the change again, each releasing the first kind and reading the second as FIXED,
-# and each that still ends on held nets or near special wiring lengthens the lists for the next.
+# and each that still ends on held nets or near special wiring lengthens the lists for the next; after one that ended
+# near special wiring, the next keeps the wires of the nets that came near nothing and routes the others afresh.
 ECO_ROUTE_ENV = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patched.def \
 	ECO_NETS=$(POISON_METAL_DIR)/changed_nets.txt ECO_ROUTED_DEF=$(POISON_METAL_DIR)/routed.def \
 	ECO_RELEASED=$(POISON_METAL_DIR)/released_nets.txt ECO_FIXED_OUT=$(POISON_METAL_DIR)/fixed_nets.txt \
@@ -34,8 +35,12 @@ ECO_ROUTE_ENV = ECO_LEFS="$(POISON_METAL_LEFS)" ECO_DEF=$(POISON_METAL_DIR)/patc
 ECO_ROUTE = openroad -python -no_splash flow/scripts/eco_route.py
 ECO_ROUTE_AGAIN = cp $(POISON_METAL_DIR)/released_nets.txt $(POISON_METAL_DIR)/release_in.txt; \
 	cp $(POISON_METAL_DIR)/fixed_nets.txt $(POISON_METAL_DIR)/fixed_in.txt; \
+	if [ -f $(POISON_METAL_DIR)/reroute_nets.txt ]; then \
+	  cp $(POISON_METAL_DIR)/reroute_nets.txt $(POISON_METAL_DIR)/reroute_in.txt; \
+	else rm -f $(POISON_METAL_DIR)/reroute_in.txt; fi; \
 	$(ECO_ROUTE_ENV) ECO_HOLD=fixed ECO_RELEASE_IN=$(POISON_METAL_DIR)/release_in.txt \
-	ECO_FIXED_IN=$(POISON_METAL_DIR)/fixed_in.txt
+	ECO_FIXED_IN=$(POISON_METAL_DIR)/fixed_in.txt ECO_REROUTE_IN=$(POISON_METAL_DIR)/reroute_in.txt \
+	ECO_REROUTE_OUT=$(POISON_METAL_DIR)/reroute_nets.txt
 
 poison-metal-eco: | flow-home
 	rm -rf $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)

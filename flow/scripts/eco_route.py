@@ -21,7 +21,13 @@ import eco_near  # noqa: E402
 # routed with the change), and the held nets that come near its new wires (below), each distance widened by MARGIN.
 # A second session (ECO_HOLD=fixed) routes the change again, with those neighbours read as FIXED and the rest as
 # special wiring. It then measures how near each new wire comes to special wiring on its layer, and a held net that
-# comes near is read as FIXED in one more session.
+# comes near is read as FIXED in one more session. That session keeps the wires of the routed nets that came near no
+# held wire (ECO_REROUTE_IN lists the others, and the session before wrote its wires to ROUTED.try.def): those wires
+# were checked against every FIXED net of their session and lie near no special wiring, so they need no new check,
+# and only the nets that came near are routed afresh. A session that started from the router's own earlier wires
+# and read their neighbours as FIXED afterwards left violations that the router never rechecked (run 30c); here no
+# kept wire is near a net whose form changed. Run 32's sessions that routed everything afresh met 86, 11 and 10 new
+# near nets in turn.
 #
 # NEAR
 # Which held wires count as near new wires is in eco_near.py.
@@ -31,6 +37,7 @@ routed_def = os.environ["ECO_ROUTED_DEF"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
 hold = os.environ.get("ECO_HOLD", "")
 may_release = os.environ.get("ECO_MAY_RELEASE") == "1"
+try_def = os.path.splitext(routed_def)[0] + ".try.def"
 MARGIN = 0.03  # um, added to each distance for the first session
 
 
@@ -64,19 +71,60 @@ print("ECO route: rules " + ", ".join(f"{name} {rules[name]}" for name in eco_ne
 changed = read_list("ECO_NETS")
 released = read_list("ECO_RELEASE_IN")
 fixed_names = read_list("ECO_FIXED_IN") - changed - released if hold == "fixed" else set()
+reroute_in = os.environ.get("ECO_REROUTE_IN", "")
+keep_mode = hold == "fixed" and bool(reroute_in) and os.path.exists(reroute_in)
+kept = (changed | released) - read_list("ECO_REROUTE_IN") if keep_mode else set()
+
+
+def net_statements(path, names):
+    """The statements ('- NAME ... ;') of the named nets in the NETS section of a DEF, as lists of lines."""
+    statements = {}
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None and stripped.startswith("NETS "):
+                section = "nets"
+            elif section == "nets" and stripped == "END NETS":
+                break
+            elif section == "nets":
+                if current is None and stripped.startswith("- ") and stripped.split()[1] in names:
+                    current = stripped.split()[1]
+                    statements[current] = []
+                if current is not None:
+                    statements[current].append(line)
+                    if stripped.endswith(";"):
+                        current = None
+    return statements
+
+
+kept_statements = {}
+if keep_mode:
+    if not os.path.exists(try_def):
+        stop(f"ECO route: {reroute_in} is given but the earlier session's wires, {try_def}, are not")
+    kept_statements = net_statements(try_def, kept)
+    if set(kept_statements) != kept:
+        stop(f"ECO route: {len(kept - set(kept_statements))} nets to keep have no statement in {try_def}")
+    print(f"ECO route: {len(kept)} routed nets keep the wires of {try_def}, {len(changed | released) - len(kept)}"
+          f" are routed afresh")
 
 # SESSION DEF
 # '+ ROUTED' becomes '+ FIXED' in the statements of the nets read as FIXED, and only there. The changed nets start
-# without wires: wires read from an earlier session are not rechecked against FIXED wiring (run 30c).
+# without wires, or with the earlier session's where they are kept (above).
 session_def = patched_def
-if fixed_names:
+if fixed_names or kept:
     session_def = os.path.splitext(routed_def)[0] + ".held.def"
     converted = set()
     with open(patched_def) as source, open(session_def, "w") as target:
         section = None
         name = None
+        skipping = False
         for line in source:
             stripped = line.strip()
+            if skipping:
+                skipping = not stripped.endswith(";")
+                continue
             if section is None and stripped.startswith("NETS "):
                 section = "nets"
             elif section == "nets" and stripped == "END NETS":
@@ -84,6 +132,11 @@ if fixed_names:
             elif section == "nets":
                 if stripped.startswith("- "):
                     name = stripped.split()[1]
+                    if name in kept:
+                        target.writelines(kept_statements[name])
+                        converted.add(name)
+                        skipping = not stripped.endswith(";")
+                        continue
                 if "+ ROUTED" in line and name in fixed_names:
                     if line.count("+ ROUTED") != 1:
                         stop(f"ECO route: net {name} has more than one '+ ROUTED' on a line")
@@ -92,9 +145,9 @@ if fixed_names:
             target.write(line)
     if section != "done":
         stop(f"ECO route: no complete NETS section in {patched_def}")
-    if converted != fixed_names:
-        stop(f"ECO route: {len(fixed_names - converted)} nets to read as FIXED have no routed wiring,"
-             f" e.g. {sorted(fixed_names - converted)[:5]}")
+    if converted != fixed_names | kept:
+        stop(f"ECO route: {len((fixed_names | kept) - converted)} nets to read as FIXED or to keep were not found,"
+             f" e.g. {sorted((fixed_names | kept) - converted)[:5]}")
 
 tech = Tech()
 for lef in lefs:
@@ -112,7 +165,7 @@ for name in sorted(released):
     net = block.findNet(name)
     if net is None or net.getSigType() in ("CLOCK", "POWER", "GROUND") or net.isSpecial():
         stop(f"ECO route: {name} is a clock or supply net or unknown, and is not released")
-    if net.getWire() is not None:
+    if net.getWire() is not None and name not in kept:
         odb.dbWire.destroy(net.getWire())
 routed_names = changed | released
 
@@ -219,11 +272,16 @@ for name in blocking:
 
 
 def special_neighbours(extra):
+    """The held special nets near the routed nets' wires, and the routed nets that come near them."""
     names = set()
+    nearing = set()
     for name in routed_names:
         for rect in metal_rects(block.findNet(name)):
-            names |= special_wiring.near(rect, extra)
-    return names
+            found = special_wiring.near(rect, extra)
+            if found:
+                names |= found
+                nearing.add(name)
+    return names, nearing
 
 
 def finish_fixed():
@@ -231,6 +289,9 @@ def finish_fixed():
     if violations and blocking and may_release:
         write_list("ECO_RELEASED", released | set(blocking))
         write_list("ECO_FIXED_OUT", fixed_names)
+        # newly released nets change the routing: the next session routes every net afresh
+        if os.environ.get("ECO_REROUTE_OUT") and os.path.exists(os.environ["ECO_REROUTE_OUT"]):
+            os.remove(os.environ["ECO_REROUTE_OUT"])
         stop("ECO route: held nets to release, route again")
     if violations:
         stop(f"ECO route: {len(violations)} violations remain, e.g. {violations[:3]}")
@@ -240,14 +301,18 @@ def finish_fixed():
     if moved:
         stop(f"ECO route: the router changed the wires of {len(moved)} held nets, e.g. {moved[:5]}")
 
-    near = special_neighbours(0)
-    print(f"ECO route: {len(near)} nets held as special wiring near a new wire (corner or line end)")
-    if near and may_release:
-        write_list("ECO_RELEASED", released)
-        write_list("ECO_FIXED_OUT", fixed_names | near)
-        stop("ECO route: held nets to read as FIXED, route again")
+    near, nearing = special_neighbours(0)
+    print(f"ECO route: {len(near)} nets held as special wiring near a new wire (corner or line end), from"
+          f" {len(nearing)} routed nets")
     if near:
         write_list("ECO_FIXED_OUT", fixed_names | near)
+        if os.environ.get("ECO_REROUTE_OUT"):
+            write_list("ECO_REROUTE_OUT", nearing)
+            design.evalTclString(f"write_def {try_def}")
+    if near and may_release:
+        write_list("ECO_RELEASED", released)
+        stop("ECO route: held nets to read as FIXED, route again")
+    if near:
         stop(f"ECO route: new wires come near special wiring (corner or line end), e.g. {sorted(near)[:5]}")
 
     unrouted = [name for name in sorted(routed_names) if block.findNet(name).getWire() is None
@@ -262,7 +327,7 @@ def finish_fixed():
 
 # openroad -python ends with status 1 on any sys.exit, so a session that succeeds reaches the end of the script.
 if hold == "special":
-    neighbours = special_neighbours(MARGIN) - set(blocking)
+    neighbours = special_neighbours(MARGIN)[0] - set(blocking)
     write_list("ECO_RELEASED", released | set(blocking))
     write_list("ECO_FIXED_OUT", neighbours)
     print(f"ECO route: first session done in {time.time() - start:.0f} s, {len(blocking)} held nets to release,"
