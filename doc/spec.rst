@@ -1035,7 +1035,13 @@ Run 29's sixth session, measured at corners only and without the widening,
 passed and still failed sign-off's routing check on one corner-spacing and
 four end-of-line violations against held wires; ``make eco-near-test`` runs the
 measurement on those two geometries. A near net is read as ``FIXED`` in the
-next session, up to four sessions after the first. The new wires are
+next session, up to six sessions after the first. That session keeps the
+wires of the routed nets that came near no held wire and routes only the
+others afresh: the kept wires were checked against every ``FIXED`` net of
+their session and lie near no special wiring, so no net whose form changes
+lies near them, which is what run 30c's kept wires lacked. Sessions that
+routed everything afresh met new near nets each time (run 32: 86, 11, 10).
+The new wires are
 then encoded into the changed database. No other wire changes, the clock
 nets included, and the clock arrival at every bank and register clock pin is
 compared with the base in the run record.
