@@ -339,6 +339,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958
      - 5,499
+   * - 32
+     - 3516a7b, ``make poison-metal-eco`` in a clean clone on a copy of run 29's base
+     - metal-only routing, every session afresh: 86, 11 and 10 held nets near new wires after sessions 2 to 4; stopped in session 5, no wires written
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 router violations (sessions 2 to 4)
+     - 27,894
+     - 5,499 (no cell added)
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
