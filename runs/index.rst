@@ -349,6 +349,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 router violations (sessions 2 to 4)
      - 27,894
      - 5,499 (no cell added)
+   * - 33
+     - 78644ba, ``make poison-metal-eco`` and ``poison-metal-signoff`` in a clean clone on a copy of run 29's base
+     - metal-only routing keeping the wires of nets that came near nothing: 86, 9, 2, 1, 0 near nets, wires written; sign-off FAIL (26 passed): one M4 corner-spacing violation against a held net; DRC deck clean in its sample
+     - +39.5
+     - 0
+     - +17.3 (SS), +0.08 (FF)
+     - not read
+     - 1 (routing check)
+     - 27,894
+     - 5,499 (no cell added)
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give

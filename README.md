@@ -22,7 +22,7 @@ signed off; the poison revision is not yet. Release 1.0 below stays the signed-o
 | Revision | What it is | `make signoff` (run 29) | Release sign-off |
 |---|---|---|---|
 | base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed, hand-off views written | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
-| poison | the poison change in 123 spare cells and the entry gates' tied inputs, with no cell added, removed, moved or resized, and only the nets whose pins change routed again | not signed off: the metal-only routing has not closed (see below and `signoff/pending`) | not run |
+| poison | the poison change in 123 spare cells and the entry gates' tied inputs, with no cell added, removed, moved or resized, and only the nets whose pins change routed again | not signed off: run 33 (`make poison-metal-eco` and `make poison-metal-signoff` of 78644ba on a copy of run 29's base) gave `SIGNOFF FAIL`, 26 passed, on one M4 corner-spacing violation against a held net (see below and `signoff/pending`) | not run |
 
 The base revision's figures (run 29, equal to runs 26 and 28): setup +42.5 / +165.8 / +218.9 ps at SS / TT / FF,
 hold +17.3 / +10.1 / +0.03 ps, setup in mode shift +811.7 ps, IR drop 1.10% on VDD and 1.15% on VSS, 136.7 mW,
@@ -32,18 +32,20 @@ has 221 more synthesized cells and 947 more placed ones, 1.3 ps less setup at SS
 26's record). The port-register spread grew from 25.1 to 45.7 ps at SS (bound 47.15 ps). Several pins moved with the
 placement; the integration notes give their new extents.
 
-The metal-only routing holds every wire that the change does not connect. Run 27b held them as special wiring,
-against which the router does not apply the corner-spacing rule, and its sign-off failed `routing` and `drc` on 72
-corner-spacing violations; every other check passed, among them `frozen` (`base_layers` kept), `goals` (0 cells
-added, removed, resized or moved), `equiv`, `slack` and `lvs`. The third attempt reads the held nets next to the new
-wires as `FIXED` wiring, which the router checks fully but which slows every pass (runs 30a to 30d; started from
-earlier wires, the router left 65 of the violations unchecked). In run 29 it routes the change first with every held
-net as special wiring, then again with the held nets that lie corner to corner with the new wires read as `FIXED`,
-and fails if a `FIXED` wire changes. Each later session ended with 0 router violations and every `FIXED` wire kept,
-but met held nets that the session before had not: 341 within 0.05 um after the second, then 18 and, in a fifth
-session, 3 nearer than the corner spacing, so no session has written wires yet. The make file now runs up to four such
-sessions, each adding the nets that the one before found. Until it closes, the poison revision stays open in
-`signoff/pending`; if it cannot be closed, release 1.1 ships the spare-cell base with the all-layer poison ECO.
+The metal-only routing holds every wire that the change does not connect. Held as special wiring, the router
+applies no rule that starts from a held wire's corner or line end (run 27b: 72 corner-spacing violations); held nets
+read as `FIXED` are checked fully but slow every pass (runs 30a to 30d). The committed form routes the change once
+with every held net special, then again with the held nets near the new wires (corner to corner or at a line end,
+`flow/scripts/eco_near.py`, each distance widened by 0.01 um) read as `FIXED`, and fails if a `FIXED` wire changes.
+Run 29's sixth session, measured at corners only, wrote wires and failed sign-off on one corner-spacing and four
+end-of-line violations (its record); run 32, routing every session afresh, met 86, 11 and 10 new near nets in turn
+and was stopped; run 33 keeps the wires of the nets that came near nothing and reroutes only the others, and its
+near nets fell 86, 9, 2, 1, 0. Its sign-off passed 26 checks, among them `frozen`, `goals` (0 cells added, removed,
+resized or moved; 320 nets rerouted), `slack` (setup +39.5 ps at SS, hold +0.08 ps at FF), `equiv`, `lvs`, `ir` and
+`mutants`, and the DRC deck found nothing in its sample, but `routing` failed on one corner-spacing violation on M4
+between the new net `eco_level5_poison_n` and the held net `_07727_`, most likely because the new net's wire was
+kept from a session in which that neighbour was still special wiring. Until it closes, the poison revision stays open
+in `signoff/pending`; if it cannot be closed, release 1.1 ships the spare-cell base with the all-layer poison ECO.
 
 The findings of the release 1.0 review are closed: the workload reads every node bank and both result banks and
 fails on an unread one; the three surviving mutants are killed by a first-cycle check after long core resets or
@@ -59,6 +61,8 @@ Open or thin in release 1.1, besides the poison revision:
   integration notes, Clocks). The post-route repair's cell tier, which could add a delay cell there, is off.
 - The port-register spread of `core_clk` is 45.7 ps at SS against sign-off's 47.15 ps (run 29).
 - The DRC deck ran on sign-off's sample of 124 of 616 windows; the rest of the layout was not checked by the deck.
+- `make poison-metal-signoff`'s `four-state-selftest` cannot run on the metal-only variant: it cuts a reset in the
+  variant's synthesized netlist, which that variant does not have (run 33).
 - `make integration-figures` derives the supply voltage from rounded figures, so its block current reads 217.1 mA
   where 136.68 mW at 0.63 V gives 217.0 mA.
 
