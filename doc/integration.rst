@@ -23,9 +23,8 @@ included, and the base figures below come from that run. The poison revision
 is not signed off yet. Its figures still come from run 27b, whose sign-off
 failed ``routing`` and ``drc`` on 72 corner-spacing violations between
 rerouted and held wires, and they stand until the poison revision is signed
-off (run 33, the latest, failed ``routing`` on one violation; its timing,
-power and clock arrivals are within 0.5 ps and 0.1 mW of run 27b's, see its
-record). Every figure below names the run that measured it, and
+off (run 33, the latest, failed ``routing`` on one violation; its figures are
+in its record and were not carried into these notes). Every figure below names the run that measured it, and
 ``make integration-figures`` regenerates the measured ones from a final
 database and its sign-off folder.
 
