@@ -108,11 +108,16 @@ beside the own checks in a second make. The run, with run 29's pending rows in `
 So the poison revision is still not signed off, on one violation. The DRC deck found nothing in its sampled windows
 (124 of 616); ``drc`` failed only because its pending row had nothing left under it, and that row is removed.
 The one routing violation is a corner spacing on M4 between the new net ``eco_level5_poison_n`` and the held net
-``_07727_``, which was read as ``FIXED`` in the last sessions. The likely cause, not traced: the new net's wire was
-kept from an earlier session, in which ``_07727_`` was still special wiring and the measurement did not name it, and
-a kept wire is not checked again against a net that becomes ``FIXED`` later. Either the measurement missed that
-corner (as it missed two geometries in run 29 before the 0.01 um was added) or the kept wire changed nothing and the
-corner rule reaches farther on M4 than measured; the geometry was not read.
+``_07727_``, which was read as ``FIXED`` in the last sessions. The new net's wire was kept from an earlier session
+(it is not in the last session's list of nets routed afresh), in which ``_07727_`` was still special wiring, and a
+kept wire is not checked again against a net that becomes ``FIXED`` later. The database's rectangles there:
+``_07727_``'s VIA34 enclosure on M4 ends at x = 245.621 um (y 31.920 to 31.944), and the new net's VIA34 enclosure
+starts at x = 245.689 um (y 31.968 to 31.992), 0.068 um and 0.024 um apart, beyond the measurement's reach of
+0.05 um. The router's marker spans x 245.621 to 245.656 and y 31.944 to 31.968, so it sees the new net's metal
+0.033 um nearer than the database's rectangles, more than the 0.007 um of run 29 that the 0.01 um widening was set
+for. Why the router's shapes reach farther than the wire segments and via enclosures read from the database was not
+found; so the measurement of held wiring by rectangles can miss what sign-off's check sees, and a check by the
+router itself of each session's result would be the sounder test.
 
 Every other check passed: ``frozen`` (9 of 9), ``goals`` (0 cells added, removed, resized or moved; 320 nets
 rerouted, at most 326), ``slack`` (setup +39.5 / +165.8 / +219.2 ps at SS / TT / FF; hold +17.3 / +10.1 / +0.08 ps;

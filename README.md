@@ -43,8 +43,9 @@ and was stopped; run 33 keeps the wires of the nets that came near nothing and r
 near nets fell 86, 9, 2, 1, 0. Its sign-off passed 26 checks, among them `frozen`, `goals` (0 cells added, removed,
 resized or moved; 320 nets rerouted), `slack` (setup +39.5 ps at SS, hold +0.08 ps at FF), `equiv`, `lvs`, `ir` and
 `mutants`, and the DRC deck found nothing in its sample, but `routing` failed on one corner-spacing violation on M4
-between the new net `eco_level5_poison_n` and the held net `_07727_`, most likely because the new net's wire was
-kept from a session in which that neighbour was still special wiring. Until it closes, the poison revision stays open
+between the new net `eco_level5_poison_n` and the held net `_07727_`: the new net's wire was kept from a session in
+which that neighbour was still special wiring, and the router's marker lies 0.033 um nearer than the database
+rectangles that the routing script measures, beyond its 0.01 um widening. Until it closes, the poison revision stays open
 in `signoff/pending`; if it cannot be closed, release 1.1 ships the spare-cell base with the all-layer poison ECO.
 
 The findings of the release 1.0 review are closed: the workload reads every node bank and both result banks and
