@@ -139,5 +139,7 @@ synthesized netlist (``1_2_yosys.v``), and the metal-only variant has none. That
 this variant, not fixed here; the base revision's self-test ran in run 29.
 
 ``make poison-metal-arrivals``: 7,943 clock pins, the largest change +0.46 ps (``u_result.tag_c[2]``), +0.26 ps at a
-bank, so the change moved no clock wire. The poison revision's hand-off views were being written when this record
-was made and are not recorded. ``runs/signoff.csv`` does not take this run's figures, because it did not sign off.
+bank, so the change moved no clock wire. The poison revision's ``make handoff`` wrote every view (GDS, LEF,
+Liberty and SPEF at SS, TT and FF, both SDCs) and its read-back failed one check: ``the physical netlist has 33215
+logic cells and macros, the logical netlist 33286``. The 71 cells were not traced; the views of this run are not
+fit to hand off. ``runs/signoff.csv`` does not take this run's figures, because it did not sign off.

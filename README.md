@@ -62,6 +62,8 @@ Open or thin in release 1.1, besides the poison revision:
   integration notes, Clocks). The post-route repair's cell tier, which could add a delay cell there, is off.
 - The port-register spread of `core_clk` is 45.7 ps at SS against sign-off's 47.15 ps (run 29).
 - The DRC deck ran on sign-off's sample of 124 of 616 windows; the rest of the layout was not checked by the deck.
+- The poison revision's hand-off read-back (run 33) failed: its physical netlist counts 33,215 logic cells and
+  macros against the logical netlist's 33,286; not traced.
 - `make poison-metal-signoff`'s `four-state-selftest` cannot run on the metal-only variant: it cuts a reset in the
   variant's synthesized netlist, which that variant does not have (run 33).
 - `make integration-figures` derives the supply voltage from rounded figures, so its block current reads 217.1 mA
