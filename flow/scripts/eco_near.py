@@ -11,6 +11,13 @@ corners only, one corner-spacing and four end-of-line violations. A held rectang
 Each distance is widened by TOLERANCE: the router's markers in run 29's sign-off lay up to 0.007 um nearer than the
 rectangles of the wire segments and via enclosures that are measured here. Rectangles, not polygons, are measured,
 so a rectangle's end inside a longer wire counts as a line end: the check may name more nets than break a rule.
+
+PATCHES
+A routed wire may carry patches: rectangles of metal that the router adds beside a segment or via, written in DEF as
+'( x y ) RECT ( dx1 dy1 dx2 dy2 )'. The database's wire-path iterator, which yields the segments and vias, does not
+yield them, and the Python binding of the wire decoder cannot return them, so they are read from the DEF statements
+(def_patches). Run 33's one sign-off violation lay between held _07727_ and a patch of new eco_level5_poison_n, 0.035
+by 0.024 um apart, while the nearest segments and vias were 0.068 by 0.024 um apart.
 """
 import re
 
@@ -99,3 +106,84 @@ class HeldWiring:
                     elif 0 <= gap_x <= forward and gap_y <= side and other[3] - other[1] < eol_width:
                         names.add(other[4])
         return names
+
+
+ROUTE_KEYWORDS = ("ROUTED", "FIXED", "COVER", "NEW")
+
+
+def statement_patches(text):
+    """The patches of one net's DEF statement, as (layer, xl, yl, xh, yh) in DEF units. A patch is placed
+    relative to the point before it; '*' repeats the earlier point's coordinate. Parenthesized groups before the
+    first routing keyword are the net's connections, not points."""
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    patches = []
+    layer = None
+    last = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ROUTE_KEYWORDS and index + 1 < len(tokens):
+            layer = tokens[index + 1]
+            index += 2
+            continue
+        if token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            if index > 0 and tokens[index - 1] == "RECT":
+                if last is None or layer is None or len(values) != 4:
+                    raise ValueError(f"a patch without a point or layer before it: {' '.join(tokens[:end + 1])}")
+                dx1, dy1, dx2, dy2 = (int(value) for value in values)
+                patches.append((layer, last[0] + min(dx1, dx2), last[1] + min(dy1, dy2),
+                                last[0] + max(dx1, dx2), last[1] + max(dy1, dy2)))
+            elif layer is not None and len(values) >= 2:
+                x = last[0] if values[0] == "*" and last else int(values[0])
+                y = last[1] if values[1] == "*" and last else int(values[1])
+                last = (x, y)
+            index = end + 1
+            continue
+        index += 1
+    return patches
+
+
+def def_patches(path, names=None, dbu=None):
+    """The patches of the nets of a DEF's NETS section (of the named nets only, if names is given), as a dictionary
+    net -> [(layer, xl, yl, xh, yh)], scaled to dbu database units per micron if given. Raises ValueError if the
+    section or the DEF's units are missing."""
+    patches = {}
+    units = None
+    section = None
+    current = None
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(stripped.split()[3])
+                elif stripped.startswith("NETS "):
+                    section = "nets"
+                continue
+            if stripped == "END NETS":
+                section = "done"
+                break
+            if current is None and stripped.startswith("- "):
+                name = stripped.split()[1]
+                if names is None or name in names:
+                    current = name
+                    lines = []
+            if current is not None:
+                lines.append(stripped)
+                if stripped.endswith(";"):
+                    text = " ".join(lines)
+                    if "RECT" in text:
+                        patches[current] = statement_patches(text)
+                    current = None
+    if section != "done" or units is None:
+        raise ValueError(f"no units or complete NETS section in {path}")
+    if dbu is not None and dbu != units:
+        if dbu % units:
+            raise ValueError(f"database units {dbu} are not a multiple of the DEF's {units} in {path}")
+        scale = dbu // units
+        patches = {name: [(rect[0],) + tuple(value * scale for value in rect[1:]) for rect in rects]
+                   for name, rects in patches.items()}
+    return patches

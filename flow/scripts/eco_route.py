@@ -210,12 +210,21 @@ def metal_rects(net):
 
 
 # SPECIAL WIRING
-# Its metal is indexed for the distance measurements.
+# Its metal is indexed for the distance measurements. The patches of the held nets (eco_near.py, PATCHES) are read
+# from the session's DEF, since the wire-path iterator does not yield them, and are written into the special wiring
+# with the segments and vias: before run 34 they were left out of both, so the router saw no metal there and no
+# distance was measured to them.
 special_wiring = eco_near.HeldWiring(rules, dbu)
+try:
+    held_patches = eco_near.def_patches(session_def, dbu=dbu)
+except ValueError as error:
+    stop(f"ECO route: {error}")
 
 
 start = time.time()
+tech_db = block.getTech() if hasattr(block, "getTech") else block.getDataBase().getTech()
 held_special = 0
+special_patches = 0
 held_fixed = {}
 for net in block.getNets():
     if net.getName() in routed_names or net.isSpecial():
@@ -226,9 +235,12 @@ for net in block.getNets():
     if net.getName() in fixed_names:
         held_fixed[net.getName()] = hash(wire_shapes(net))
         continue
-    for rect in metal_rects(net):
+    for rect in metal_rects(net) + held_patches.get(net.getName(), []):
         special_wiring.add(rect, net.getName())
     special = odb.dbSWire.create(net, "ROUTED")
+    for layer_name, xl, yl, xh, yh in held_patches.get(net.getName(), []):
+        odb.dbSBox.create(special, tech_db.findLayer(layer_name), xl, yl, xh, yh, "NONE")
+        special_patches += 1
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
@@ -250,7 +262,8 @@ for net in block.getNets():
     net.setSpecial()
     held_special += 1
 print(f"ECO route: {len(routed_names)} nets to route ({len(released)} of them released), held nets:"
-      f" {len(held_fixed)} read as FIXED, {held_special} as special wiring, {time.time() - start:.0f} s")
+      f" {len(held_fixed)} read as FIXED, {held_special} as special wiring with {special_patches} patches,"
+      f" {time.time() - start:.0f} s")
 
 # ROUTING
 design.evalTclString(f"set_thread_count {threads}")
@@ -270,13 +283,23 @@ for name in blocking:
     if block.findNet(name).getSigType() in ("CLOCK", "POWER", "GROUND"):
         stop(f"ECO route: a clock or supply net is in a violation with a changed net: {name}")
 
+# PATCHES OF THE ROUTED NETS
+# The session's wires are written to ROUTED.try.def, and the routed nets' patches are read back from it.
+design.evalTclString(f"write_def {try_def}")
+try:
+    routed_patches = eco_near.def_patches(try_def, names=routed_names, dbu=dbu)
+except ValueError as error:
+    stop(f"ECO route: {error}")
+print(f"ECO route: {sum(len(rects) for rects in routed_patches.values())} patches on"
+      f" {len(routed_patches)} routed nets")
+
 
 def special_neighbours(extra):
     """The held special nets near the routed nets' wires, and the routed nets that come near them."""
     names = set()
     nearing = set()
     for name in routed_names:
-        for rect in metal_rects(block.findNet(name)):
+        for rect in metal_rects(block.findNet(name)) + routed_patches.get(name, []):
             found = special_wiring.near(rect, extra)
             if found:
                 names |= found
@@ -308,7 +331,6 @@ def finish_fixed():
         write_list("ECO_FIXED_OUT", fixed_names | near)
         if os.environ.get("ECO_REROUTE_OUT"):
             write_list("ECO_REROUTE_OUT", nearing)
-            design.evalTclString(f"write_def {try_def}")
     if near and may_release:
         write_list("ECO_RELEASED", released)
         stop("ECO route: held nets to read as FIXED, route again")
