@@ -1031,6 +1031,14 @@ end-of-line keep-out (0.031 um on M2 and M3, 0.048 um on M4 to M7) and the
 sideways offset within the rule's reach (0.02, 0.0125 and 0.04 um), all read
 from the technology LEF and widened by 0.01 um, because the router's markers
 in run 29's sign-off lay up to 0.007 um nearer than the rectangles measured.
+The rectangles include the router's patches (small rectangles of metal that
+it adds beside a segment or via, written in DEF as ``RECT``), which the
+database's wire-path iterator does not yield, so they are read from the DEF
+of each session, both for the routed nets and for the held nets, whose
+special wiring carries them too. Run 33 measured without them and failed
+sign-off on one corner-spacing violation between a new net's M4 patch and a
+held via enclosure, 0.035 um apart where the nearest segments and vias were
+0.068 um apart.
 Run 29's sixth session, measured at corners only and without the widening,
 passed and still failed sign-off's routing check on one corner-spacing and
 four end-of-line violations against held wires; ``make eco-near-test`` runs the

@@ -30,9 +30,9 @@ handoff_session = $(ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(abspath $(HANDO
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 handoff_failed = { tail -n 20 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff: session $(1) failed"; exit 1; }
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-physical-selftest
 
-handoff: handoff-check
+handoff: handoff-check handoff-physical-selftest
 
 # GDS
 $(HANDOFF_DIR)/papeete_lpm.gds: $(HANDOFF_GDS)
@@ -99,7 +99,7 @@ $(HANDOFF_DIR)/papeete_lpm_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/papeete_lpm_%.sp
 # signal ports, and each faster corner's model a shorter clock-to-output at every output.
 handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%.clocks) | flow-home
 	@mkdir -p $(HANDOFF_WORK)/logs
-	@rm -f $(HANDOFF_WORK)/*.ports $(HANDOFF_WORK)/netlist.count $(HANDOFF_WORK)/logs/check_*.log
+	@rm -f $(HANDOFF_WORK)/*.ports $(HANDOFF_WORK)/netlist.cells $(HANDOFF_WORK)/logs/check_*.log
 	@failed=""; \
 	for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "FAIL $$view is missing or empty"; failed="$$failed files"; }; \
@@ -123,3 +123,24 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%.clocks) | fl
 	stat -c '%s %n' $(HANDOFF_VIEWS); \
 	if [ -n "$$failed" ]; then echo "handoff $(HANDOFF_REVISION): failed:$$failed"; exit 1; fi; \
 	echo "handoff $(HANDOFF_REVISION): every view in $(HANDOFF_DIR) reads back"
+
+# SELF-TEST OF THE PHYSICAL READ-BACK
+# The revision's physical netlist without one scan flop must fail the comparison with the logical netlist.
+HANDOFF_SELFTEST_CELL ?= \u_ingress.issue$$_SDFF_PP0_
+HANDOFF_SELFTEST_DIR = build/handoff/selftest/$(HANDOFF_REVISION)
+
+handoff-physical-selftest: handoff-check | flow-home
+	@rm -rf $(HANDOFF_SELFTEST_DIR) && mkdir -p $(HANDOFF_SELFTEST_DIR)/logs
+	cp $(HANDOFF_WORK)/netlist.cells $(HANDOFF_SELFTEST_DIR)/
+	python3 tests/cases/edit_netlist.py $(HANDOFF_DIR)/papeete_lpm_physical.v \
+	  $(HANDOFF_SELFTEST_DIR)/papeete_lpm_physical.v remove '$(HANDOFF_SELFTEST_CELL)'
+	@$(ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(abspath $(HANDOFF_SELFTEST_DIR)/logs) run \
+	  RUN_SCRIPT=scripts/handoff_check.tcl RUN_LOG_NAME_STEM=check_physical HANDOFF_CHECK=physical \
+	  HANDOFF_MODE=physical HANDOFF_DIR=$(HANDOFF_SELFTEST_DIR) HANDOFF_WORK=$(HANDOFF_SELFTEST_DIR) \
+	  HANDOFF_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' > /dev/null 2>&1; status=$$?; \
+	grep -h '^FAIL\|^Physical' $(HANDOFF_SELFTEST_DIR)/logs/check_physical.log; \
+	if [ $$status -eq 0 ]; then echo "handoff-physical-selftest: passed without the cell, expected a failure"; exit 1; fi; \
+	grep -q '^FAIL 1 cells of the logical netlist are not in the physical one' \
+	  $(HANDOFF_SELFTEST_DIR)/logs/check_physical.log || { \
+	  echo "handoff-physical-selftest: failed for another reason than the missing cell"; exit 1; }; \
+	echo "handoff-physical-selftest: the physical netlist without one cell failed the read-back, as expected"

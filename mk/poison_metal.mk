@@ -73,12 +73,14 @@ poison-metal-eco: | flow-home
 
 POISON_METAL_FINAL_ODB = $(POISON_METAL_RESULTS)/6_final.odb
 
+# The variant is never synthesized, so the four-state self-test cuts the reset in the final netlist that
+# four-state-final judges.
 poison-metal-signoff: poison-src
 	@failed=""; \
 	for check in $(POISON_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_METAL_CONFIG) FINAL_RESULTS=$(POISON_METAL_RESULTS) \
 	    PLACED_ODB=$(POISON_METAL_FINAL_ODB) SCAN_RESULTS=$(POISON_METAL_RESULTS) \
-	    FOUR_STATE_RESULTS=$(POISON_METAL_RESULTS) SCAN_DIR=build/scan/poison_metal \
+	    FOUR_STATE_DESIGN=$(POISON_METAL_RESULTS)/6_final.v SCAN_DIR=build/scan/poison_metal \
 	    FOUR_STATE_DIR=build/four_state/poison_metal || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make poison-metal-signoff: failed:$$failed"; exit 1; fi; \

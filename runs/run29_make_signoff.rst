@@ -28,7 +28,14 @@ database (every spare cluster complete, within 12 um of its registers, every spa
 and in a chain), the threshold-voltage share (SLVT 3,015 of 33,268 cells, 9.1%), the scan shift through all 17 chains
 (475 or 476 flops on ``core_clk``, 0 mismatches) and the four-state run. ``make signoff`` printed ``the sign-off run
 and every own check passed`` and wrote the hand-off views (GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, and
-the constraints of both modes) by 10:08.
+the constraints of both modes) by 10:08. Their read-back failed one check, which this record first left out::
+
+    FAIL the physical netlist has 33215 logic cells and macros, the logical netlist 33286
+    handoff base: failed: physical
+
+The check counted the instances of class ``CORE`` and ``BLOCK`` in the physical netlist, and the 71 tie cells of the
+spare clusters and entry gates (class ``CORE TIEHIGH`` and ``CORE TIELOW``) fell outside that count. Run 35 traced
+it and compares the two netlists cell by cell; the views of this run read back there.
 
 .. image:: images/run29_layout.png
 

@@ -1,3 +1,4 @@
+source $::env(SCRIPTS_DIR)/util.tcl
 set view $::env(HANDOFF_CHECK)
 set dir $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
@@ -132,8 +133,12 @@ switch $view {
       lappend ports "[$bterm getName] [string tolower [$bterm getIoType]]"
     }
     write_ports $work/netlist.ports $ports
-    set file [open $work/netlist.count w]
-    puts $file [llength [$block getInsts]]
+    set cells {}
+    foreach inst [$block getInsts] {
+      lappend cells "[$inst getName] [[$inst getMaster] getName]"
+    }
+    set file [open $work/netlist.cells w]
+    puts $file [join [lsort $cells] "\n"]
     close $file
     puts "Netlist: [llength [$block getInsts]] instances, [llength [$block getNets]] nets, [llength $ports] ports"
 
@@ -177,22 +182,50 @@ switch $view {
   }
 
   physical {
+    # The logical netlist drops the masters that the flow finds physical-only, so the same rule picks the cells
+    # that it must hold. Tie cells (CORE_TIEHIGH, CORE_TIELOW) are logic cells.
     link_netlist $dir/papeete_lpm_physical.v
-    set counts {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict incr counts [[$inst getMaster] getType]
+    set physical_only {}
+    foreach name [find_physical_only_masters] {
+      dict set physical_only $name 1
     }
-    set logical [expr { [dict get $counts CORE] + [dict get $counts BLOCK] }]
-    set expected [string trim [read [open $work/netlist.count]]]
-    if { $logical != $expected } {
-      fail "the physical netlist has $logical logic cells and macros, the logical netlist $expected"
+    set counts {}
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      dict incr counts [$master getType]
+      if { ![dict exists $physical_only [$master getName]] } {
+        dict set cells "[$inst getName] [$master getName]" 1
+      }
+    }
+
+    # Instance by instance, with its master
+    set logical [split [string trim [read [open $work/netlist.cells]]] "\n"]
+    set missing {}
+    foreach cell $logical {
+      if { [dict exists $cells $cell] } {
+        dict unset cells $cell
+      } else {
+        lappend missing $cell
+      }
+    }
+    set extra [dict keys $cells]
+    set matched [expr { [llength $logical] - [llength $missing] }]
+    if { $missing != {} } {
+      fail "[llength $missing] cells of the logical netlist are not in the physical one:\
+        [join [lrange $missing 0 9] {, }]"
+    }
+    if { $extra != {} } {
+      fail "[llength $extra] logic cells of the physical netlist are not in the logical one:\
+        [join [lrange $extra 0 9] {, }]"
     }
     foreach type {CORE_SPACER CORE_WELLTAP} {
       if { ![dict exists $counts $type] } {
         fail "the physical netlist has no $type cell"
       }
     }
-    puts "Physical netlist: instances by type $counts"
+    puts "Physical netlist: $matched of [llength $logical] cells of the logical netlist with the same master,\
+      instances by type $counts"
   }
 
   sdc {

@@ -5,6 +5,8 @@ netlist_path, register, broken_path = sys.argv[1:4]
 text = open(netlist_path).read()
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
+# The floorplan swaps flops for scan flops, so a final netlist has SDF cells where synthesis wrote DFF.
+FLOP_CELLS = ("DFF", "SDF")
 instance_pattern = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.M | re.S)
 pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
@@ -46,7 +48,7 @@ for pin in ("core_rst_n", "ring_rst_n"):
         for name in sinks.get(net, []):
             cell, pins, _ = instances[name]
             passes = cell.startswith(("BUF", "HB")) or cell.startswith("INV") \
-                or (cell.startswith("DFF") and "reset_sync" in name and pins.get("D") == net)
+                or (cell.startswith(FLOP_CELLS) and "reset_sync" in name and pins.get("D") == net)
             if not passes:
                 continue
             flip = not cell.startswith(("BUF", "HB"))
@@ -56,7 +58,7 @@ for pin in ("core_rst_n", "ring_rst_n"):
 
 # CONE OF THE REGISTER
 flop_pattern = re.compile(r"\\" + re.escape(register) + r"(\[\d+\])*\$")
-flops = [name for name in instances if flop_pattern.match(name) and instances[name][0].startswith("DFF")]
+flops = [name for name in instances if flop_pattern.match(name) and instances[name][0].startswith(FLOP_CELLS)]
 if not flops:
     sys.exit(f"cut-reset: no flop named {register} in {netlist_path}")
 
