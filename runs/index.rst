@@ -359,6 +359,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 1 (routing check)
      - 27,894
      - 5,499 (no cell added)
+   * - 35
+     - 2decdf7 and a932e69, hand-off and four-state checks on run 29's base and run 33's poison results
+     - hand-off read-back failure traced to tie cells outside the old count; the cell-by-cell comparison passes on both revisions and fails on three edited netlists; the metal-only variant's four-state self-test runs and fails its cut input
+     - (no new layout)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -398,3 +408,6 @@ Records
    run27b_metal_eco
    run29_make_signoff
    run30_metal_eco_fixed_hold
+   run32_metal_eco_fresh_sessions
+   run33_metal_eco_kept_wires
+   run35_handoff_readback
