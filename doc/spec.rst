@@ -1043,7 +1043,7 @@ Run 29's sixth session, measured at corners only and without the widening,
 passed and still failed sign-off's routing check on one corner-spacing and
 four end-of-line violations against held wires; ``make eco-near-test`` runs the
 measurement on those two geometries. A near net is read as ``FIXED`` in the
-next session, up to six sessions after the first. That session keeps the
+next session, up to eight sessions after the first. That session keeps the
 wires of the routed nets that came near no held wire and routes only the
 others afresh: the kept wires were checked against every ``FIXED`` net of
 their session and lie near no special wiring, so no net whose form changes

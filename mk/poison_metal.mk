@@ -9,9 +9,9 @@ POISON_METAL_DIR := build/poison_metal
 POISON_METAL_CONFIG := $(POISON_CONFIG)
 # The router's result depends on its thread count, which is therefore fixed.
 POISON_METAL_THREADS := 8
-# Each routing session from scratch meets some held nets that the one before did not (run 29: 1,105, then 1,446
-# nets read as FIXED).
-POISON_METAL_ROUNDS := 6
+# Each routing session meets some held nets that the one before did not (run 33: 86, 9, 2, 1 near nets; run 34, with
+# the router's patches measured too: 123, 31 and more).
+POISON_METAL_ROUNDS := 8
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 POISON_METAL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -173,7 +173,7 @@ which is the project's sign-off.
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
 | `make poison-synth` | Synthesis of the changed RTL (variant `poison`), the netlist that equivalence compares the poison revision with |
-| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one routes the change again with the held nets near its wires (corner to corner or at a line end, `flow/scripts/eco_near.py`) read as `FIXED`, so that the corner and end-of-line rules apply to them too, and with the held nets that cover a spare pin released; it fails if a `FIXED` wire changed, and up to six such sessions follow while new wires come near special wiring, each keeping the wires of the nets that came near nothing and routing the others afresh, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
+| `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one routes the change again with the held nets near its wires (corner to corner or at a line end, `flow/scripts/eco_near.py`) read as `FIXED`, so that the corner and end-of-line rules apply to them too, and with the held nets that cover a spare pin released; it fails if a `FIXED` wire changed, and up to eight such sessions follow while new wires come near special wiring, each keeping the wires of the nets that came near nothing and routing the others afresh, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
 | `make poison-metal-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` (metal-only: `base_layers` kept, no cell added, removed, resized or moved) and the own checks on the poison revision's final database |
 | `make poison-metal-arrivals` | The late clock arrival at SS at every register and bank clock pin of both revisions, with their own sign-off parasitics, and the largest change |
 | `make poison-metal-picture` | The metal-only change over the dimmed base layout, as `build/images/poison_metal.png`: every net whose wire changed |
