@@ -15,18 +15,19 @@ papeete_lpm,setup_slack_ns,0.042543
 papeete_lpm,synth_cells,27958
 papeete_lpm,timed_endpoints,42667
 papeete_lpm,wire_length_um,205865
+papeete_lpm_poison,bench_least_bank_reads,3780
 papeete_lpm_poison,bench_lost_lookup_slots,0
 papeete_lpm_poison,bench_result_latency_cycles,53
-papeete_lpm_poison,cell_area_um2,5425.36
+papeete_lpm_poison,cell_area_um2,5498.69
 papeete_lpm_poison,core_area_um2,56255.9
 papeete_lpm_poison,die_area_um2,58342.4
-papeete_lpm_poison,excepted_endpoints,8556
+papeete_lpm_poison,excepted_endpoints,8081
 papeete_lpm_poison,exceptions,11
-papeete_lpm_poison,hold_slack_ns,0.00439
+papeete_lpm_poison,hold_slack_ns,8.1e-05
 papeete_lpm_poison,max_delays_ns,0.9
 papeete_lpm_poison,period_ns,0.943
-papeete_lpm_poison,power_mw,136.485
-papeete_lpm_poison,setup_slack_ns,0.037172
-papeete_lpm_poison,synth_cells,28146
-papeete_lpm_poison,timed_endpoints,42645
-papeete_lpm_poison,wire_length_um,207458
+papeete_lpm_poison,power_mw,136.823
+papeete_lpm_poison,setup_slack_ns,0.039316
+papeete_lpm_poison,synth_cells,27894
+papeete_lpm_poison,timed_endpoints,42711
+papeete_lpm_poison,wire_length_um,207803
