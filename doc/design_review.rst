@@ -370,11 +370,14 @@ reviews.
        all as special wiring, against which the router skips the rules that
        start from a held wire's corners and line ends; run 29's sixth
        session, measured at corners only, still failed on one corner and
-       four line-end violations). The configuration bounds
+       four line-end violations; run 33 missed the router's patches, which
+       are now read from DEF and measured too). The configuration bounds
        ``nets_rerouted`` at that count, and the clock arrival at every
        register and bank clock pin is compared with the base.
      - Runs 27b and 29: ``nets_rerouted`` and the arrival comparison in
-       their records.
+       their records. Run 34: sign-off's ``routing`` check passed with 321
+       nets rerouted and every other wire held; clock arrivals moved at most
+       0.48 ps.
    * - V3
      - The bit-51 tap does not exist in the base netlist, and each level
        would need a new flop for it.

@@ -1049,6 +1049,8 @@ others afresh: the kept wires were checked against every ``FIXED`` net of
 their session and lie near no special wiring, so no net whose form changes
 lies near them, which is what run 30c's kept wires lacked. Sessions that
 routed everything afresh met new near nets each time (run 32: 86, 11, 10).
+With the patches measured and the wires kept, run 34's sessions met 123,
+31, 6, 1 and 0 near nets, and its sign-off found no violation.
 The new wires are
 then encoded into the changed database. No other wire changes, the clock
 nets included, and the clock arrival at every bank and register clock pin is

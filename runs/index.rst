@@ -359,6 +359,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 1 (routing check)
      - 27,894
      - 5,499 (no cell added)
+   * - 34
+     - 2decdf7, ``make poison-metal-eco`` and the poison sign-off run in a clean clone on a copy of run 29's base; own checks and views from ae48a49
+     - metal-only routing with the router's patches measured: 123, 31, 6, 1, 0 near nets, wires written; every sign-off item passed (verdict FAIL only on the stale pending row); own checks passed, views read back
+     - +39.3
+     - 0
+     - +17.3 (SS), +0.08 (FF)
+     - not read
+     - 0
+     - 27,894
+     - 5,499 (no cell added)
    * - 35
      - 2decdf7 and a932e69, hand-off and four-state checks on run 29's base and run 33's poison results
      - hand-off read-back failure traced to tie cells outside the old count; the cell-by-cell comparison passes on both revisions and fails on three edited netlists; the metal-only variant's four-state self-test runs and fails its cut input
@@ -410,4 +420,5 @@ Records
    run30_metal_eco_fixed_hold
    run32_metal_eco_fresh_sessions
    run33_metal_eco_kept_wires
+   run34_metal_eco_patches
    run35_handoff_readback
