@@ -176,3 +176,19 @@ Run from the second clone with the variables of ``make poison-metal-signoff``, e
   failed;
 - four-state reset, 5 control outputs known for 500 core and 100 ring cycles; with the reset of ``u_ingress.issue``
   cut in the final netlist, ``lk_ready`` stayed unknown, as it must.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=poison_metal
+HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison`` from the second clone wrote every view and read each one back,
+then ran its self-test::
+
+    Physical netlist: 33286 of 33286 cells of the logical netlist with the same master, instances by type
+      CORE_SPACER 75331 CORE_WELLTAP 5324 CORE 33197 CORE_TIEHIGH 16 CORE_TIELOW 55 BLOCK 18
+    handoff poison: every view in build/handoff/poison reads back
+    FAIL 1 cells of the logical netlist are not in the physical one: u_ingress.issue$_SDFF_PP0_ SDFHx1_ASAP7_75t_L
+    handoff-physical-selftest: the physical netlist without one cell failed the read-back, as expected
+
+Not done in this run: the base revision was not rebuilt (run 29's build was copied), so this is the poison part of
+``make signoff``, not a whole ``make signoff`` from an empty folder.
