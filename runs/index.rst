@@ -379,6 +379,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      -
      -
      -
+   * - 36
+     - 96bcdcf, in the main checkout on run 34's poison database
+     - ``signoff run --release`` of the poison revision: SIGNOFF PASS, 30 passed (``lock`` and ``record`` among them)
+     - +39.3
+     - 0
+     - +17.3 (SS), +0.08 (FF)
+     - not read
+     - 0
+     - 27,894
+     - 5,499 (no cell added)
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -422,3 +432,4 @@ Records
    run33_metal_eco_kept_wires
    run34_metal_eco_patches
    run35_handoff_readback
+   run36_poison_release

@@ -12,60 +12,86 @@ be reused. A register ring at 250 MHz carries status, error counters and epochs.
 The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
 in blue. The notch is empty on every layer.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 adds spare cells to the base revision and makes the poison revision a metal-only change on it, the form
-that the change would take if the node format were approved after the base masks. The base revision of 1.1 is
-signed off; the poison revision is not yet. Release 1.0 below stays the signed-off pair of revisions until both of
-1.1 pass.
+that the change would take if the node format were approved after the base masks. Both revisions are signed off.
 
-| Revision | What it is | `make signoff` (run 29) | Release sign-off |
+| Revision | What it is | Built and signed off | Release sign-off |
 |---|---|---|---|
-| base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed, hand-off views written | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
-| poison | the poison change in 123 spare cells and the entry gates' tied inputs, with no cell added, removed, moved or resized, and only the nets whose pins change routed again | not signed off: run 33 (`make poison-metal-eco` and `make poison-metal-signoff` of 78644ba on a copy of run 29's base) gave `SIGNOFF FAIL`, 26 passed, on one M4 corner-spacing violation against a held net (see below and `signoff/pending`) | not run |
+| base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | run 29, `make signoff` in a clean clone of efd9cc7: `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed; its hand-off views were written and failed the read-back on a miscount of tie cells, and read back in run 35 | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
+| poison | the poison change in 123 spare cells and the entry gates' tied inputs: no cell added, removed, moved or resized, 321 nets routed again (318 whose pins change and 3 whose wires covered a spare pin), every other wire held | run 34, the poison part of `make signoff` (`make poison-metal-eco`, the sign-off run, `poison-metal-arrivals`, own checks and `make handoff`) on a copy of run 29's base build: every item of every check passed, and the verdict was `SIGNOFF FAIL` only because the pending row of run 33's violation had nothing left under it; every own check passed and the views read back | run 36: `SIGNOFF PASS papeete_lpm_poison`, 30 passed |
 
-The base revision's figures (run 29, equal to runs 26 and 28): setup +42.5 / +165.8 / +218.9 ps at SS / TT / FF,
-hold +17.3 / +10.1 / +0.03 ps, setup in mode shift +811.7 ps, IR drop 1.10% on VDD and 1.15% on VSS, 136.7 mW,
-27,958 cells at synthesis and 33,268 placed (cell area 5,498.7 um²), SLVT 9.1%. Against release 1.0 (run 17) it
-has 221 more synthesized cells and 947 more placed ones, 1.3 ps less setup at SS, and hold at FF fell from +5.0 to
-+0.03 ps: the one endpoint is `u_result.word_t[17]` into result bank 1, through cells that are all RVT already (run
-26's record). The port-register spread grew from 25.1 to 45.7 ps at SS (bound 47.15 ps). Several pins moved with the
-placement; the integration notes give their new extents.
+The base revision was not rebuilt for 1.1's poison revision: run 34 started from a copy of run 29's build folder,
+because no input of the base flow changed after efd9cc7 (the later commits change the metal-only routing, its make
+file, the hand-off read-back, the integration-notes generator, tests, documents and records). A `make signoff` of the
+final commit from an empty build folder, both revisions in one run, has not been made for release 1.1; it takes
+about five and a half hours.
 
-The metal-only routing holds every wire that the change does not connect. Held as special wiring, the router
-applies no rule that starts from a held wire's corner or line end (run 27b: 72 corner-spacing violations); held nets
-read as `FIXED` are checked fully but slow every pass (runs 30a to 30d). The committed form routes the change once
-with every held net special, then again with the held nets near the new wires (corner to corner or at a line end,
-`flow/scripts/eco_near.py`, each distance widened by 0.01 um) read as `FIXED`, and fails if a `FIXED` wire changes.
-Run 29's sixth session, measured at corners only, wrote wires and failed sign-off on one corner-spacing and four
-end-of-line violations (its record); run 32, routing every session afresh, met 86, 11 and 10 new near nets in turn
-and was stopped; run 33 keeps the wires of the nets that came near nothing and reroutes only the others, and its
-near nets fell 86, 9, 2, 1, 0. Its sign-off passed 26 checks, among them `frozen`, `goals` (0 cells added, removed,
-resized or moved; 320 nets rerouted), `slack` (setup +39.5 ps at SS, hold +0.08 ps at FF), `equiv`, `lvs`, `ir` and
-`mutants`, and the DRC deck found nothing in its sample, but `routing` failed on one corner-spacing violation on M4
-between the new net `eco_level5_poison_n` and the held net `_07727_`: the new net's wire was kept from a session in
-which that neighbour was still special wiring, and the router's marker lies 0.033 um nearer than the database
-rectangles that the routing script measures, beyond its 0.01 um widening. Until it closes, the poison revision stays open
-in `signoff/pending`; if it cannot be closed, release 1.1 ships the spare-cell base with the all-layer poison ECO.
+### Targets
 
-The findings of the release 1.0 review are closed: the workload reads every node bank and both result banks and
-fails on an unread one; the three surviving mutants are killed by a first-cycle check after long core resets or
-proved unable to reach a port; NODE_FAILED and STATUS are checked at the same ring take; the specification's
-constraints section accounts for each of the 11 exceptions, and the shift-mode cut that covered 495 endpoints now
-covers its one synchronizer; the post-route repair judges scan inputs with sign-off's constraints; every figure of
-the integration notes names its run (run 29 for the base revision, run 27b for the poison revision until it is
-signed off), and `make integration-figures` measures them.
+Every target of the requirements and every bar of `signoff` is met by both revisions. The base figures are run 29's,
+the poison figures run 34's.
 
-Open or thin in release 1.1, besides the poison revision:
+| Target (from the requirements, and sign-off's own bars) | Base (run 29) | Poison (run 34) |
+|---|---|---|
+| Core clock 943 ps, setup at SS with 5% OCV, mode func | +42.5 ps at SS, +165.8 at TT, +218.9 at FF | +39.3 ps at SS, +165.8 at TT, +219.8 at FF |
+| Scan shift at 100 MHz, setup, mode shift | +811.7 ps at SS, +840.1 at TT, +855.1 at FF | the same |
+| Hold at every corner, both modes | +17.3 ps at SS, +10.1 at TT, +0.03 at FF | +17.3 ps at SS, +10.1 at TT, +0.08 at FF |
+| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | in the setup figures above |
+| Lookup input 425 ps, result output 380 ps, update and completion 470 ps, ring 1.8 ns each way | the constraints of both modes; `sdc` passed and every path meets them | the same |
+| Port registers near the mean clock arrival, sign-off's 47.15 ps for `core_clk` | 45.7 ps at SS, none of 269 over | 45.7 ps at SS, none of 269 over |
+| Latency 53 cycles request to result | 53 | 53 |
+| One lookup per clock less one slot per node write | 0 lost slots | 0 lost slots |
+| Workload reads every bank (release 1.0 review) | at least 3,653 reads per bank | at least 3,780 reads per bank |
+| 3 cycles per level | 3 by construction (R, C, D) | the same |
+| SLVT at most 32% of cells | 9.1% of 33,268 cells | the same cells |
+| Outline L, about 1.3:1, 53% start, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um² (goal at most 58,343) | the same (`frozen` outline: 0 changes) |
+| Utilization over the L | 52.7% of the L's 43,757 um² (own floorplan check) | the same cells in the same places |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch | the same (`frozen` ports, pins and pin order: 0 changes) |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | the same (`frozen` M8, V8 and M9: 0 changes) |
+| Static IR drop at most 3% per rail | 1.10% on VDD (6.96 mV), 1.15% on VSS (7.25 mV), at 136.7 mW | 1.11% on VDD (6.97 mV), 1.15% on VSS (7.26 mV), at 136.8 mW |
+| DRC | 0 router violations; the deck found no error beyond a stock block's in its sample | the same |
+| LVS | passed | passed |
+| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 33.9 ps | 34.1 ps |
+| Size about 50,000 cells | 27,958 cells at synthesis; 33,268 placed | the base's cells |
+| Metal-only change: no cell added, removed, resized or moved; `base_layers` and clock tree kept | - | 0 of each; 321 nets rerouted (at most 326); clock arrivals moved at most 0.48 ps |
+| Equivalence with the RTL | proved against the synthesized RTL (7,916 registers, 116 outputs) | proved against the resynthesized changed RTL (7,923 registers, 116 outputs) |
+| Bench, coverage, mutants | lines and branches 100%; mutants 29 of 30 and 20 of 20 | lines and branches 100%; mutants 29 of 30 and 20 of 20 |
 
-- Hold at FF in the base revision is +0.03 ps on one endpoint, which leaves no margin for flat chip timing (the
-  integration notes, Clocks). The post-route repair's cell tier, which could add a delay cell there, is off.
-- The port-register spread of `core_clk` is 45.7 ps at SS against sign-off's 47.15 ps (run 29).
+### What changed from 1.0
+
+- Spare cells, tap nets and entry gates in the base revision. Against release 1.0 (run 17) the base has 221 more
+  synthesized cells and 947 more placed ones, 1.3 ps less setup at SS, and hold at FF fell from +5.0 to +0.03 ps on
+  `u_result.word_t[17]` into result bank 1, through cells that are all RVT already (run 26's record). The
+  port-register spread grew from 25.1 to 45.7 ps at SS. Several pins moved with the placement; the integration notes
+  give their new extents.
+- The poison revision is a metal-only change instead of 1.0's ECO of 237 added cells and about 1,500 rerouted nets.
+  Its routing holds every wire that the change does not connect: held as special wiring, the router applies no rule
+  that starts from a held wire's corner or line end, so the held nets near the new wires (corner to corner or at a
+  line end, `flow/scripts/eco_near.py`, the router's patches included) are read as `FIXED` in the next session, which
+  keeps the wires of the nets that came near nothing. Runs 29, 33 and 34 were the three attempts: run 29 measured
+  corners only and failed on five violations, run 33 missed the router's patches and failed on one, run 34 passed.
+- The findings of the release 1.0 review are closed: the workload reads every node bank and both result banks and
+  fails on an unread one; the three surviving mutants are killed by a first-cycle check after long core resets or
+  proved unable to reach a port; NODE_FAILED and STATUS are checked at the same ring take; the specification's
+  constraints section accounts for each of the 11 exceptions, and the shift-mode cut that covered 495 endpoints now
+  covers its one synchronizer; the post-route repair judges scan inputs with sign-off's constraints; every figure of
+  the integration notes names its run.
+- The hand-off read-back compares the physical and logical netlists cell by cell (run 35).
+
+### Open in release 1.1
+
+- No `make signoff` of the final commit from an empty build folder (see above).
+- Hold at FF in the base revision is +0.03 ps on one endpoint (+0.08 ps in the poison revision), which leaves no
+  margin for flat chip timing (the integration notes, Clocks). The post-route repair's cell tier, which could add a
+  delay cell there, is off.
+- The port-register spread of `core_clk` is 45.7 ps at SS against sign-off's 47.15 ps.
 - The DRC deck ran on sign-off's sample of 124 of 616 windows; the rest of the layout was not checked by the deck.
-- The poison revision's hand-off read-back (run 33) failed: its physical netlist counts 33,215 logic cells and
-  macros against the logical netlist's 33,286; not traced.
-- `make poison-metal-signoff`'s `four-state-selftest` cannot run on the metal-only variant: it cuts a reset in the
-  variant's synthesized netlist, which that variant does not have (run 33).
+- The metal-only routing takes 20 to 30 minutes per session however few nets it routes, because the router's first
+  pass sweeps the whole die; run 34's six sessions took 2 hours 35 minutes at eight threads.
+- `make poison-metal-signoff` run twice side by side races on `make poison-src`; run 34 ran its own checks one by
+  one beside the sign-off run to avoid it.
 - `make integration-figures` derives the supply voltage from rounded figures, so its block current reads 217.1 mA
   where 136.68 mW at 0.63 V gives 217.0 mA.
 
@@ -179,10 +205,10 @@ which is the project's sign-off.
 | `make poison-metal-picture` | The metal-only change over the dimmed base layout, as `build/images/poison_metal.png`: every net whose wire changed |
 | `make poison-eco`, `make poison-signoff` | The all-layer poison ECO of release 1.0 (`flow/scripts/poison_eco.tcl`, variant `poison`) and its sign-off with `signoff/papeete_lpm_poison_all_layers.toml`, kept as the fallback |
 | `make poison-logic` | The all-layer ECO's edits without routing in a scratch variant, and `signoff` equivalence against the changed RTL |
-| `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below) |
+| `make handoff` | The hand-off views of the final design in `build/handoff/base`, each read back (see below), and `handoff-physical-selftest`, the physical netlist's read-back on a copy without one flop, which must fail |
 | `make poison-picture` | The all-layer ECO's change over the dimmed base layout, as `build/images/poison_eco.png`: added, moved and resized cells and every net whose wire changed, with their counts |
 | `make pictures` | The final layout and the global-route congestion map as PNG files in `build/images` |
-| `make eco-near-test` | The metal-only routing's measurement of held wiring near new wiring (`flow/scripts/eco_near.py`) on run 29's two geometries that sign-off failed and on cases beyond the rules' reach |
+| `make eco-near-test` | The metal-only routing's measurement of held wiring near new wiring (`flow/scripts/eco_near.py`) on run 29's two geometries that sign-off failed, on run 33's patch (read from its DEF statement) and on cases beyond the rules' reach |
 | `make integration-figures` | The measured figures of the integration notes from a final database and its sign-off folder (`INTEGRATION_ODB`, `INTEGRATION_SIGNOFF`, `INTEGRATION_OUT`): outline, pins, clock latency per corner in sessions of one corner, flops and chains, and sign-off's slack, power and drop |
 
 `make handoff` writes the views of the final design into `build/handoff/base` and reads each one back: the GDS, a LEF
@@ -190,7 +216,8 @@ abstract, timing models at SS, TT and FF, the logical netlist `papeete_lpm.v` (n
 physical `papeete_lpm_physical.v` (with them and their supply connections), sign-off's SPEF of each corner, and the SDC
 of modes func and shift as sign-off reads them, written at SS in ps and fF. The timing models are of mode func. Each
 is written in a session with only its own corner loaded, with that corner's parasitics and without the input driving
-cell, because with several corners loaded the fast model gets the slow clock-to-output. The abstract blocks M1 to M9
+cell, because with several corners loaded the fast model gets the slow clock-to-output. The read-back compares the
+physical netlist with the logical one cell by cell, leaving out fill, tap and decap cells. The abstract blocks M1 to M9
 over the L and leaves the notch free, and gives VDD and VSS on M9. `make signoff` builds the views of both revisions,
 the poison revision's in `build/handoff/poison` with `make handoff HANDOFF_REVISION=poison
 HANDOFF_VARIANT=poison_metal HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison`, which takes the parasitics that its
@@ -205,8 +232,8 @@ clocks check reads the slew at every register clock pin at each corner.
 
 CI (`.ci/run`) runs `make ci`: the test command, the flow through global placement, the early sign-off run, the
 floorplan, Vt and four-state checks, for each of the project's own checks a run on a broken input that must fail, and
-`make eco-near-test`, the metal-only routing's near measurement on run 29's two missed geometries and on cases beyond
-reach.
+`make eco-near-test`, the metal-only routing's near measurement on run 29's two missed geometries, run 33's missed
+patch and cases beyond reach.
 
 ## Layout of the repository
 
