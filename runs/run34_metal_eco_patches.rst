@@ -30,6 +30,10 @@ fails).
 Routing sessions
 ----------------
 
+The change itself repeats run 33's (``Poison ECO: 123 spare cells used, 318 nets connected or changed``). Every
+other net was held: 33,475 of them as special wiring in the first session, and in the last 2,590 read as ``FIXED``
+and 30,882 as special wiring.
+
 .. list-table::
    :header-rows: 1
 
