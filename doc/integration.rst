@@ -18,13 +18,15 @@ again. Its outline, pins, scan chains and clock tree are therefore those of
 the base revision.
 
 The base revision is signed off by run 29, the ``make signoff`` of release
-1.1. Its sign-off passed on the final database as built, ``grid`` and ``ir``
-included, and the base figures below come from that run. The poison revision
-is not signed off yet. Its figures still come from run 27b, whose sign-off
-failed ``routing`` and ``drc`` on 72 corner-spacing violations between
-rerouted and held wires, and they stand until the poison revision is signed
-off (run 33, the latest, failed ``routing`` on one violation; its figures are
-in its record and were not carried into these notes). Every figure below names the run that measured it, and
+1.1, and the poison revision by run 34, which built it with the poison part
+of ``make signoff`` on a copy of run 29's base build. The figures below come
+from those two runs, and both sign-offs ran on the final database as built,
+``grid`` and ``ir`` included. Run 34's own sign-off passed 27 checks and
+failed only the pending item of ``routing``, because the poison routing was
+still listed as open although nothing failed under it (0 violations, opens
+and shorts). With that entry removed, the release sign-off of run 34's final
+database (run 36) passed every one of the 30 checks that apply, with the
+same figures. Every figure below names the run that measured it, and
 ``make integration-figures`` regenerates the measured ones from a final
 database and its sign-off folder.
 
@@ -45,14 +47,15 @@ rows) from every die edge and from both walls of the notch.
      - Source
    * - Bounding box (die)
      - (0, 0) to (275.616, 211.680) um, 1.30:1, 58,342.4 um²
-     - runs 29 and 27b
+     - runs 29 and 34
    * - Notch, northeast corner
      - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²,
        placement blockage and obstructions on M1 to M9
-     - runs 29 and 27b
+     - runs 29 and 34
    * - L area
-     - 43,756.8 um², 52.7% used at placement (own floorplan check)
-     - runs 29 and 27b
+     - 43,756.8 um², 52.7% used at placement (own floorplan check, run 29,
+       on the placement that both revisions share)
+     - runs 29 and 34
    * - Orientation
      - R0, notch at the northeast. No other orientation has been built or
        checked.
@@ -88,7 +91,7 @@ every pin shape, edge and order of the base revision.
 No pin lies on the east edge or on either wall of the notch. Signal pins are
 0.024 um wide and 0.084 um deep, set at the die edge, at a pitch of at least
 0.096 um (two tracks).
-The extents below were read from the final databases of runs 29 and 27b,
+The extents below were read from the final databases of runs 29 and 34,
 and the two agree. The pin placer ran again on the spare-cell placement, so
 the scan and register-ring pins and the top of the update pins lie elsewhere
 than in release 1.0 (run 20). A chip floorplan made for release 1.0 must take
@@ -103,7 +106,7 @@ the new positions.
      - Edge
      - Layer
      - Region (``pins.tcl``)
-     - Extent on the final database, runs 29 and 27b (both revisions)
+     - Extent on the final database, runs 29 and 34 (both revisions)
    * - Lookup request: ``lk_valid``, ``lk_ready``, ``lk_key``, ``lk_map``,
        ``lk_tag``
      - 84
@@ -157,7 +160,7 @@ the new positions.
      -
      -
      - all on their edges (142 on the west, 144 on the south and 96 on the
-       north edge), runs 29 and 27b
+       north edge), runs 29 and 34
 
 The reserved command bits are read by no logic. Firmware writes them as zero,
 and the chip may tie them low.
@@ -210,7 +213,7 @@ M2 to M7 only, and M8 and M9 carry the grid alone.
 The supply pins are thirteen M9 straps of each net. ``VSS`` straps are centred
 at x = 7.56 + 21.6·k um and ``VDD`` straps 3.2 um east of them. The six pairs
 west of x = 136 um run from y = 2.151 to 209.529 um, and the seven pairs east
-of it stop at y = 104.84 um, below the notch (runs 29 and 27b). No pin
+of it stop at y = 104.84 um, below the notch (runs 29 and 34). No pin
 reaches a die edge.
 
 The only layer above M9 in the ASAP7 stack is Pad, so the chip grid owns Pad
@@ -239,25 +242,26 @@ its grid, from its supply to the block's M9 pins.
    * - Static drop inside the block, poison
      - 1.11% (6.97 mV)
      - 1.15% (7.26 mV)
-     - run 27b
+     - run 34
    * - Left for the chip grid to the block's pins
      - 1.89% (11.93 mV)
      - 1.85% (11.65 mV)
-     - derived from run 27b
+     - derived from run 34
    * - Block power, of which the banks
      - 136.7 mW, 112.0 mW (base), 136.8 mW, 112.0 mW (poison)
      -
-     - runs 29 and 27b
+     - runs 29 and 34
    * - Block current at 0.63 V
      - 217.1 mA
      -
-     - derived from run 27b
+     - derived from run 34
 
 Power and drop are estimates (see Estimates). The grid was sized for the
 specification's 83 mW, and it met the limit at the larger figure that
 sign-off reads. The flow joins the spare cells' supply pins to the grid
 itself, so the base figures are those of run 29's own sign-off on its final
-database, which passed ``grid`` and ``ir``.
+database, which passed ``grid`` and ``ir``, and the poison figures those of
+run 34's, which passed both too.
 
 Clocks
 ------
@@ -295,8 +299,10 @@ early and late arrival, as sign-off does, so the means equal sign-off's mean
 arrivals, and the early minimum and late maximum include the 5% derates.
 Sign-off's mean arrivals are the same in mode ``shift``. The BUFx2 driver
 that the constraints put on each clock pin shapes its slew, and its own delay
-is not part of the figures. In the poison revision (run 27b) no clock wire
-changed, and every figure of the table is within 0.5 ps of the base's.
+is not part of the figures. In the poison revision (run 34) no clock wire
+changed (sign-off's ``frozen`` check), no clock pin's arrival at SS moved by
+more than 0.48 ps (0.30 ps at a bank clock pin), and every figure of the
+table is within 0.3 ps of the base's.
 
 .. list-table::
    :header-rows: 1
@@ -420,17 +426,17 @@ each clock.
 
 The furthest ``core_clk`` port register, ``u_ingress.slot_key[32]``, is
 clocked 45.7 ps after the mean at SS in run 29, 1.5 ps inside sign-off's
-bound (45.6 ps in run 27b). In release 1.0 the furthest was 25.1 ps from the
-mean (run 17).
+bound, and also 45.7 ps after it in the poison revision (run 34). In release
+1.0 the furthest was 25.1 ps from the mean (run 17).
 
 The least hold slack inside the block is 0.03 ps at FF in the base revision
-(run 29) and 0.08 ps in the poison revision (run 27b), both from
+(run 29) and 0.08 ps in the poison revision (run 34), both from
 ``u_result.word_t[17]`` into ``wd_in[17]`` of result bank 1, against 5.0 ps
 in release 1.0 (run 17). Flat timing at the chip, with the chip's own clock
 tree and crosstalk around the block, can read a few picoseconds less, so the
 block must be timed flat with its SPEF at the chip's hold sign-off rather
 than only through the Liberty model. That path has no margin for it in runs
-29 and 27b.
+29 and 34.
 
 Port budgets
 ------------
@@ -522,7 +528,7 @@ cells 10%.
 
 The time left inside the block is the period less the budget and the setup
 uncertainty (see the specification, Timing budget). Sign-off's worst setup
-slack at SS was +42.5 ps in run 29 and +39.5 ps in run 27b, in both from
+slack at SS was +42.5 ps in run 29 and +39.3 ps in run 34, in both from
 ``scan_in[0]`` to the first flop of its chain.
 
 Resets
@@ -585,22 +591,22 @@ final database.
      - ``core_clk``
      - 475
      - inverted
-     - runs 29 and 27b
+     - runs 29 and 34
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``core_clk``
      - 476
      - not inverted
-     - runs 29 and 27b
+     - runs 29 and 34
    * - 16
      - ``ring_clk``
      - 313
      - inverted
-     - runs 29 and 27b
+     - runs 29 and 34
    * - All seventeen
      -
      - 7,925 in all, none left out
      -
-     - runs 29 and 27b
+     - runs 29 and 34
 
 The SDFH has only a QN output, and each flop's scan input takes the QN of the
 flop before it. Every flop of a chain therefore holds the complement of its
@@ -612,13 +618,13 @@ The tester must:
 
 - hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
   476 shift cycles to load the longest chain of either revision (runs 29 and
-  27b);
+  34);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
   the mean arrival. With both clocks in phase at the block's pins, the window
   opens at the latest mean arrival, that of ``core_clk`` at SS, and closes
   4 ns after the earliest, that of ``ring_clk`` at FF. From sign-off's mean
   arrivals this is 417 to 4,101 ps after the common rising edge in both
-  revisions (run 29: 416.2 and 101.0 ps, run 27b: 416.3 and 101.2 ps),
+  revisions (run 29: 416.2 and 101.0 ps, run 34: 416.3 and 101.1 ps),
   against 434 to 4,100 ps in release 1.0 (run 20);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
@@ -632,7 +638,7 @@ The tester must:
   at a time.
 
 The shift through all seventeen chains of the final netlist passed for both
-revisions in runs 29 and 27b (732 cycles, none of the 4,519 checked bits
+revisions in runs 29 and 34 (732 cycles, none of the 4,519 checked bits
 wrong). That simulation held both resets low and ran ``ring_clk`` 2 ns behind
 ``core_clk``.
 
@@ -648,10 +654,11 @@ Revisions
 
 The block ships in two revisions, base and poison, with their own views. The
 poison revision is a metal-only change of the base revision's final database.
-It rewires 123 spare cells and the entry gates' tied inputs and routes again
-the 320 nets whose pins change, with every other wire held. It keeps every
+It rewires 123 spare cells and the entry gates' tied inputs, which changes the
+pins of 318 nets. Those are routed again with 3 held nets that the router had
+to free, 321 in all, and every other wire is held (run 34). It keeps every
 cell and its place, the ports, pin shapes, pin order, outline, clock tree and
-the grid on M8 and M9 (sign-off's ``frozen`` check, run 27b). A chip
+the grid on M8 and M9 (sign-off's ``frozen`` check, run 34). A chip
 floorplan made for one takes the other, but its timing must be closed against
 the Liberty of the revision that it instantiates.
 
@@ -676,35 +683,36 @@ the Liberty of the revision that it instantiates.
    * - Flops
      - 7,925 (run 29): 7,612 on ``core_clk`` and 313 on ``ring_clk``, 44 of
        them spare with D tied low
-     - the same cells (run 27b): 22 spares in use, 21 on ``core_clk`` and 1
+     - the same cells (run 34): 22 spares in use, 21 on ``core_clk`` and 1
        on ``ring_clk``
    * - Scan chains
      - 16 of 475 or 476 flops on ``core_clk``, 313 on ``ring_clk``; 732
        shift cycles (run 29)
-     - the same (run 27b)
+     - the same (run 34)
    * - Setup, func, SS / TT / FF
      - +42.5 / +165.8 / +218.9 ps (run 29)
-     - +39.5 / +165.8 / +219.1 ps (run 27b)
+     - +39.3 / +165.8 / +219.8 ps (run 34)
    * - Hold, SS / TT / FF
      - +17.3 / +10.1 / +0.03 ps (run 29)
-     - +17.3 / +10.1 / +0.08 ps (run 27b)
+     - +17.3 / +10.1 / +0.08 ps (run 34)
    * - Port registers from the mean, ``core_clk`` at SS
      - 45.7 ps (run 29)
-     - 45.6 ps (run 27b)
+     - 45.7 ps (run 34)
    * - Power, static drop VDD / VSS
      - 136.7 mW, 1.10% / 1.15% (run 29)
-     - 136.8 mW, 1.11% / 1.15% (run 27b)
+     - 136.8 mW, 1.11% / 1.15% (run 34)
    * - Sign-off
      - passed, every one of the 27 checks that apply (run 29)
-     - failed ``routing`` and ``drc`` on 72 corner-spacing violations, 26
-       checks passed (run 27b)
+     - passed, every one of the 30 checks that apply, in the release sign-off
+       of run 34's database (run 36). Run 34's own run failed only the pending
+       item of ``routing``.
    * - Views
      - ``build/handoff/base/``
      - ``build/handoff/poison/``
 
 Sign-off's mean clock arrival at SS is 416.2 ps for ``core_clk`` and 177.1 ps
-for ``ring_clk`` in the base revision (run 29), and 416.3 and 177.5 ps in the
-poison revision (run 27b), so a chip clock tree balanced to one serves the
+for ``ring_clk`` in the base revision (run 29), and 416.3 and 177.3 ps in the
+poison revision (run 34), so a chip clock tree balanced to one serves the
 other within 1 ps. Both revisions have almost no hold margin at FF, and the
 advice on flat timing above applies to both.
 

@@ -20,7 +20,7 @@ that the change would take if the node format were approved after the base masks
 | Revision | What it is | Built and signed off | Release sign-off |
 |---|---|---|---|
 | base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | run 29, `make signoff` in a clean clone of efd9cc7: `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed; its hand-off views were written and failed the read-back on a miscount of tie cells, and read back in run 35 | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
-| poison | the poison change in 123 spare cells and the entry gates' tied inputs: no cell added, removed, moved or resized, 321 nets routed again (318 whose pins change and 3 whose wires covered a spare pin), every other wire held | run 34, the poison part of `make signoff` (`make poison-metal-eco`, the sign-off run, `poison-metal-arrivals`, own checks and `make handoff`) on a copy of run 29's base build: every item of every check passed, and the verdict was `SIGNOFF FAIL` only because the pending row of run 33's violation had nothing left under it; every own check passed and the views read back | run 36: `SIGNOFF PASS papeete_lpm_poison`, 30 passed |
+| poison | the poison change in 123 spare cells and the entry gates' tied inputs: no cell added, removed, moved or resized, 321 nets routed again (318 whose pins change and 3 held nets that the first routing session's remaining violations named, released and routed with them), every other wire held | run 34, the poison part of `make signoff` (`make poison-metal-eco`, the sign-off run, `poison-metal-arrivals`, own checks and `make handoff`) on a copy of run 29's base build: every item of every check passed, and the verdict was `SIGNOFF FAIL` only because the pending row of run 33's violation had nothing left under it; every own check passed and the views read back | run 36: `SIGNOFF PASS papeete_lpm_poison`, 30 passed |
 
 The base revision was not rebuilt for 1.1's poison revision: run 34 started from a copy of run 29's build folder,
 because no input of the base flow changed after efd9cc7 (the later commits change the metal-only routing, its make
