@@ -76,15 +76,21 @@ POISON_METAL_FINAL_ODB = $(POISON_METAL_RESULTS)/6_final.odb
 # The variant is never synthesized, so the four-state self-test cuts the reset in the final netlist that
 # four-state-final judges.
 poison-metal-signoff: poison-src
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for check in $(POISON_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_METAL_CONFIG) FINAL_RESULTS=$(POISON_METAL_RESULTS) \
+	checks() { $(MAKE) --no-print-directory $$1 CONFIG=$(POISON_METAL_CONFIG) FINAL_RESULTS=$(POISON_METAL_RESULTS) \
 	    PLACED_ODB=$(POISON_METAL_FINAL_ODB) SCAN_RESULTS=$(POISON_METAL_RESULTS) \
 	    FOUR_STATE_DESIGN=$(POISON_METAL_RESULTS)/6_final.v SCAN_DIR=build/scan/poison_metal \
-	    FOUR_STATE_DIR=build/four_state/poison_metal || failed="$$failed $$check"; \
+	    FOUR_STATE_DIR=build/four_state/poison_metal; }; \
+	if [ -n "$(filter signoff-run,$(POISON_CHECKS))" ]; then \
+	  checks signoff-run > $(SIGNOFF_LOGS)/poison_signoff_run.log 2>&1 & run=$$!; fi; \
+	for check in $(filter-out signoff-run,$(POISON_CHECKS)); do \
+	  checks $$check || failed="$$failed $$check"; \
 	done; \
+	if [ -n "$(filter signoff-run,$(POISON_CHECKS))" ]; then \
+	  wait $$run || failed="$$failed signoff-run"; cat $(SIGNOFF_LOGS)/poison_signoff_run.log; fi; \
 	if [ -n "$$failed" ]; then echo "make poison-metal-signoff: failed:$$failed"; exit 1; fi; \
-	echo "make poison-metal-signoff: the sign-off run and every own check passed"
+	echo "make poison-metal-signoff: passed: $(POISON_CHECKS)"
 
 # CLOCK ARRIVALS
 # The late arrival at SS at every register and bank clock pin of both revisions, each with its own sign-off

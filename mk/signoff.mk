@@ -6,31 +6,59 @@ SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorp
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
 
+# The stages that do not read each other run side by side, each with its log under SIGNOFF_LOGS: the poison
+# revision's synthesis beside the base revision's flow, and the base revision's sign-off, own checks and hand-off
+# views beside the ECO's routing sessions (POISON_METAL_THREADS threads), on the cores that those leave
+# (SIGNOFF_BESIDE_CORES). The poison revision's sign-off then runs alone, on SIGNOFF_ALONE_CORES. The flow and the
+# routing sessions keep their fixed thread counts, so their results do not depend on these.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_BESIDE_CORES ?= 6
+SIGNOFF_ALONE_CORES ?= 13
+
 # The poison revision is the metal-only change on the base revision's final database. It is built and judged even
 # when the base revision's checks failed, and the target fails if either revision did.
 signoff:
-	rm -rf $(FLOW_WORK) $(REPAIR_DIR) $(POISON_DIR) $(POISON_METAL_DIR)
-	$(MAKE) route
-	$(MAKE) postroute-repair
-	@failed=""; \
-	$(MAKE) signoff-checks || failed="$$failed base"; \
-	$(MAKE) handoff HANDOFF_PARASITICS=build/signoff/papeete_lpm || failed="$$failed base-handoff"; \
-	$(MAKE) poison-synth && $(MAKE) poison-metal-eco || failed="$$failed poison-build"; \
-	$(MAKE) poison-metal-signoff || failed="$$failed poison"; \
+	rm -rf $(FLOW_WORK) $(REPAIR_DIR) $(POISON_DIR) $(POISON_METAL_DIR) $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@echo "make signoff: poison-synth beside the base flow, log $(SIGNOFF_LOGS)/poison_synth.log"; \
+	$(MAKE) poison-synth > $(SIGNOFF_LOGS)/poison_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) route && $(MAKE) postroute-repair; base=$$?; \
+	wait $$synth; synth_status=$$?; \
+	echo "make signoff: poison-synth exited $$synth_status"; \
+	[ $$synth_status -eq 0 ] || tail -n 20 $(SIGNOFF_LOGS)/poison_synth.log; \
+	if [ $$base -ne 0 ]; then echo "make signoff: failed: base flow"; exit 1; fi; \
+	failed=""; \
+	echo "make signoff: the base revision's checks and views beside poison-metal-eco, log $(SIGNOFF_LOGS)/base.log"; \
+	{ side=""; \
+	  $(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_BESIDE_CORES) || side="$$side base"; \
+	  $(MAKE) handoff HANDOFF_PARASITICS=build/signoff/papeete_lpm || side="$$side base-handoff"; \
+	  if [ -n "$$side" ]; then echo "base part: failed:$$side"; exit 1; fi; echo "base part: passed"; \
+	} > $(SIGNOFF_LOGS)/base.log 2>&1 & checks=$$!; \
+	if [ $$synth_status -eq 0 ]; then $(MAKE) poison-metal-eco || failed="$$failed poison-build"; \
+	else failed="$$failed poison-build"; fi; \
+	wait $$checks || failed="$$failed $$(sed -n 's/^base part: failed://p' $(SIGNOFF_LOGS)/base.log)"; \
+	grep '^make signoff\|^make handoff\|^handoff\|^SIGNOFF\|^FAIL\|^base part' $(SIGNOFF_LOGS)/base.log; \
+	$(MAKE) poison-metal-signoff SIGNOFF_CORES=$(SIGNOFF_ALONE_CORES) || failed="$$failed poison"; \
 	$(MAKE) poison-metal-arrivals || failed="$$failed poison-arrivals"; \
 	$(MAKE) handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=$(POISON_METAL_VARIANT) \
 	  HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison || failed="$$failed poison-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions passed"
 
-# Every check runs even after another has failed.
+# Every check runs even after another has failed: the sign-off run in the background, the own checks (one thread
+# each) beside it.
 signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	if [ -n "$(filter signoff-run,$(SIGNOFF_CHECKS))" ]; then \
+	  $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/base_signoff_run.log 2>&1 & run=$$!; fi; \
+	for check in $(filter-out signoff-run,$(SIGNOFF_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check SCAN_RESULTS=$(FINAL_RESULTS) || failed="$$failed $$check"; \
 	done; \
+	if [ -n "$(filter signoff-run,$(SIGNOFF_CHECKS))" ]; then \
+	  wait $$run || failed="$$failed signoff-run"; cat $(SIGNOFF_LOGS)/base_signoff_run.log; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off run and every own check passed"
+	echo "make signoff: passed: $(SIGNOFF_CHECKS)"
 
 # SIGNOFF OPEN exits 0 when every failing item is in signoff/pending. The run's figures go to runs/signoff.csv,
 # which is committed with the run's record.
