@@ -389,8 +389,18 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0
      - 27,894
      - 5,499 (no cell added)
+   * - 37
+     - 9d12210, ``make signoff`` in a clean clone from an empty build folder
+     - both revisions: base SIGNOFF PASS (27 passed), poison SIGNOFF PASS (28 passed), every own check passed, hand-off views of both read back; 96 of 97 and 101 of 102 figures equal runs 29 and 34, the others are run times
+     - +42.5 / +39.3
+     - 0
+     - +17.3 (SS), +0.03 / +0.08 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958 / 27,894
+     - 5,499
 
-Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Run 20 gives the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
+Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
 final database. Runs 14 to 16 stop at global routing and give the flow's own timing there, with estimated
@@ -433,3 +443,4 @@ Records
    run34_metal_eco_patches
    run35_handoff_readback
    run36_poison_release
+   run37_make_signoff

@@ -19,19 +19,18 @@ that the change would take if the node format were approved after the base masks
 
 | Revision | What it is | Built and signed off | Release sign-off |
 |---|---|---|---|
-| base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | run 29, `make signoff` in a clean clone of efd9cc7: `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed; its hand-off views were written and failed the read-back on a miscount of tie cells, and read back in run 35 | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
-| poison | the poison change in 123 spare cells and the entry gates' tied inputs: no cell added, removed, moved or resized, 321 nets routed again (318 whose pins change and 3 held nets that the first routing session's remaining violations named, released and routed with them), every other wire held | run 34, the poison part of `make signoff` (`make poison-metal-eco`, the sign-off run, `poison-metal-arrivals`, own checks and `make handoff`) on a copy of run 29's base build: every item of every check passed, and the verdict was `SIGNOFF FAIL` only because the pending row of run 33's violation had nothing left under it; every own check passed and the views read back | run 36: `SIGNOFF PASS papeete_lpm_poison`, 30 passed |
+| base | the block with 19 spare clusters (361 cells, 44 of them scan flops in the chains), 65 tap nets kept through synthesis and 128 entry gates ahead of the walk registers (see the specification, Spare cells and metal-only changes) | run 37, `make signoff` of 9d12210 in a clean clone from an empty build folder: `SIGNOFF PASS papeete_lpm` (27 passed), every own check passed, views read back; 96 of its 97 sign-off figures equal run 29's (efd9cc7) and the other is a run time | run 31: `SIGNOFF PASS papeete_lpm`, 29 passed |
+| poison | the poison change in 123 spare cells and the entry gates' tied inputs: no cell added, removed, moved or resized, 321 nets routed again (318 whose pins change and 3 held nets that the first routing session's remaining violations named, released and routed with them), every other wire held | the same run 37: `SIGNOFF PASS papeete_lpm_poison` (28 passed), every own check passed, views read back; the routing sessions and figures equal run 34's, the poison part of `make signoff` on a copy of run 29's base build | run 36: `SIGNOFF PASS papeete_lpm_poison`, 30 passed |
 
-The base revision was not rebuilt for 1.1's poison revision: run 34 started from a copy of run 29's build folder,
-because no input of the base flow changed after efd9cc7 (the later commits change the metal-only routing, its make
-file, the hand-off read-back, the integration-notes generator, tests, documents and records). A `make signoff` of the
-final commit from an empty build folder, both revisions in one run, has not been made for release 1.1; it takes
-about five and a half hours.
+Run 37 built both revisions in one `make signoff` from an empty build folder, in a clean clone of 9d12210, in
+4 hours 51 minutes (the flow and the routing sessions at eight threads). 9d12210 is the tagged commit (`v1.1`,
+3f16d8c) with one change to the make file: `make signoff` runs the stages that do not read each other side by side, which changes no input of any stage. The release
+sign-off runs 31 and 36 ran on runs 29 and 34, whose figures run 37 repeated.
 
 ### Targets
 
 Every target of the requirements and every bar of `signoff` is met by both revisions. The base figures are run 29's,
-the poison figures run 34's.
+the poison figures run 34's; run 37 gave the same figures for both.
 
 | Target (from the requirements, and sign-off's own bars) | Base (run 29) | Poison (run 34) |
 |---|---|---|
@@ -82,7 +81,6 @@ the poison figures run 34's.
 
 ### Open in release 1.1
 
-- No `make signoff` of the final commit from an empty build folder (see above).
 - Hold at FF in the base revision is +0.03 ps on one endpoint (+0.08 ps in the poison revision), which leaves no
   margin for flat chip timing (the integration notes, Clocks). The post-route repair's cell tier, which could add a
   delay cell there, is off.
