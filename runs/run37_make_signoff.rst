@@ -8,6 +8,9 @@ beside the base flow; the base revision's sign-off, own checks and hand-off view
 its sign-off run on six cores; the poison revision's sign-off run on 13 cores with its own checks beside it). No
 input of a flow stage, script or configuration changed.
 
+A first start, of 3f16d8c itself at 23:18, was stopped in its base revision's detailed routing to make that
+change, which brought the expected run time within the session's window; it gave no result.
+
 Base revision
 -------------
 
