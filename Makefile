@@ -1,7 +1,16 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 export TMPDIR := /tmp
-CONFIG := signoff/papeete_lpm.toml
+
+# SPEED GRADE
+# GRADE=1200 builds and judges the 1.2 GHz grade under build/grade1200, from the same RTL. Without it, every path is
+# that of the 1.06 GHz grade.
+GRADE ?=
+$(if $(filter-out 1200,$(GRADE)),$(error GRADE is empty for 1.06 GHz or 1200 for 1.2 GHz, not $(GRADE)))
+BUILD := build$(if $(GRADE),/grade$(GRADE))
+LEVEL := papeete_lpm$(if $(GRADE),_$(GRADE))
+CORE_PERIOD_NS := $(if $(GRADE),0.833,0.943)
+CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: test early signoff ci
@@ -10,11 +19,11 @@ include $(sort $(wildcard mk/*.mk))
 
 # FUNCTIONAL CHECKS (the test command of the README)
 test:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 early: place
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 ci: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state four-state-selftest \
 	eco-near-test

@@ -1,9 +1,10 @@
 # PHYSICAL FLOW THROUGH GLOBAL PLACEMENT
-FLOW_WORK := build/flow
+FLOW_WORK := $(BUILD)/flow
+FLOW_CONFIG := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/papeete_lpm/base
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 # The flow runs from the checkout root, so every path in flow/config.mk is relative to it.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest flow-home
 
@@ -14,7 +15,7 @@ flow-home:
 # The flow's own rules see neither the hooks nor the settings. Each stage is keyed on the content of its own inputs:
 # the hooks that it sources and its sections of flow/config.mk. A changed key clears that stage, and the flow's rules
 # then redo every later one, since their inputs are newer. The post-route repair runs after the flow and is not keyed.
-STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/papeete_lpm_func.sdc flow/scripts/synth_keep.tcl
+STAGE_INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/sdc/$(LEVEL)_func.sdc flow/scripts/synth_keep.tcl
 STAGE_SECTIONS_synth := SOURCES MACROS LIBRARIES SYNTHESIS
 STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/post_floorplan.tcl flow/scripts/tap_nets.tcl \
 	flow/scripts/entry_gates.tcl \
@@ -24,7 +25,7 @@ STAGE_SECTIONS_floorplan := FLOORPLAN
 STAGE_INPUTS_place := flow/scripts/pins.tcl flow/scripts/post_global_place.tcl flow/scripts/spare_clusters.tcl \
 	flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
 STAGE_SECTIONS_place := PLACEMENT
-STAGE_INPUTS_cts := flow/scripts/cts.tcl flow/scripts/post_cts.tcl
+STAGE_INPUTS_cts := flow/scripts/cts.tcl flow/scripts/post_cts.tcl $(if $(GRADE),flow/scripts/post_cts_$(GRADE).tcl)
 STAGE_SECTIONS_cts := CLOCK
 STAGE_INPUTS_route :=
 STAGE_SECTIONS_route := ROUTING
@@ -33,7 +34,7 @@ STAGE_SECTIONS_finish := FINAL
 
 # A section of flow/config.mk runs from its capitalized heading to the next one.
 config_sections = awk -v names='$(1)' 'BEGIN { n = split(names, list, " "); for (i = 1; i <= n; i++) want[list[i]] = 1 } \
-	/^\# [A-Z]+( [A-Z]+)*$$/ { keep = ($$2 in want) } keep' flow/config.mk
+	/^\# [A-Z]+( [A-Z]+)*$$/ { keep = ($$2 in want) } keep' $(sort flow/config.mk $(FLOW_CONFIG))
 
 .PHONY: FORCE
 FORCE:

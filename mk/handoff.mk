@@ -12,8 +12,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_REPORT_PORTS ?= rs_valid rs_value[0] lk_ready cp_valid ring_out_valid lk_valid lk_key[0] up_valid ring_in_valid
 
-HANDOFF_DIR = build/handoff/$(HANDOFF_REVISION)
-HANDOFF_WORK = build/handoff/work/$(HANDOFF_REVISION)
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_REVISION)
+HANDOFF_WORK = $(BUILD)/handoff/work/$(HANDOFF_REVISION)
 HANDOFF_SIGNOFF = $(or $(HANDOFF_PARASITICS),$(HANDOFF_WORK)/signoff)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -66,7 +66,7 @@ $(HANDOFF_DIR)/papeete_lpm_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef
 # CONSTRAINTS
 # The SDC of each mode is written as sign-off reads it at SS, where the port delays take their reference register.
 # The clock periods of the session go beside it for the read-back.
-$(HANDOFF_DIR)/papeete_lpm_%.sdc $(HANDOFF_WORK)/%.clocks: flow/sdc/papeete_lpm_%.sdc $(HANDOFF_ODB) \
+$(HANDOFF_DIR)/papeete_lpm_%.sdc $(HANDOFF_WORK)/%.clocks: flow/sdc/$(LEVEL)_%.sdc $(HANDOFF_ODB) \
 		$(HANDOFF_DIR)/papeete_lpm_SS.spef scripts/handoff_timing.tcl | flow-home
 	mkdir -p $(HANDOFF_WORK)/logs
 	$(call handoff_session,timing,sdc_$*) HANDOFF_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(MACRO_LIBS)' \
@@ -77,7 +77,7 @@ $(HANDOFF_DIR)/papeete_lpm_%.sdc $(HANDOFF_WORK)/%.clocks: flow/sdc/papeete_lpm_
 # LIBERTY
 # write_timing_model counts the clock port's driving cell into every arc, so the models are timed without it. The
 # filter must take out exactly one line, or the SDC has changed and the filter needs a look.
-$(HANDOFF_WORK)/papeete_lpm_func_undriven.sdc: flow/sdc/papeete_lpm_func.sdc
+$(HANDOFF_WORK)/papeete_lpm_func_undriven.sdc: flow/sdc/$(LEVEL)_func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@.tmp || true
 	@test $$(($$(wc -l < $<) - $$(wc -l < $@.tmp))) -eq 1 || { \
@@ -127,7 +127,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%.clocks) | fl
 # SELF-TEST OF THE PHYSICAL READ-BACK
 # The revision's physical netlist without one scan flop must fail the comparison with the logical netlist.
 HANDOFF_SELFTEST_CELL ?= \u_ingress.issue$$_SDFF_PP0_
-HANDOFF_SELFTEST_DIR = build/handoff/selftest/$(HANDOFF_REVISION)
+HANDOFF_SELFTEST_DIR = $(BUILD)/handoff/selftest/$(HANDOFF_REVISION)
 
 handoff-physical-selftest: handoff-check | flow-home
 	@rm -rf $(HANDOFF_SELFTEST_DIR) && mkdir -p $(HANDOFF_SELFTEST_DIR)/logs

@@ -3,9 +3,9 @@
 # ir check may come from another folder of the same layout (INTEGRATION_IR_SIGNOFF).
 INTEGRATION_VARIANT ?= postroute
 INTEGRATION_ODB ?= $(FLOW_WORK)/results/asap7/papeete_lpm/$(INTEGRATION_VARIANT)/6_final.odb
-INTEGRATION_SIGNOFF ?= build/signoff/papeete_lpm
+INTEGRATION_SIGNOFF ?= build/signoff/$(LEVEL)
 INTEGRATION_IR_SIGNOFF ?= $(INTEGRATION_SIGNOFF)
-INTEGRATION_OUT ?= build/integration/base
+INTEGRATION_OUT ?= $(BUILD)/integration/base
 INTEGRATION_THREADS ?= 2
 INTEGRATION_CORNERS := SS TT FF
 

@@ -5,7 +5,7 @@
 # stage of the variant poison_metal.
 POISON_METAL_VARIANT := poison_metal
 POISON_METAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_METAL_VARIANT)
-POISON_METAL_DIR := build/poison_metal
+POISON_METAL_DIR := $(BUILD)/poison_metal
 POISON_METAL_CONFIG := $(POISON_CONFIG)
 # The router's result depends on its thread count, which is therefore fixed.
 POISON_METAL_THREADS := 8
@@ -80,8 +80,8 @@ poison-metal-signoff: poison-src
 	@failed=""; \
 	checks() { $(MAKE) --no-print-directory $$1 CONFIG=$(POISON_METAL_CONFIG) FINAL_RESULTS=$(POISON_METAL_RESULTS) \
 	    PLACED_ODB=$(POISON_METAL_FINAL_ODB) SCAN_RESULTS=$(POISON_METAL_RESULTS) \
-	    FOUR_STATE_DESIGN=$(POISON_METAL_RESULTS)/6_final.v SCAN_DIR=build/scan/poison_metal \
-	    FOUR_STATE_DIR=build/four_state/poison_metal; }; \
+	    FOUR_STATE_DESIGN=$(POISON_METAL_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/scan/poison_metal \
+	    FOUR_STATE_DIR=$(BUILD)/four_state/poison_metal; }; \
 	if [ -n "$(filter signoff-run,$(POISON_CHECKS))" ]; then \
 	  checks signoff-run > $(SIGNOFF_LOGS)/poison_signoff_run.log 2>&1 & run=$$!; fi; \
 	for check in $(filter-out signoff-run,$(POISON_CHECKS)); do \
@@ -96,9 +96,9 @@ poison-metal-signoff: poison-src
 # The late arrival at SS at every register and bank clock pin of both revisions, each with its own sign-off
 # parasitics, and their difference.
 ARRIVAL_BASE_ODB ?= $(POISON_START)/6_final.odb
-ARRIVAL_BASE_SPEF ?= build/signoff/papeete_lpm/parasitics/SS.spef
+ARRIVAL_BASE_SPEF ?= build/signoff/$(LEVEL)/parasitics/SS.spef
 ARRIVAL_ECO_ODB ?= $(POISON_METAL_FINAL_ODB)
-ARRIVAL_ECO_SPEF ?= build/signoff/papeete_lpm_poison/parasitics/SS.spef
+ARRIVAL_ECO_SPEF ?= build/signoff/$(LEVEL)_poison/parasitics/SS.spef
 
 .PHONY: poison-metal-arrivals
 

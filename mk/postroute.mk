@@ -1,7 +1,8 @@
 # POST-ROUTE REPAIR
 REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
-REPAIR_DIR := build/postroute
-REPAIR_HOLD_MARGIN ?= 5
+REPAIR_DIR := $(BUILD)/postroute
+# The 1.2 GHz grade's limits ask sign-off for 6 ps of hold at every corner.
+REPAIR_HOLD_MARGIN ?= $(if $(GRADE),9,5)
 # Clock-pin slew at typical above which a clock buffer is made faster: 3 ps under the limit of 60 ps.
 REPAIR_CLOCK_SLEW ?= 57
 # Setup slack that a cell keeps at every corner to be swapped to a slower threshold voltage for hold.

@@ -11,7 +11,7 @@ SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorp
 # views beside the ECO's routing sessions (POISON_METAL_THREADS threads), on the cores that those leave
 # (SIGNOFF_BESIDE_CORES). The poison revision's sign-off then runs alone, on SIGNOFF_ALONE_CORES. The flow and the
 # routing sessions keep their fixed thread counts, so their results do not depend on these.
-SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_BESIDE_CORES ?= 6
 SIGNOFF_ALONE_CORES ?= 13
 
@@ -31,7 +31,7 @@ signoff:
 	echo "make signoff: the base revision's checks and views beside poison-metal-eco, log $(SIGNOFF_LOGS)/base.log"; \
 	{ side=""; \
 	  $(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_BESIDE_CORES) || side="$$side base"; \
-	  $(MAKE) handoff HANDOFF_PARASITICS=build/signoff/papeete_lpm || side="$$side base-handoff"; \
+	  $(MAKE) handoff HANDOFF_PARASITICS=build/signoff/$(LEVEL) || side="$$side base-handoff"; \
 	  if [ -n "$$side" ]; then echo "base part: failed:$$side"; exit 1; fi; echo "base part: passed"; \
 	} > $(SIGNOFF_LOGS)/base.log 2>&1 & checks=$$!; \
 	if [ $$synth_status -eq 0 ]; then $(MAKE) poison-metal-eco || failed="$$failed poison-build"; \
@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) poison-metal-signoff SIGNOFF_CORES=$(SIGNOFF_ALONE_CORES) || failed="$$failed poison"; \
 	$(MAKE) poison-metal-arrivals || failed="$$failed poison-arrivals"; \
 	$(MAKE) handoff HANDOFF_REVISION=poison HANDOFF_VARIANT=$(POISON_METAL_VARIANT) \
-	  HANDOFF_PARASITICS=build/signoff/papeete_lpm_poison || failed="$$failed poison-handoff"; \
+	  HANDOFF_PARASITICS=build/signoff/$(LEVEL)_poison || failed="$$failed poison-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions passed"
 
@@ -79,7 +79,7 @@ four-state-final:
 
 # PICTURES
 # The final layout's cells and macros, and the load of each GCell from the global-route guides.
-IMAGE_DIR := build/images
+IMAGE_DIR := $(BUILD)/images
 .PHONY: pictures
 
 pictures:

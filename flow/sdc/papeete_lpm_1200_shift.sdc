@@ -1,0 +1,103 @@
+# UNITS: ps and fF, as in the ASAP7 Liberty
+
+set core_period 10000
+set ring_period 10000
+set driver BUFx2_ASAP7_75t_R
+set port_load 4.0
+
+# CLOCKS
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_clock_uncertainty -setup 120 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so they carry 10% instead of 5%.
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# MODE
+# scan_en is left free, so this mode times shift and capture at the test clock, and the scan_en tree into every scan
+# enable and clock-gate test enable against it.
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell $driver -pin Y [all_inputs]
+set_load $port_load [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# LOOKUP REQUEST
+set lookup_inputs [get_ports {lk_valid lk_key[*] lk_map[*] lk_tag[*]}]
+set_input_delay {*}$core_outside -max 4000 $lookup_inputs
+set_input_delay {*}$core_outside -min 0 $lookup_inputs
+set_output_delay {*}$core_outside -max 4000 [get_ports lk_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports lk_ready]
+
+# RESULT
+set result_outputs [get_ports {rs_valid rs_value[*] rs_hit rs_len[*] rs_tag[*] rs_error}]
+set_output_delay {*}$core_outside -max 4000 $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+
+# UPDATE COMMAND AND COMPLETION
+set update_inputs [get_ports {up_valid up_cmd[*]}]
+set update_outputs [get_ports {up_ready cp_valid cp_epoch[*]}]
+set_input_delay {*}$core_outside -max 4000 $update_inputs
+set_input_delay {*}$core_outside -min 0 $update_inputs
+set_output_delay {*}$core_outside -max 4000 $update_outputs
+set_output_delay {*}$core_outside -min 0 $update_outputs
+
+# REGISTER RING
+set ring_inputs [get_ports {ring_in_valid ring_in_op[*] ring_in_hop[*] ring_in_addr[*] ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_op[*] ring_out_hop[*] ring_out_addr[*] ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# SCAN PORTS
+# Chains 0 to 15 shift on core_clk and chain 16 on ring_clk.
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+# scan_en also enables the ring clock's scan flops, so it is timed against both clocks.
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+
+# RESETS
+# Each reset pin is asynchronous and reaches only the first stage of its own synchronizer, so it is bounded rather
+# than timed against a clock. The zero input delay only gives the timer a start point.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# Asynchronous reset pins, bounded
+set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# No hold check on asynchronous resets
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# CORE AND RING CLOCKS
+# The tester drives both clocks in phase from one source at the test period, so the paths between them, scan_en's
+# into the other clock's registers among them, are timed as synchronous at that period. Mode func bounds the
+# crossings at speed. The ring registers are clocked about 250 ps ahead of the core ones, which helps hold from
+# core_clk to ring_clk and hurts it the other way. A synchronizer's captured bit is masked by the tester.
+# No hold check into the request synchronizer's first stage
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ring.u_request_sync.stage1$_DFF_P_/D}]
+# No hold check from ring_clk into core registers. This covers the acknowledge synchronizer and scan_en's budget
+# against ring_clk, which starts about 250 ps before the core registers are clocked. The tester changes scan_en only
+# after the mean arrival of both clocks, and its hold into the core registers is timed against core_clk's budget.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
