@@ -13,7 +13,7 @@ CORE_PERIOD_NS := $(if $(GRADE),0.833,0.943)
 CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test early signoff ci
+.PHONY: test early signoff ci ci-base ci-grade
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -25,8 +25,23 @@ test:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-ci: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state four-state-selftest \
-	eco-near-test
+# The 1.2 GHz grade's flow through global placement and its early sign-off run beside the 1.06 GHz grade's checks.
+CI_GRADE_LOG := build/grade1200/ci.log
+
+ci:
+	@mkdir -p $(dir $(CI_GRADE_LOG))
+	@$(MAKE) --no-print-directory ci-grade GRADE=1200 > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-base; base=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "ci: the 1.2 GHz grade's log, $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
+	[ $$base -eq 0 ] || { echo "ci: failed: the 1.06 GHz grade"; exit 1; }; \
+	[ $$grade_status -eq 0 ] || { echo "ci: failed: the 1.2 GHz grade"; exit 1; }; \
+	echo "ci: both grades passed"
+
+ci-base: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state \
+	four-state-selftest eco-near-test
+
+ci-grade: flow-ci early check-floorplan check-vt pins-from-file-test
 
 # VT MIX OF THE PLACED DATABASE
 .PHONY: check-vt check-vt-selftest

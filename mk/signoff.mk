@@ -2,7 +2,7 @@
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/postroute
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorplan-selftest check-vt-final \
-	check-vt-selftest scan-sim scan-selftest four-state-final four-state-selftest
+	check-vt-selftest scan-sim scan-selftest four-state-final four-state-selftest pins-selftest
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
 

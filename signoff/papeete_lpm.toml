@@ -12,6 +12,13 @@ synth = "build/flow/results/asap7/papeete_lpm/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/papeete_lpm/$variant/6_final.odb"
 gds = "build/flow/results/asap7/papeete_lpm/$variant/6_final.gds"
 
+# Both speed grades keep the pins, outline and supply straps of release 1.1's base revision, as written to the pin file
+# by make pin-file.
+[frozen]
+start = "flow/pins/papeete_lpm.pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/papeete_lpm_func.sdc"]
