@@ -567,8 +567,9 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``core_rst_n`` must stay low for at least 4 ``ring_clk`` periods plus 4
-``core_clk`` periods (21 ``core_clk`` cycles in mode ``func``). That covers the
-two synchronizer stages, the one edge that clears the pipeline, and the time
+``core_clk`` periods (in mode ``func``, 21 ``core_clk`` cycles at 943 ps and 24
+at 833 ps). That covers the two synchronizer stages, the one edge that clears
+the pipeline, and the time
 in which the ring may still take the payload of a transfer that the reset cut
 short: the payload register has no reset and is loaded only when a new request
 starts, and after the reset the core starts a transfer only once its
@@ -740,12 +741,13 @@ A poison event is sent to the ring in the same transfer as the counts of its
 result, so ``STATUS[4]``, ``STATUS[1]`` and ``NODE_FAILED`` take a poisoned
 lookup at the same ring edge. Several events between two transfers set the
 bit once. ``STATUS[4]`` reads 1 at a ring edge no later than 10 ``ring_clk``
-periods plus 8 ``core_clk`` periods after the end of cycle t + 53 (47.544 ns
-in mode ``func``), unless a W1C or a reset clears it after that edge. A read
-request that enters the input register at that edge or later returns bit 4
-set. Counted from the read of the poisoned node at level L, which is in cycle
-t + 3 + 3L, the bound is 50 − 3L ``core_clk`` periods longer, at most
-94.69 ns for level 0.
+periods plus 8 ``core_clk`` periods after the end of cycle t + 53 (in mode
+``func``, 47.544 ns at 943 ps and 46.664 ns at 833 ps), unless a W1C or a reset
+clears it after that edge. A read request that enters the input register at
+that edge or later returns bit 4 set. Counted from the read of the poisoned
+node at level L, which is in cycle t + 3 + 3L, the bound is 50 − 3L
+``core_clk`` periods longer, at most 94.69 ns at 943 ps and 88.31 ns at
+833 ps for level 0.
 
 Resets and poison events
 ~~~~~~~~~~~~~~~~~~~~~~~~

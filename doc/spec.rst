@@ -178,10 +178,11 @@ In the worst case the event just misses a request, which then takes up to
 three ring cycles to be seen and taken, three core cycles for the
 acknowledge, three ring cycles for the request to fall and the acknowledge to
 follow, three core cycles before the next request, and three ring cycles
-again: 9·T\ :sub:`ring` + 6·T\ :sub:`core` (41.66 ns in mode ``func``). The
-loop passes a synchronizer five times, and the three cycles of each step
-already include an edge missed at its synchronizer. The bound is stated as
-10·T\ :sub:`ring` + 8·T\ :sub:`core` (47.544 ns), and the extra
+again: 9·T\ :sub:`ring` + 6·T\ :sub:`core` (41.66 ns in mode ``func`` at
+943 ps and 41.00 ns at 833 ps). The loop passes a synchronizer five times,
+and the three cycles of each step already include an edge missed at its
+synchronizer. The bound is stated as 10·T\ :sub:`ring` + 8·T\ :sub:`core`
+(47.544 ns at 943 ps and 46.664 ns at 833 ps), and the extra
 1·T\ :sub:`ring` + 2·T\ :sub:`core` is margin for wire and clock-to-output
 delays.
 
@@ -647,13 +648,14 @@ to ``ring_clk`` covers its path to ``STATUS[4]``.
 The event of a poisoned lookup accepted in cycle t is in cycle t + 53, with
 its ``NODE_FAILED`` count, and has the delivery bound of every core event:
 ``STATUS[4]`` reads 1 no later than 10 ring periods plus 8 core periods
-(47.544 ns) after the end of that cycle, at the same ring edge as
-``STATUS[1]`` and the count. Measured from the C cycle of the poisoned read
-at level L, the bound is (50 − 3L) core periods plus 47.544 ns, at most
-94.69 ns for a read at level 0. A core reset can drop the event only
-together with the lookup's counts, whether the lookup was still in flight or
-its counts were not yet sent. The minimum reset lengths do not change,
-because the loop that sets them does not change.
+(47.544 ns at 943 ps and 46.664 ns at 833 ps) after the end of that cycle, at
+the same ring edge as ``STATUS[1]`` and the count. Measured from the C cycle
+of the poisoned read at level L, the bound is (50 − 3L) core periods longer,
+at most 94.69 ns at 943 ps and 88.31 ns at 833 ps for a read at level 0. A
+core reset can drop the event only together with the lookup's counts,
+whether the lookup was still in flight or its counts were not yet sent. The
+minimum reset lengths do not change, because the loop that sets them does not
+change.
 
 Timing
 ~~~~~~
@@ -791,10 +793,11 @@ counters and ``STATUS`` after each:
   s + 53 of the write's slot;
 - a lone poisoned lookup with back-to-back reads of ``STATUS``, which must
   show bits 1 and 4 together within the bound;
-- a lone poisoned lookup swept so that its event falls on every core cycle of
-  one handshake loop (9 ring plus 6 core periods, 45 core cycles), with a W1C
-  of bits 1 and 4 before each, checking that bit 4 is set exactly once and
-  stays clear after its W1C;
+- a lone poisoned lookup swept over 45 core cycles, so that its event falls
+  on every core cycle of one handshake loop (the loop repeats after at most
+  6 ring plus 6 core periods, 32 core cycles at 943 ps and 35 at 833 ps),
+  with a W1C of bits 1 and 4 before each, checking that bit 4 is set exactly
+  once and stays clear after its W1C;
 - poison events on every core cycle with 40 W1C writes of bit 4, one of which
   must meet an event at the same edge and leave the bit set;
 - a core reset and a ring reset, each alone, swept over every cycle of its
@@ -802,8 +805,9 @@ counters and ``STATUS`` after each:
   event to the take that delivers it, so that the reset falls before the
   payload loads, while ``payload_poison`` is high in the payload and after
   the take;
-- both resets together at their minimum lengths (21 core cycles, 4 ring
-  periods) from random starts, with poisoned lookups in flight.
+- both resets together at their minimum lengths (4 ring plus 4 core periods,
+  which is 21 core cycles at 943 ps and 24 at 833 ps, and 4 ring periods)
+  from random starts, with poisoned lookups in flight.
 
 After every reset case the run checks the rules of the interface note's reset
 table, where either outcome is allowed, and that ``STATUS[1]``, ``STATUS[4]``

@@ -133,10 +133,11 @@ A run is selected by its plusargs, and signoff appends ``+period_ns``
        an event at the same edge must each be seen. Then a W1C followed at once
        by a read, and back-to-back W1C writes.
    * - ``+test=reset_core``
-     - Core resets of the minimum length (21 cycles) and longer in mid-traffic,
-       with a lookup and a command accepted in the first cycle after each.
-       Two of them last 78 and 79 to 108 cycles, and ``cp_epoch`` must be
-       checked after both.
+     - Core resets of the minimum length (21 cycles at 943 ps, 24 at 833 ps)
+       and longer in mid-traffic, with a lookup and a command accepted in the
+       first cycle after each. Two of them last 78 and 79 to 108 cycles at
+       943 ps (81 and 82 to 111 at 833 ps), and ``cp_epoch`` must be checked
+       after both.
        Then the reset is asserted at every cycle of a node write's pass to
        levels 15, 7 and 0, and lookups check which version each bank kept.
    * - ``+test=reset_ring``
@@ -149,7 +150,10 @@ A run is selected by its plusargs, and signoff appends ``+period_ns``
    * - ``+test=reset_crossing``
      - A burst of three lookups that each count a lookup, a corrected node and
        a corrected result, then a core reset swept over 46 consecutive core
-       cycles, a ring reset over 14 ring-cycle steps and both over 12 steps.
+       cycles (43.4 ns at 943 ps and 38.3 ns at 833 ps, more than one
+       handshake loop at either), a ring reset over 14 steps of 4 core cycles
+       (0.94 ring periods a step at 943 ps, 0.83 at 833 ps) and both over 12
+       steps of 3 core cycles.
        The counters must move together by a whole number of events, never
        more than the burst, and each single-reset sweep must see both whole and
        cut bursts.
@@ -471,16 +475,17 @@ the counters and ``STATUS`` and compares them with the case's own count.
        must be the first to show the event at least once.
    * - Idle clear, at each level
      - Three poisoned lookups set bit 4, and the block idles. A W1C of bit 4
-       follows, with the block still idle, and 84 back-to-back reads over
-       eight of the longest handshake loops (9 ring plus 6 core periods)
-       must each read ``STATUS`` as 02h. ``LOOKUPS`` and ``NODE_FAILED`` must
-       then read 3.
+       follows, with the block still idle, and back-to-back reads over
+       eight of the longest handshake loops (9 ring plus 6 core periods, so
+       84 reads at 943 ps and 82 at 833 ps) must each read ``STATUS`` as
+       02h. ``LOOKUPS`` and ``NODE_FAILED`` must then read 3.
    * - Lone events, level 0
      - 45 poisoned lookups, each after a W1C of bits 1 and 4, delayed by 0 to
-       44 core cycles from the end of that write, which covers the longest
-       handshake loop of 9 ring and 6 core periods. Bits 1 and 4 rise in one
-       read, and after a W1C of bit 4 the bit must stay clear for 14 ring
-       periods, so a second transfer of the same event fails. The delays from
+       44 core cycles from the end of that write, which covers one handshake
+       loop (at most 6 ring and 6 core periods, 32 core cycles at 943 ps and
+       35 at 833 ps). Bits 1 and 4 rise in one read, and after a W1C of bit 4
+       the bit must stay clear for 14 ring periods, so a second transfer of
+       the same event fails. The delays from
        the event to ``STATUS[4]`` must spread over at least the shortest loop
        (4 ring and 4 core periods) less one ring period.
    * - Core reset sweep, level 0
@@ -488,7 +493,10 @@ the counters and ``STATUS`` and compares them with the case's own count.
        cycles before the result to 55 after it, one cycle apart. A reset at
        or before the result must leave no count, one that starts at least the
        bound after the event must leave it counted, and both outcomes must
-       occur in between.
+       occur in between. The bound is 10 ring plus 8 core periods, 50.4 core
+       cycles at 943 ps and 56.0 at 833 ps. At 833 ps no reset of the sweep
+       starts past it, so the run fails there, and the miss is listed as
+       open.
    * - Ring reset sweep, level 0
      - 21 ring resets of the minimum length, one ring period apart, whose
        first edge falls from about 3 ring periods before the event to past

@@ -1,8 +1,8 @@
 # FOUR-STATE RESET SIMULATION
 
-FOUR_STATE_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/asap7/papeete_lpm/base)
+FOUR_STATE_RESULTS ?= $(or $(FLOW_RESULTS),$(BUILD)/flow/results/asap7/papeete_lpm/base)
 FOUR_STATE_DESIGN ?= $(FOUR_STATE_RESULTS)/1_2_yosys.v
-FOUR_STATE_DIR := build/four_state
+FOUR_STATE_DIR := $(BUILD)/four_state
 
 .PHONY: four-state four-state-selftest
 

@@ -3,7 +3,7 @@ model_saved_goal := $(.DEFAULT_GOAL)
 
 # MURPHI MODELS
 MODEL_NAMES := update_protocol slot_pipeline
-MODEL_DIR := build/model
+MODEL_DIR := $(BUILD)/model
 MODEL_TIMEOUT := 300
 MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16 -std=c11 -pthread

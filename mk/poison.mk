@@ -1,12 +1,17 @@
 # POISON REVISION SOURCES
-POISON_DIR := build/poison
+POISON_DIR := $(BUILD)/poison
 POISON_SRC := $(POISON_DIR)/src
-POISON_CONFIG := signoff/papeete_lpm_poison.toml
+POISON_CONFIG := signoff/$(LEVEL)_poison.toml
 POISON_ALL_LAYERS_CONFIG := signoff/papeete_lpm_poison_all_layers.toml
 # Later patches build on earlier ones, so they are applied in name order.
 POISON_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: poison-src poison-test
+
+# A speed grade's copy takes the patched design.json to the grade's period. The patch names the files of the 1.06 GHz
+# copy, so they are moved to the grade's copy.
+poison_grade_design = python3 scripts/grade_design.py $(POISON_SRC)/design.json --period-ns $(CORE_PERIOD_NS) \
+	--move build/poison/src $(POISON_SRC) --output $(POISON_SRC)/design.json
 
 poison-src:
 	rm -rf $(POISON_SRC)
@@ -15,10 +20,11 @@ poison-src:
 	for patch in $(POISON_PATCHES); do \
 	  patch -p1 -s -N -d $(POISON_SRC) --no-backup-if-mismatch -r - < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	$(if $(GRADE),$(poison_grade_design))
 
 # FUNCTIONAL CHECKS OF THE POISON REVISION
 poison-test: poison-src
-	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage,mutants --out build/signoff/poison-test
+	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage,mutants --out $(BUILD)/signoff/poison-test
 
 # POISON REVISION SYNTHESIS
 # The copy is synthesized with the base revision's settings, so that equivalence compares the ECO's layout with the
@@ -58,7 +64,7 @@ poison-logic: | flow-home
 	$(POISON_ECO) FLOW_VARIANT=$(POISON_LOGIC_VARIANT) ECO_ROUTE=0 \
 	  ECO_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_LOGIC_VARIANT)/6_final.odb
 	signoff run $(POISON_ALL_LAYERS_CONFIG) -j $(SIGNOFF_CORES) --only equiv -D variant=$(POISON_LOGIC_VARIANT) \
-	  --out build/signoff/poison-logic
+	  --out $(BUILD)/signoff/poison-logic
 
 # SIGN-OFF OF THE ALL-LAYER ECO
 # The whole sign-off with the all-layer configuration and the project's own checks on the revision's final database.
@@ -75,7 +81,7 @@ poison-signoff: poison-src
 	for check in $(POISON_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CONFIG=$(POISON_ALL_LAYERS_CONFIG) FINAL_RESULTS=$(POISON_RESULTS) \
 	    PLACED_ODB=$(POISON_FINAL_ODB) SCAN_RESULTS=$(POISON_RESULTS) FOUR_STATE_RESULTS=$(POISON_RESULTS) \
-	    SCAN_DIR=build/scan/poison FOUR_STATE_DIR=build/four_state/poison || failed="$$failed $$check"; \
+	    SCAN_DIR=$(BUILD)/scan/poison FOUR_STATE_DIR=$(BUILD)/four_state/poison || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make poison-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make poison-signoff: the sign-off run and every own check passed"

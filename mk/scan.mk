@@ -1,7 +1,7 @@
 # SCAN SHIFT SIMULATION
 
-SCAN_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/asap7/papeete_lpm/base)
-SCAN_DIR := build/scan
+SCAN_RESULTS ?= $(or $(FLOW_RESULTS),$(BUILD)/flow/results/asap7/papeete_lpm/base)
+SCAN_DIR := $(BUILD)/scan
 
 # The final netlist once routing is done, else the latest placed database.
 SCAN_DESIGN = $(firstword $(wildcard $(SCAN_RESULTS)/6_final.v $(SCAN_RESULTS)/3_place.odb \

@@ -14,8 +14,8 @@ SIM_RUNS := \
 	+test=reset_crossing \
 	+test=workload
 
-SIM_DIR := build/sim
-SIM_PERIOD_NS := 0.943
+SIM_DIR := $(BUILD)/sim
+SIM_PERIOD_NS := $(CORE_PERIOD_NS)
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 SIM_RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_BENCH := model/lpm_model.sv tb/papeete_lpm_tb.sv
@@ -66,3 +66,41 @@ $(SIM_DIR)/obj/papeete_lpm_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS)
 	    --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module papeete_lpm_tb \
 	    -Mdir $(SIM_DIR)/obj -o papeete_lpm_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	    || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
+
+# DESIGN FILE OF A SPEED GRADE
+# design_$(GRADE).json is written from design.json by scripts/grade_design.py and is never edited by hand: a change
+# goes into design.json, then make design-grade GRADE=1200 writes the grade's file again.
+GRADE_DESIGN ?= design_$(GRADE).json
+GRADE_DESIGN_DIR := $(BUILD)/design_grade
+grade_design = python3 scripts/grade_design.py design.json --period-ns $(CORE_PERIOD_NS)
+
+.PHONY: design-grade design-grade-check design-grade-selftest
+
+design-grade:
+	@test -n "$(GRADE)" || { echo "design-grade: no speed grade, set GRADE=1200"; exit 1; }
+	$(grade_design) --output $(GRADE_DESIGN)
+
+design-grade-check:
+	@test -n "$(GRADE)" || { echo "design-grade-check: no speed grade, set GRADE=1200"; exit 1; }
+	$(grade_design) --check $(GRADE_DESIGN)
+
+# One run that lost its period and a core clock whose target stayed at another value must both fail the check.
+design-grade-selftest:
+	@test -n "$(GRADE)" || { echo "design-grade-selftest: no speed grade, set GRADE=1200"; exit 1; }
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	@sed '0,/ +period_ns=[0-9.]*"/s//"/' $(GRADE_DESIGN) > $(GRADE_DESIGN_DIR)/lost_period.json
+	@sed 's/"target_ns": $(CORE_PERIOD_NS)}/"target_ns": 1.0}/' $(GRADE_DESIGN) > $(GRADE_DESIGN_DIR)/stale_target.json
+	@status=0; \
+	for broken in lost_period stale_target; do \
+	  file=$(GRADE_DESIGN_DIR)/$$broken.json; \
+	  if cmp -s $$file $(GRADE_DESIGN); then \
+	    echo "design-grade-selftest: $$broken.json was not changed"; status=1; \
+	  elif $(MAKE) --no-print-directory design-grade-check GRADE_DESIGN=$$file > $(GRADE_DESIGN_DIR)/$$broken.log 2>&1; then \
+	    echo "design-grade-selftest: $$broken.json passed the check, expected a failure"; status=1; \
+	  elif grep -q "differs from the file derived" $(GRADE_DESIGN_DIR)/$$broken.log; then \
+	    echo "design-grade-selftest: $$broken.json failed the check as expected"; \
+	  else \
+	    echo "design-grade-selftest: $$broken.json failed for another reason, see $(GRADE_DESIGN_DIR)/$$broken.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

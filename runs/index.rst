@@ -399,6 +399,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958 / 27,894
      - 5,499
+   * - 38
+     - 003edc4, sign-off's timing group on run 37's final databases with the 1.2 GHz grade's constraints
+     - base and poison revisions timed at 833 ps: setup fails on the core reset into five clock-gate enables and on scan_in[0], the port-register spread is 45.7 ps against 41.65
+     - −64.6 / −64.7
+     - −263.3 / −355.3
+     - +17.3 (SS), +0.03 / +0.08 (FF)
+     - not run
+     - not run
+     - run 37's
+     - run 37's
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -444,3 +454,4 @@ Records
    run35_handoff_readback
    run36_poison_release
    run37_make_signoff
+   run38_grade_first_measurement

@@ -1,0 +1,87 @@
+include = "signoff/papeete_lpm_1200.limits.toml"
+design = "build/grade1200/poison/src/design.json"
+patience = 4
+
+# The poison revision of the 1.2 GHz grade, a metal-only change of the grade's base database made as in
+# papeete_lpm_poison: spare cells and the entry gates' tied inputs are rewired, and only the nets that the change
+# connects are routed again. Its sources are the base sources with the patches of eco/ applied to a copy and the
+# design file taken to the grade's period (make poison-src GRADE=1200), and its netlist for equivalence is that copy
+# synthesized with the grade's base settings (make poison-synth GRADE=1200).
+[vars]
+variant = "poison_metal"
+
+[files]
+synth = "build/grade1200/flow/results/asap7/papeete_lpm/poison/1_2_yosys.v"
+odb = "build/grade1200/flow/results/asap7/papeete_lpm/$variant/6_final.odb"
+gds = "build/grade1200/flow/results/asap7/papeete_lpm/$variant/6_final.gds"
+
+# Every cell, fill included, stays where the base revision put it, and the clock tree keeps its cells, places and
+# sinks. The spare flops that the change uses were sinks of their leaves in the base revision already.
+[frozen]
+start = "build/grade1200/flow/results/asap7/papeete_lpm/postroute/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The bound of the 1.06 GHz grade: the 318 nets that the change connects there and at most eight held nets whose
+# wires cover the only access to a spare pin. It is kept until the change has been made on the grade's base, whose
+# counts are in build/grade1200/poison_metal/changed_nets.txt and released_nets.txt.
+[[goal]]
+figure = "nets_rerouted"
+max = 326
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/papeete_lpm_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/papeete_lpm_1200_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["up_cmd[64]", "up_cmd[65]", "up_cmd[66]", "up_cmd[67]", "up_cmd[68]", "up_cmd[69]", "up_cmd[70]", "up_cmd[71]", "up_cmd[72]", "up_cmd[73]", "up_cmd[92]"]
+reason = "reserved bits of the update command, written as zero by firmware and read by no logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "shift"]
+reason = "each reset pin is asynchronous and reaches only the two-flop synchronizer of its own domain"
+
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge"]
+reason = "the four-phase request and acknowledge between core_clk and ring_clk, each behind an lpm_sync of two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.payload_count*", "u_ring.payload_issued*", "u_ring.payload_completed*", "spare_ring_payload_flop"]
+reason = "the payload is loaded only when a request starts and is held until the acknowledge returns, so the ring takes it when its synchronized request is high"
