@@ -10,7 +10,7 @@ proc port_register_pins {} {
   set inputs [get_ports {lk_valid lk_key[*] lk_map[*] lk_tag[*] up_valid up_cmd[*]}]
   set outputs [get_ports {lk_ready rs_* up_ready cp_valid cp_epoch[*]}]
   set pins {}
-  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if { [$pin is_top_level_port] } {
       continue
     }
@@ -20,7 +20,7 @@ proc port_register_pins {} {
       lappend pins "[$inst getName]/CLK"
     }
   }
-  foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
     if { [$pin is_top_level_port] } {
       continue
     }
