@@ -104,9 +104,11 @@ set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # The poison revision's metal-only change loads the core reset tree and costs its endpoints up to 40 ps, and it can
-# resize no cell, so the flow closes every path from the core reset synchronizer 45 ps inside the period.
+# resize no cell, so the flow closes the core reset synchronizer's paths into registers, banks and clock-gate enables
+# 45 ps inside the period. Paths to output ports keep their budgets, which a max delay would drop.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_max_delay [expr {$core_period - 45}] -from [get_pins {u_core_reset_sync.reset$_DFF_P_/CLK}]
+    set_max_delay [expr {$core_period - 45}] -from [get_pins {u_core_reset_sync.reset$_DFF_P_/CLK}] \
+        -to [concat [all_registers -data_pins] [get_pins */ENA]]
 }
 
 # CORE TO RING CROSSING
