@@ -472,3 +472,115 @@ reviews.
      - minor
      - This table.
      - This table.
+
+Speed grade (release 1.2)
+-------------------------
+
+The plan of release 1.2, a 1.2 GHz grade of the same RTL (the section Speed
+grade 1.2 GHz of the specification), was reviewed in one fresh reading of the
+requirements, the whole plan and the grade's draft limits, aimed at the
+grade's budgets and limits in operation and at mode changes. That reading
+recomputed the port budgets (376, 336 and 416 ps), the time left inside the
+block (429, 469 and 389 ps), the banks' power (3.4 and 5.7 mW), the
+port-register bar (41.65 ps) and the projections of the known path classes,
+and found them right. The severities are the review's, and the fixes are in
+the plan. The grade's flow run and sign-off have not happened yet, so the
+rows that rest on them are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - Flat timing of a block inside a chip has read 4 to 6 ps worse than the
+       block alone. With a 5 ps hold aim and a list of exceptions, an endpoint
+       at +5.0 ps reads −1 ps in the chip, and release 1.1's worst endpoint at
+       FF (+0.03 ps, result-stage data into result bank 1) reads −4 to −6 ps.
+     - serious
+     - The grade's limits bound sign-off's worst hold slack at +6 ps over
+       every corner and mode, in both revisions (a goal on
+       ``hold_slack_ns``). The flow keeps its 10 ps hold margin, and the
+       post-route repair repairs hold to 9 ps with sign-off's extracted
+       parasitics.
+     - Sign-off's ``goals`` check of both grade levels (open: the grade's
+       sign-off run). Run 38 read +0.03 ps at FF on release 1.1's base
+       database, with 18 endpoints under 6 ps, so that layout would fail
+       the goal.
+   * - G2
+     - The poison change's paths had at least +56.7 ps at 943 ps and lose
+       110 ps at the grade, so on release 1.1's layout they could reach about
+       −53 ps. A change that swaps, resizes or moves no cell can only add
+       delay.
+     - serious
+     - The grade's base is closed with a setup margin on the endpoints that
+       the change reaches, sized from the slack change between release 1.1's
+       base and poison databases plus the reroute. The poison change and its
+       timing are run on a candidate base before that base is accepted. The
+       flow closes the core reset synchronizer's paths 45 ps inside the
+       period and repairs setup with 30 ps of margin.
+     - Run 38, the first measurement on both databases: −64.6 ps (base) and
+       −64.7 ps (poison) at SS, all on paths from the core reset
+       synchronizer and on ``scan_in[0]``. The change costs the endpoints
+       reached from the core reset synchronizer 28 to 38 ps and the walk-end
+       and live terms 10 to 13 ps, which sized both margins. The change on a
+       candidate base of the grade and the poison level's sign-off (open:
+       the grade's sign-off run).
+   * - G3
+     - A second make target never rebuilds every level in one run.
+     - medium
+     - In part. ``make signoff GRADE=1200`` rebuilds both revisions of the
+       grade from an empty build folder, and ``make signoff`` the 1.06 GHz
+       grade. One run of both grades is not offered, because one grade took
+       4 h 51 min (run 37), and both would take about ten hours.
+     - One clean run of each. ``make signoff GRADE=1200`` has not been run
+       (open: the grade's sign-off run). The 1.06 GHz grade's last clean run
+       is run 37, in which both revisions passed.
+   * - G4
+     - The pin check proved only that the pin file was applied. The 1.06 GHz
+       grade still took its pins from the pin placer, which moved them
+       between releases 1.0 and 1.1, and the supply straps were not in the
+       file while the plan sized the grid again.
+     - medium
+     - ``make pin-file`` writes the file once from release 1.1's final base
+       database, with the M8, V8 and M9 supply shapes. It is compared with
+       that revision's hand-off LEF. The base configurations of both grades
+       compare their final pins with it by sign-off's ``frozen`` check. The
+       grid above M7 stays as released (about 1.3% drop expected at about
+       155 mW).
+     - ``make pin-file-compare``: 384 pins and 408 rectangles compared with
+       release 1.1's hand-off LEF, 0 differences, and a file written from a
+       copy with ``lk_valid`` moved differs on that pin. ``frozen``
+       passed 7 of 7 items on run 37's final base database, and ``make
+       pins-selftest`` sees it fail on the moved copy, on ``lk_valid``.
+       The ``frozen`` check in each grade's sign-off run (open: the grade's
+       sign-off run, and the next ``make signoff`` of the 1.06 GHz grade).
+   * - G5
+     - One ring cycle is 4.24 core cycles at 943 ps and 4.80 at 833 ps, so a
+       bound or reset length counted in core cycles at 943 ps would be about
+       two cycles short at the grade.
+     - medium
+     - The specification states these figures in each clock's own cycles and
+       gives their values at both periods. The bench takes the core period
+       as an argument, and the grade's bench runs set ``+period_ns=0.833``.
+     - The grade's bench at ``+period_ns=0.833`` (sign-off's lock, design,
+       bench, coverage and mutants groups of ``papeete_lpm_1200``, with the
+       bench change of run 38): 15 of 15 bench items, lines 410 of 410 and
+       branches 110 of 110, mutants 29 of 30 and 20 of 20 in control logic,
+       in 4 min 10 s. The poison bench's core reset sweep stops short of the
+       delivery bound at 833 ps, a testbench fault, so the poison level's
+       bench, coverage and mutants stay open in the pending list until the
+       sweep is fixed.
+   * - G6
+     - The plan's list of the worst paths named four, not five, and its
+       ``lk_valid`` figure (+43.8 ps) came from release 1.0's placement.
+     - minor
+     - The first measurement gives the figure, and every failing class, on
+       release 1.1's database.
+     - Run 38: ``lk_valid`` into the ingress data gate's enable has +68.9 ps
+       at SS at 833 ps, and no port path fails (the worst, +12.9 ps, is the
+       core reset into ``up_ready``).

@@ -7,7 +7,8 @@ one of four maps, and returns the value of the longest matching prefix at a
 fixed latency. Each lookup walks a multibit trie of stride-4 tree-bitmap
 nodes, one level per pipeline slice. The NIC carries two instances, one per
 port. The block is hardened flat as ``papeete_lpm`` in ASAP7 at 943 ps
-(1.06 GHz).
+(1.06 GHz). Release 1.2 adds a 1.2 GHz grade of the same RTL,
+``papeete_lpm_1200``, described under Speed grade 1.2 GHz.
 
 What is seen at the ports and registers is in the interface note, which is
 the reference for verification. This note covers the plan of the block: its
@@ -104,7 +105,8 @@ All figures are at SS, 0.63 V, 100 C, with 5% OCV and the uncertainties of
 the requirements. The fakeram views are typical only, so their delays carry
 10% instead of 5%, and figures that rest on them are estimates. The budgets
 below are derived from the period, the uncertainties and the Liberty views,
-not measured.
+not measured. They are those of the 1.06 GHz grade, and the 1.2 GHz grade's
+port budgets are derived under Speed grade 1.2 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,8 @@ not measured.
    * - ring
      - 4,000 − 1,800 − 120 = 2,080 ps each way
    * - resets, crossing
-     - 900 ps bound, below the 943 ps limit of the requirements
+     - 900 ps bound, below the 943 ps limit of the requirements (833 ps, one
+       core period, at the 1.2 GHz grade)
 
 Clocks and resets
 -----------------
@@ -145,7 +148,8 @@ Clocks and resets
    * - Item
      - Notes
    * - ``core_clk``
-     - 943 ps in mode ``func``, 10 ns in ``shift``
+     - 943 ps in mode ``func`` (833 ps at the 1.2 GHz grade), 10 ns in
+       ``shift``
    * - ``ring_clk``
      - 4 ns in ``func``, 10 ns in ``shift``, asynchronous to ``core_clk``
    * - ``core_rst_n``
@@ -197,9 +201,11 @@ its own SDC, and sign-off reads both at SS, TT and FF. The flow reads only the
 instead of holding the pin low, so that hold repair still sees the shift
 paths. Sign-off never reads that cut.
 
-Sign-off counts 11 exceptions. The table gives the endpoints that each one
-covers, measured on run 20's final database with sign-off's parasitics at
-SS. An endpoint under two exceptions is listed under both.
+Sign-off counts 11 exceptions. The table gives them for the 1.06 GHz grade,
+with the endpoints that each one covers, measured on run 20's final database
+with sign-off's parasitics at SS. An endpoint under two exceptions is listed
+under both. The 1.2 GHz grade has the same exceptions with 833 in place of
+900 (see Speed grade 1.2 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +428,10 @@ over each bank row, and that rail, fed only beyond the banks' ends, dropped
 20.5 mV (3.25%, run 09). With 1.5 um the worst drop is 1.18% on VDD and
 1.49% on VSS (run 11). The block's supply pins are the M9 straps.
 Signals route on M2 to M7. The grid is sized for 3% static drop at the
-estimated total power: the cells (about 25 mW, half of it clock) plus 3 mW per node bank and
+estimated total power at 943 ps: the cells (about 25 mW, half of it clock) plus 3 mW per node bank and
 5 mW per result bank, 83 mW in all, or 132 mA at 0.63 V. The 3% (18.9 mV) is
-split between the layers above M7 and those below.
+split between the layers above M7 and those below. The 1.2 GHz grade keeps
+this grid (see Speed grade 1.2 GHz).
 
 Repair on the routed design
 ---------------------------
@@ -434,7 +441,8 @@ extraction does not match path for path. The first register of a scan chain
 can be clocked 30 ps or more after the mean arrival that the scan inputs'
 budget counts from, and extraction found about 15 ps less hold there than the
 estimate (run 11), so the flow's constraints ask 25 ps more hold on the scan
-inputs than sign-off does (run 12: +22 ps or more at every corner).
+inputs than sign-off does (run 12: +22 ps or more at every corner). The
+1.2 GHz grade asks 15 ps (see Speed grade 1.2 GHz).
 
 After routing, ``make postroute-repair`` extracts the routed design with
 ``signoff run --only parasitics`` and times it with that SPEF at SS, TT and FF
@@ -463,6 +471,284 @@ their common buffer, about 14 ps of hold at FF, and such hops took most of the
 synchronizer's first stage. ``scan_en`` is held low in mode ``func`` and left
 free in mode ``shift``, where its tree into every scan enable and clock-gate
 test enable is timed against both clocks at the test period.
+
+Speed grade 1.2 GHz
+-------------------
+
+A faster part of the NIC runs ``core_clk`` at 1.2 GHz, so release 1.2 adds a
+second speed grade of the block. It is built from the same RTL, with the same
+spare clusters, tap nets and entry gates as release 1.1, so the function, the
+testbench and the poison change are unchanged. Only the core period in mode
+``func`` differs. ``core_clk`` runs at 833 ps there, with the same 28 ps
+setup and 8 ps hold uncertainty, because jitter does not scale with the
+period. ``ring_clk`` stays at 4 ns with 120 ps and 8 ps, and mode ``shift``
+stays at 10 ns on both clocks. The 1.06 GHz grade stays as released and can
+still be built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Contents
+   * - ``papeete_lpm_1200``
+     - Base revision of the grade
+   * - ``papeete_lpm_1200_poison``
+     - The poison change on it, made in the metal layers from the grade's
+       spare cells as in release 1.1
+
+With ``GRADE=1200``, make builds and judges the grade under
+``build/grade1200``, and ``make signoff GRADE=1200`` rebuilds both levels
+from an empty build folder. Modes, ports, port prefixes, scan chains and unit
+names are those of ``papeete_lpm``. The grade's bench runs set
+``+period_ns=0.833``, so that the crossing, reset-length and delivery checks
+see the grade's clock ratio (4.80 core cycles a ring cycle against 4.24).
+
+The grade drops into the chip floorplan of release 1.1. Its outline, die
+area, notch, supply pins and the position, layer and order of every signal
+pin are those of release 1.1's base revision, and the grid above M7 is kept
+as released. ``make pin-file`` wrote them once from that revision's final
+database (run 37) to ``flow/pins/papeete_lpm.pins.def``, which holds the die,
+the 382 signal pins, the supply pins and the M8, V8 and M9 supply shapes with
+their vias from M7. The file is written again only on request. The grade's
+pin hook (``flow/scripts/pins_from_file.tcl``) places the pins from it, and
+sign-off's ``frozen`` check compares ports, pins, pin order, outline and the
+layers M8, V8 and M9 with it in the base configurations of both grades, so a
+rebuild of the 1.06 GHz grade that moved a pin fails too. Macros may move
+inside the L as long as the data flow of the floorplan stands.
+
+The banks' assumed power scales with the clock, to 3.4 mW a node bank and
+5.7 mW a result bank. We estimate about 155 mW in all, against 136.7 mW for
+release 1.1's base revision at 943 ps (run 37), and a static drop near 1.3% a
+rail, scaled from that run's 1.15%. That is well inside the 3% limit, so the
+grid is not changed. The grade's own power and drop figures come from its
+sign-off run.
+
+Constraints at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints, ``flow/sdc/papeete_lpm_1200_func.sdc`` and
+``flow/sdc/papeete_lpm_1200_shift.sdc``, are those of the 1.06 GHz grade with
+the core period, the port budgets and the bounds changed. The chip splits
+each core cycle with the block's neighbours in the same shares as at 943 ps,
+so each functional budget is the 943 ps one scaled by 833/943 and rounded up
+to the picosecond (425 ps gives 375.4 ps, so 376 ps). The time left inside
+the block is the period less the budget and the 28 ps setup uncertainty, as
+in the timing budget above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Ports
+     - At 943 ps
+     - At 833 ps
+     - Scaled by 833/943
+     - Left inside the block at 833 ps
+   * - Lookup request, in and out (``lk_``)
+     - 425
+     - 376
+     - 375.4
+     - 833 − 376 − 28 = 429 ps to the input registers and from the
+       ``lk_ready`` register
+   * - Result, out (``rs_``)
+     - 380
+     - 336
+     - 335.7
+     - 833 − 336 − 28 = 469 ps from the output registers
+   * - Update command and completion, in and out (``up_``, ``cp_``)
+     - 470
+     - 416
+     - 415.2
+     - 833 − 416 − 28 = 389 ps each
+   * - Scan ports in mode ``func``
+     - 470
+     - 416
+     - 415.2
+     - 389 ps for the ports of the core chains
+   * - Ring, each way (``ring_in_``, ``ring_out_``)
+     - 1,800
+     - 1,800
+     - kept
+     - 4,000 − 1,800 − 120 = 2,080 ps, unchanged
+   * - Every port in mode ``shift``
+     - 4,000
+     - 4,000
+     - kept
+     - Unchanged at the 10 ns test period
+
+All budgets are in ps and count from the mean clock arrival at the port
+registers, as in the 1.06 GHz grade. The grade's limits give any other
+functional port 416 ps too, and the reset pins have no budget but a bound
+(below). The bank R, slice C and D cycles have 833 − 28 = 805 ps. On release
+1.1's layout none of them failed at 833 ps (run 38: worst +23.6 ps, level 7
+into the chip enable of level 8's bank).
+
+The uncertainties do not change (28 ps setup and 8 ps hold on ``core_clk``,
+120 ps and 8 ps on ``ring_clk``). The grade's limits bound the longest
+``set_max_delay`` at one core period (``max_delay_ns`` is 0.833), so the
+reset pins and both crossings are bounded at 833 ps instead of 900 ps. The
+crossings still need only a bound well inside one ring cycle, and each reset
+pin still reaches only the first stage of its own synchronizer.
+
+The grade has the 1.06 GHz grade's 11 exceptions with 833 in place of 900.
+The endpoints are sign-off's counts from run 38, its timing of release 1.1's
+final base database (run 37) under the grade's constraints, with sign-off's
+parasitics at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 16 30 26
+
+   * - Mode
+     - Constraint
+     - From, to
+     - Endpoints covered (run 38)
+     - Reason
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - 8,021 held constant: the SE pins of all 7,925 scan flops and of the
+       96 clock gates
+     - ``scan_en`` is low in functional operation and is timed in mode
+       ``shift``
+   * - func
+     - ``set_max_delay 833 -ignore_clock_latency``
+     - ``core_rst_n``, ``ring_rst_n``
+     - 2, the D pins of the reset synchronizers' first stages
+     - Asynchronous pins, bounded at one core period
+   * - func
+     - ``set_false_path -hold``
+     - ``core_rst_n``, ``ring_rst_n``
+     - The same 2
+     - Asynchronous pins, each into its own synchronizer
+   * - func
+     - ``set_max_delay 833 -ignore_clock_latency``
+     - ``core_clk`` to ``ring_clk``
+     - 181 D pins: the request synchronizer's first stage and the ring
+       registers that take the payload
+     - Four-phase handshake through two-flop synchronizers, with the payload
+       held while the request is high
+   * - func
+     - ``set_max_delay 833 -ignore_clock_latency``
+     - ``ring_clk`` to ``core_clk``
+     - 1, the D pin of the acknowledge synchronizer's first stage
+     - The same handshake
+   * - func
+     - ``set_false_path -hold``
+     - ``core_clk`` to ``ring_clk``
+     - The same 181
+     - Asynchronous clocks
+   * - func
+     - ``set_false_path -hold``
+     - ``ring_clk`` to ``core_clk``
+     - The same 1
+     - Asynchronous clocks
+   * - shift
+     - ``set_max_delay 833 -ignore_clock_latency``
+     - ``core_rst_n``, ``ring_rst_n``
+     - 2, as in ``func``
+     - As in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``core_rst_n``, ``ring_rst_n``
+     - 2, as in ``func``
+     - As in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``core_clk`` to the request synchronizer's first stage
+     - 1, its D pin
+     - The tester masks a synchronizer's captured bit
+   * - shift
+     - ``set_false_path -hold``
+     - ``ring_clk`` to ``core_clk``
+     - 7,706: the D pin of the acknowledge synchronizer's first stage, and the
+       SE pins of the 7,612 core scan flops and 93 core clock gates from
+       ``scan_en``'s budget against ``ring_clk``
+     - The tester masks the synchronizer's bit and changes ``scan_en`` only
+       after the mean arrival of both clocks, and the hold of ``scan_en``
+       into the core registers is timed against ``core_clk``'s budget
+
+Sign-off's ``excepted_endpoints`` read 8,079 in run 38 (368 in ``func`` and
+7,711 in ``shift``), with 11 exceptions and ``max_delays_ns`` at 0.833. The
+same database under the 1.06 GHz grade's constraints also gave 8,079 (run 37),
+so the counts do not depend on the period. They differ from run 20's table
+only by the SE pins of the 44 spare flops of release 1.1, 42 of them in the
+core domain. Sign-off gives no count for the case analysis, and the 8,021 pins
+are the SE pins that its timing of mode ``shift`` lists in run 38. The
+reasons for the two hold cuts in mode ``shift``, given under Constraints, do
+not depend on the core period, since that mode runs at 10 ns in both grades.
+In run 38 every hold path that they leave timed passed, the worst at
++0.03 ps at FF.
+
+Flow settings of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's flow adds the settings below to those of the 1.06 GHz grade.
+They are flow settings, not constraints of the block. The two constraints
+among them stand in the grade's ``func`` constraints behind a test of
+``SIGNOFF_MODE``, which sign-off sets, so sign-off never reads them and times
+the grade with the constraints above alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Setting
+     - Action
+     - Reason
+   * - Core reset margin (constraint, flow only)
+     - A ``set_max_delay`` of 833 − 45 = 788 ps from the clock pin of the core
+       reset synchronizer's output flop to every register and bank data pin and
+       every clock-gate enable. Paths to output ports keep their budgets.
+     - The metal-only poison change loads the core reset tree and can resize
+       no cell. It costs the endpoints reached from the synchronizer 28 to
+       38 ps (run 38). A bound to an output port would replace that port's
+       budget, so the ports are left out.
+   * - Scan input hold (constraint, flow only)
+     - A minimum input delay of −15 ps instead of −25 ps on ``scan_in``, so
+       the flow repairs their hold 15 ps beyond its own margin. The
+       post-route repair reads extracted parasitics and drops it.
+     - With 25 ps, hold repair put three delay cells (321 ps at SS) on
+       ``scan_in[0]`` of release 1.1, which then missed setup by 13.5 ps at
+       the grade, where its budget is 54 ps shorter (run 38). 15 ps still
+       covers the hold that extraction found missing at a chain's first
+       register against the flow's estimate, about 15 ps (run 11).
+   * - Setup repair margin
+     - 30 ps, against 20 ps in the 1.06 GHz grade
+     - The poison change takes 10 to 13 ps from the walk-end and live terms
+       behind the parity registers (run 38), and no spare can give it back.
+   * - Hold repair margin
+     - 10 ps, as in the 1.06 GHz grade. The grade's 6 ps hold goal is left to
+       the post-route repair, which repairs hold to 9 ps with sign-off's
+       extracted parasitics (5 ps in the 1.06 GHz grade).
+     - A 16 ps margin, tried on the grade's first tree in a flow run that
+       was stopped, added more than twice as many hold buffers after the
+       tree.
+   * - Port branches after the tree (``flow/scripts/post_cts_1200.tcl``)
+     - After the branch balance, each branch whose port registers arrive more
+       than 26 ps after the mean arrival of all ``core_clk`` registers at SS
+       gives back the balance buffer nearest above them, for up to four
+       rounds, and timing is repaired again.
+     - Sign-off bounds the port registers' spread at 41.65 ps at the grade
+       (5% of 833 ps). The 26 ps allowance leaves 15.65 ps of it for the
+       changes after the tree.
+
+Whether these settings meet the grade's limits is known only after its first
+flow run and sign-off.
+
+Clock tree at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the clock structure described under Clock tree, with the
+port-branch step above. On release 1.1's tree timed at 833 ps (run 38),
+``core_clk`` reaches its registers at 416 ps mean at SS, from 382 to 462 ps,
+and the port registers spread up to 45.7 ps after the mean, over the 41.65 ps
+bar. The cause is the branch balance, which aligns every gated branch to the
+latest one less 20 ps. The ingress registers sit behind two balance buffers
+and arrive at 454 ps mean (445 to 462 ps), so 43 of the 269 port registers lie
+past the bar, while the result registers (382 to 411 ps) are within it. The
+grade's own figures follow from its first flow run.
 
 Poison revision
 ---------------
@@ -642,8 +928,9 @@ clears. At every other edge ``poison_pending`` loads it. A core reset clears
 ``poison_pending``, and ``start`` is low in reset. An event therefore goes
 into exactly one payload, the one that starts at the end of its own cycle or
 else the next one. ``payload_poison`` is a qualified crossing like the
-counts, and the constraints' bound of 900 ps on every path from ``core_clk``
-to ``ring_clk`` covers its path to ``STATUS[4]``.
+counts, and the constraints' bound of 900 ps (833 ps at the 1.2 GHz grade)
+on every path from ``core_clk`` to ``ring_clk`` covers its path to
+``STATUS[4]``.
 
 The event of a poisoned lookup accepted in cycle t is in cycle t + 53, with
 its ``NODE_FAILED`` count, and has the delivery bound of every core event:

@@ -87,7 +87,8 @@ Runs
 ----
 
 A run is selected by its plusargs, and signoff appends ``+period_ns``
-(0.943 in mode ``func``). ``ring_clk`` runs at 4 ns with a random phase.
+(in mode ``func``, 0.943 in the 1.06 GHz grade and 0.833 in the 1.2 GHz
+grade). ``ring_clk`` runs at 4 ns with a random phase.
 
 .. list-table::
    :header-rows: 1

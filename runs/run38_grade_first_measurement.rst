@@ -92,10 +92,11 @@ about 15 ps on the rest of the logic that the change reaches.
 What the first grade flow does about it
 ---------------------------------------
 
-* The flow closes every path from the core reset synchronizer 45 ps inside the period (a ``set_max_delay`` that
-  only the flow reads) and repairs setup with 30 ps of margin instead of 20.
-* The extra hold margin on the scan inputs drops from 25 to 15 ps, and the flow's hold margin rises from 10 to
-  16 ps, for the 6 ps goal.
+* The flow closes the core reset synchronizer's paths into registers, banks and clock-gate enables 45 ps inside the
+  period (a ``set_max_delay`` that only the flow reads) and repairs setup with 30 ps of margin instead of 20.
+* The extra hold margin on the scan inputs drops from 25 to 15 ps. The flow's hold margin stays at 10 ps (16 ps put
+  5,201 hold buffers in after the tree, against 2,311 in run 37), and the post-route repair aims at 9 ps for the 6 ps
+  goal.
 * After the branch balance, each branch whose port registers arrive more than 26 ps after the mean gives back
   balance buffers, and timing is repaired again.
 * The pins come from the pin file of release 1.1.
