@@ -490,14 +490,15 @@ the counters and ``STATUS`` and compares them with the case's own count.
        the event to ``STATUS[4]`` must spread over at least the shortest loop
        (4 ring and 4 core periods) less one ring period.
    * - Core reset sweep, level 0
-     - 60 core resets of the minimum length whose first cycle falls from 4
-       cycles before the result to 55 after it, one cycle apart. A reset at
-       or before the result must leave no count, one that starts at least the
-       bound after the event must leave it counted, and both outcomes must
-       occur in between. The bound is 10 ring plus 8 core periods, 50.4 core
-       cycles at 943 ps and 56.0 at 833 ps. At 833 ps no reset of the sweep
-       starts past it, so the run fails there, and the miss is listed as
-       open.
+     - Core resets of the minimum length, one cycle apart, whose first cycle
+       falls from 4 cycles before the result to 3 cycles past the first start
+       that lies a whole bound after the event. A reset at or before the
+       result must leave no count, one that starts at least the bound after
+       the event must leave it counted, and both outcomes must occur in
+       between. The bound is 10 ring plus 8 core periods, 50.4 core cycles
+       at 943 ps and 56.0 at 833 ps, so the sweep takes 60 resets at 943 ps
+       (4 before the result to 55 after it) and 66 at 833 ps (4 before to 61
+       after), and the last 4 start past the bound at either period.
    * - Ring reset sweep, level 0
      - 21 ring resets of the minimum length, one ring period apart, whose
        first edge falls from about 3 ring periods before the event to past

@@ -4,6 +4,9 @@ FOUR_STATE_RESULTS ?= $(or $(FLOW_RESULTS),$(BUILD)/flow/results/asap7/papeete_l
 FOUR_STATE_DESIGN ?= $(FOUR_STATE_RESULTS)/1_2_yosys.v
 FOUR_STATE_DIR := $(BUILD)/four_state
 
+# Exported, so that four-state-final and the revisions' sign-off targets run at the grade's period too
+export FOUR_STATE_PERIOD_NS := $(CORE_PERIOD_NS)
+
 .PHONY: four-state four-state-selftest
 
 four-state:

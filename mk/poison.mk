@@ -10,7 +10,7 @@ POISON_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # A speed grade's copy takes the patched design.json to the grade's period. The patch names the files of the 1.06 GHz
 # copy, so they are moved to the grade's copy.
-poison_grade_design = python3 scripts/grade_design.py $(POISON_SRC)/design.json --period-ns $(CORE_PERIOD_NS) \
+poison_grade_design = python3 scripts/grade_design.py $(POISON_SRC)/design.json --period-ns $(CORE_PERIOD_NS) --grade $(GRADE) \
 	--move build/poison/src $(POISON_SRC) --output $(POISON_SRC)/design.json
 
 poison-src:

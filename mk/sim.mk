@@ -72,7 +72,7 @@ $(SIM_DIR)/obj/papeete_lpm_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS)
 # goes into design.json, then make design-grade GRADE=1200 writes the grade's file again.
 GRADE_DESIGN ?= design_$(GRADE).json
 GRADE_DESIGN_DIR := $(BUILD)/design_grade
-grade_design = python3 scripts/grade_design.py design.json --period-ns $(CORE_PERIOD_NS)
+grade_design = python3 scripts/grade_design.py design.json --period-ns $(CORE_PERIOD_NS) --grade $(GRADE)
 
 .PHONY: design-grade design-grade-check design-grade-selftest
 
@@ -84,14 +84,16 @@ design-grade-check:
 	@test -n "$(GRADE)" || { echo "design-grade-check: no speed grade, set GRADE=1200"; exit 1; }
 	$(grade_design) --check $(GRADE_DESIGN)
 
-# One run that lost its period and a core clock whose target stayed at another value must both fail the check.
+# One run that lost its period, a core clock whose target stayed at another value and a flow entry that still names
+# the 1.06 GHz grade's configuration must each fail the check.
 design-grade-selftest:
 	@test -n "$(GRADE)" || { echo "design-grade-selftest: no speed grade, set GRADE=1200"; exit 1; }
 	@mkdir -p $(GRADE_DESIGN_DIR)
 	@sed '0,/ +period_ns=[0-9.]*"/s//"/' $(GRADE_DESIGN) > $(GRADE_DESIGN_DIR)/lost_period.json
 	@sed 's/"target_ns": $(CORE_PERIOD_NS)}/"target_ns": 1.0}/' $(GRADE_DESIGN) > $(GRADE_DESIGN_DIR)/stale_target.json
+	@sed 's|"flow/config_$(GRADE).mk"|"flow/config.mk"|' $(GRADE_DESIGN) > $(GRADE_DESIGN_DIR)/stale_flow.json
 	@status=0; \
-	for broken in lost_period stale_target; do \
+	for broken in lost_period stale_target stale_flow; do \
 	  file=$(GRADE_DESIGN_DIR)/$$broken.json; \
 	  if cmp -s $$file $(GRADE_DESIGN); then \
 	    echo "design-grade-selftest: $$broken.json was not changed"; status=1; \

@@ -65,7 +65,9 @@ iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
   "$root/tests/four_state/four_state_tb.sv" "$work"/cells_{R,L,SL}.v \
   "$work/fakeram_256x64.v" "$work/fakeram7_2048x39.v" "$netlist" > "$work/compile.log" 2>&1 \
   || { tail -n 20 "$work/compile.log"; echo "FOUR STATE FAIL: build error, see $work/compile.log"; exit 1; }
-timeout 300 vvp -n "$work/four_state.vvp" > "$work/four_state.log" 2>&1 || true
+# The core period is the speed grade's (FOUR_STATE_PERIOD_NS), and the bench sizes the core reset from it.
+period_ns=${FOUR_STATE_PERIOD_NS:-0.943}
+timeout 300 vvp -n "$work/four_state.vvp" +period_ns="$period_ns" > "$work/four_state.log" 2>&1 || true
 
 # RESULT
 grep -E '^(PASS|FAIL|result|completion|response) ' "$work/four_state.log" || true

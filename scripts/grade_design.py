@@ -1,6 +1,8 @@
 import argparse
 import difflib
 import json
+import os
+import re
 import sys
 
 WIDTH = 120
@@ -9,6 +11,8 @@ parser = argparse.ArgumentParser(description="Write a speed grade's design JSON 
 parser.add_argument("source", help="design JSON of the 1.06 GHz grade")
 parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the grade")
 parser.add_argument("--clock", default="core_clk", help="port of the clock that the period applies to")
+parser.add_argument("--grade", default=os.environ.get("GRADE") or None,
+                    help="name of the grade, which names its flow configuration (default: $GRADE)")
 parser.add_argument("--move", nargs=2, metavar=("OLD", "NEW"),
                     help="replace the folder OLD at the start of every path by NEW")
 target = parser.add_mutually_exclusive_group(required=True)
@@ -78,6 +82,28 @@ for bench in benches:
         fail(f"the bench {bench.get('top')} has no plusargs")
     bench["plusargs"] = [" ".join([word for word in run.split() if not word.startswith("+period_ns=")] + [period_arg])
                          for run in runs]
+
+# FLOW CONFIGURATION AND CONSTRAINTS
+# The grade's configuration sits beside the source's as config_GRADE.mk, and the design takes the SDC that it names.
+flow = design.get("flow")
+if flow:
+    if not args.grade:
+        fail("the design has a flow entry, and the grade is not named (--grade or GRADE)")
+    if len(flow.get("sdc") or []) != 1:
+        fail(f"the flow entry lists {len(flow.get('sdc') or [])} SDC files, expected one")
+    stem, extension = os.path.splitext(flow["config"])
+    config = f"{stem}_{args.grade}{extension}"
+    try:
+        with open(config) as handle:
+            assignments = re.findall(r"^(?:export\s+)?SDC_FILE\s*[:?]?=\s*(\S+)\s*$", handle.read(), re.MULTILINE)
+    except OSError as error:
+        fail(f"cannot read the grade's flow configuration {config}: {error.strerror}")
+    if not assignments:
+        fail(f"{config} sets no SDC_FILE")
+    if not os.path.isfile(assignments[-1]):
+        fail(f"{config} names {assignments[-1]}, which does not exist")
+    flow["config"] = config
+    flow["sdc"] = [assignments[-1]]
 
 # PATHS
 design = moved(design)

@@ -2,12 +2,8 @@
 
 module four_state_tb;
 
-  localparam realtime CORE_HIGH = 0.471;
-  localparam realtime CORE_LOW = 0.472;
-  localparam realtime CORE_PERIOD = CORE_HIGH + CORE_LOW;
   localparam realtime RING_PERIOD = 4.0;
   localparam realtime START = 2.0;
-  localparam int CORE_RESET_CYCLES = 21;  // covers 4 ring and 4 core periods
   localparam int RING_RESET_CYCLES = 4;
   localparam int CORE_CHECK_CYCLES = 500;
   localparam int RING_CHECK_CYCLES = 100;
@@ -64,13 +60,30 @@ module four_state_tb;
     .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
+  // CORE PERIOD
+  // The high phase is the half period rounded down to the picosecond (471 ps high and 472 ps low at 943 ps).
+  realtime core_period;
+  realtime core_high;
+  realtime core_low;
+  int core_reset_cycles;  // covers 4 ring and 4 core periods
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("FOUR STATE FAIL: no positive core period, run with +period_ns=");
+      $finish;
+    end
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    core_reset_cycles = $rtoi((4.0 * RING_PERIOD + 4.0 * core_period) / core_period + 0.999);
+  end
+
   // CLOCKS
   initial begin
     #(START);
     core_clk = 1'b0;
     forever begin
-      #(CORE_LOW) core_clk = 1'b1;
-      #(CORE_HIGH) core_clk = 1'b0;
+      #(core_low) core_clk = 1'b1;
+      #(core_high) core_clk = 1'b0;
     end
   end
 
@@ -106,7 +119,7 @@ module four_state_tb;
     scan_en = 1'b0;
     scan_in = '0;
     fork
-      #(CORE_RESET_CYCLES * CORE_PERIOD + 0.1) core_rst_n = 1'b1;
+      #(core_reset_cycles * core_period + 0.1) core_rst_n = 1'b1;
       #(RING_RESET_CYCLES * RING_PERIOD + 0.3) ring_rst_n = 1'b1;
     join
   end
