@@ -105,9 +105,10 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # The poison revision's metal-only change loads the core reset tree and costs its endpoints up to 40 ps, and it can
 # resize no cell, so the flow closes the core reset synchronizer's paths into registers, banks and clock-gate enables
-# 45 ps inside the period. Paths to output ports keep their budgets, which a max delay would drop. The start is the
-# synchronizer's instance, because write_sdc drops a clock pin given to -from.
-if {![info exists ::env(SIGNOFF_MODE)]} {
+# 45 ps inside the period. Paths to output ports keep their budgets, which a max delay would drop. The bound waits
+# for the clock tree, because the scan swap after the floorplan replaces the synchronizer's instance and the written
+# SDC would then start the bound nowhere.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set_max_delay [expr {$core_period - 45}] -from [get_cells {u_core_reset_sync.reset$_DFF_P_}] \
         -to [concat [all_registers -data_pins] [get_pins */ENA]]
 }
