@@ -698,9 +698,12 @@ the grade with the constraints above alone.
      - Action
      - Reason
    * - Core reset margin (constraint, flow only)
-     - A ``set_max_delay`` of 833 − 45 = 788 ps from the clock pin of the core
-       reset synchronizer's output flop to every register and bank data pin and
-       every clock-gate enable. Paths to output ports keep their budgets.
+     - A ``set_max_delay`` of 833 − 45 = 788 ps from the core reset
+       synchronizer's output flop to every register and bank data pin and
+       every clock-gate enable, from the clock tree on. Paths to output ports
+       keep their budgets. Before the tree the scan swap replaces the flop's
+       instance, and the SDC that the floorplan writes would lose the bound's
+       start.
      - The metal-only poison change loads the core reset tree and can resize
        no cell. It costs the endpoints reached from the synchronizer 28 to
        38 ps (run 38). A bound to an output port would replace that port's
