@@ -409,6 +409,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - run 37's
      - run 37's
+   * - 40
+     - 4ddace5, whole sign-off of the 1.06 GHz grade's configuration with the pin file, on run 37's base database
+     - SIGNOFF PASS papeete_lpm (29 passed, frozen 7 of 7); make pins-selftest fails on lk_valid moved
+     - +42.5
+     - 0
+     - +17.3 (SS), +0.03 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958
+     - 5,499
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -455,3 +465,4 @@ Records
    run36_poison_release
    run37_make_signoff
    run38_grade_first_measurement
+   run40_frozen_pins_106
