@@ -8,8 +8,9 @@ REPAIR_CLOCK_SLEW ?= 57
 # Setup slack that a cell keeps at every corner to be swapped to a slower threshold voltage for hold.
 REPAIR_SWAP_SETUP ?= 30
 # Adding cells needs detailed routing on the routed design, whose first pass covers the whole die (about an hour at
-# four threads), so by default the repair stops after the threshold-voltage swaps.
-REPAIR_ADD_CELLS ?= 0
+# four threads), so the 1.06 GHz grade stops after the threshold-voltage swaps. The 1.2 GHz grade adds delay cells
+# where the swaps leave hold under its 6 ps goal.
+REPAIR_ADD_CELLS ?= $(if $(GRADE),1,0)
 # With 0, the repair reads the parasitics that an earlier extraction left in $(REPAIR_DIR)/signoff.
 REPAIR_EXTRACT ?= 1
 # The typical corner joins the session so that the report shows it too. Its Liberty is the platform's TT set with
