@@ -122,3 +122,35 @@ poison-metal-picture:
 	grep '^ECO image' $(IMAGE_DIR)/poison_metal.log
 	klayout -zz -r scripts/layout_image.py -rd shapes=$(IMAGE_DIR)/poison_metal.shapes \
 	  -rd image=$(IMAGE_DIR)/poison_metal.png
+
+# TRIAL ON A CANDIDATE BASE
+# The change and its first routing session on a candidate base database, with the session's wires (violations and
+# all) written into the patched database and timed by sign-off. It shows what the change costs before the base is
+# accepted; it is no sign-off of the poison revision.
+POISON_TRIAL_VARIANT := poison_trial
+POISON_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_TRIAL_VARIANT)
+
+.PHONY: poison-metal-trial
+
+poison-metal-trial: POISON_METAL_DIR := $(BUILD)/poison_trial
+poison-metal-trial: | flow-home
+	rm -rf $(POISON_METAL_DIR) $(POISON_TRIAL_RESULTS)
+	mkdir -p $(POISON_METAL_DIR) $(POISON_TRIAL_RESULTS)
+	ECO_BASE_ODB=$(POISON_START)/6_final.odb ECO_CHANGED_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
+	  ECO_PATCHED_ODB=$(POISON_METAL_DIR)/patched.odb ECO_PATCHED_DEF=$(POISON_METAL_DIR)/patched.def \
+	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
+	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
+	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
+	$(ECO_ROUTE_ENV) ECO_HOLD=special ECO_RELEASE_IN= $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_first.log 2>&1 \
+	  || { tail -n 20 $(POISON_METAL_DIR)/route_first.log; exit 1; }
+	grep '^ECO route:' $(POISON_METAL_DIR)/route_first.log
+	cat $(POISON_METAL_DIR)/changed_nets.txt $(POISON_METAL_DIR)/released_nets.txt > $(POISON_METAL_DIR)/routed_nets.txt
+	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/routed_nets.txt \
+	  $(POISON_METAL_DIR)/nets.def
+	ECO_IN_ODB=$(POISON_METAL_DIR)/patched.odb ECO_NETS_DEF=$(POISON_METAL_DIR)/nets.def \
+	  ECO_OUT_ODB=$(POISON_TRIAL_RESULTS)/6_final.odb openroad -python -no_splash flow/scripts/eco_apply.py \
+	  > $(POISON_METAL_DIR)/apply.log 2>&1 || { tail -n 20 $(POISON_METAL_DIR)/apply.log; exit 1; }
+	grep '^ECO apply:' $(POISON_METAL_DIR)/apply.log
+	signoff run signoff/$(LEVEL)_measure.toml -j $(SIGNOFF_CORES) --only timing -D build=$(BUILD) \
+	  -D variant=$(POISON_TRIAL_VARIANT) --out $(BUILD)/signoff/poison-trial || true
+	@test -f $(BUILD)/signoff/poison-trial/report.json || { echo "poison-metal-trial: sign-off wrote no report"; exit 1; }

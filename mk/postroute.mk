@@ -17,18 +17,35 @@ REPAIR_EXTRACT ?= 1
 # the same threshold voltages as the other two, and the macros' single view.
 REPAIR_CORNERS := slow typ fast
 
-.PHONY: postroute-repair postroute-parasitics
+.PHONY: postroute-repair postroute-parasitics postroute-second-pass postroute-pass
 
 postroute-parasitics:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
 
-# A design with nothing to repair is written unchanged, so sign-off always reads the variant postroute.
+# A design with nothing to repair is written unchanged, so sign-off always reads the variant postroute. With cells
+# allowed, the first pass writes the variant postroute_cells, and a second pass of swaps alone repairs that with its
+# own extracted parasitics, because the incremental routing of the new cells changes wires around them.
+REPAIR_CELLS_VARIANT := postroute_cells
+
 postroute-repair: $(if $(filter 1,$(REPAIR_EXTRACT)),postroute-parasitics) | flow-home
-	mkdir -p $(REPAIR_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/
-	$(ORFS) FLOW_VARIANT=postroute run RUN_SCRIPT=flow/scripts/postroute_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	$(MAKE) --no-print-directory postroute-pass REPAIR_IN=$(FLOW_RESULTS)/6_final.odb \
+	  REPAIR_SPEF=$(REPAIR_DIR)/signoff/parasitics REPAIR_CELLS=$(REPAIR_ADD_CELLS) \
+	  REPAIR_VARIANT=$(if $(filter 1,$(REPAIR_ADD_CELLS)),$(REPAIR_CELLS_VARIANT),postroute)
+	if [ "$(REPAIR_ADD_CELLS)" = 1 ]; then $(MAKE) --no-print-directory postroute-second-pass; fi
+
+postroute-second-pass: | flow-home
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=$(REPAIR_CELLS_VARIANT) \
+	  --out $(REPAIR_DIR)/signoff_cells
+	$(MAKE) --no-print-directory postroute-pass REPAIR_IN=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_CELLS_VARIANT)/6_final.odb \
+	  REPAIR_SPEF=$(REPAIR_DIR)/signoff_cells/parasitics REPAIR_CELLS=0 REPAIR_VARIANT=postroute
+
+postroute-pass: | flow-home
+	mkdir -p $(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)/
+	$(ORFS) FLOW_VARIANT=$(REPAIR_VARIANT) run RUN_SCRIPT=flow/scripts/postroute_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
 	  CORNERS="$(REPAIR_CORNERS)" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' \
-	  REPAIR_IN_ODB=$(FLOW_RESULTS)/6_final.odb REPAIR_SPEF_DIR=$(REPAIR_DIR)/signoff/parasitics \
-	  REPAIR_OUT_ODB=$(REPAIR_RESULTS)/6_1_fill.odb REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
-	  REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_ADD_CELLS)
-	$(ORFS) FLOW_VARIANT=postroute do-6_final.sdc do-6_report do-gds
+	  REPAIR_IN_ODB=$(REPAIR_IN) REPAIR_SPEF_DIR=$(REPAIR_SPEF) \
+	  REPAIR_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)/6_1_fill.odb \
+	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) \
+	  REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_CELLS)
+	$(ORFS) FLOW_VARIANT=$(REPAIR_VARIANT) do-6_final.sdc do-6_report do-gds

@@ -69,8 +69,14 @@ proc slow_clock_pins {} {
   return $pins
 }
 
+# With cells allowed, an endpoint under the hold margin or a pin over its slew limit still calls for them.
+set under_margin [llength [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) \
+  -group_path_count 2000 -endpoint_path_count 1]]
+set slew_misses [sta::max_slew_violation_count]
+puts "Repair: $under_margin endpoints under the hold margin, $slew_misses pins over their slew limit"
 if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 0 \
-  && [sta::endpoint_violation_count max] == 0 } {
+  && [sta::endpoint_violation_count max] == 0 \
+  && (!$::env(REPAIR_ADD_CELLS) || ($under_margin == 0 && $slew_misses == 0)) } {
   puts "Repair: no clock edge over the margin and no endpoint misses setup or hold at any corner; the routed design is written unchanged"
   write_db $::env(REPAIR_OUT_ODB)
   exit
@@ -150,8 +156,14 @@ for { set round 1 } { $round <= 4 } { incr round } {
 puts "Repair: $vt_swaps threshold-voltage swaps"
 report_corners "Timing after the threshold-voltage swaps:"
 
+# With cells allowed, an endpoint under the hold margin or a pin over its slew limit still calls for them.
+set under_margin [llength [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) \
+  -group_path_count 2000 -endpoint_path_count 1]]
+set slew_misses [sta::max_slew_violation_count]
+puts "Repair: $under_margin endpoints under the hold margin, $slew_misses pins over their slew limit"
 if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 0 \
-  && [sta::endpoint_violation_count max] == 0 } {
+  && [sta::endpoint_violation_count max] == 0 \
+  && (!$::env(REPAIR_ADD_CELLS) || ($under_margin == 0 && $slew_misses == 0)) } {
   puts "Repair: swaps alone met every corner; no cell is added and no net is routed again"
   write_db $::env(REPAIR_OUT_ODB)
   exit
@@ -208,6 +220,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 puts "Repair clock edges: $upsized buffers upsized"
+
+# Slew and capacitance with sign-off's parasitics, which can read a few per cent over the flow's estimate
+repair_design -verbose
 
 # Hold repair may use the kit's delay cells, as after the tree.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
