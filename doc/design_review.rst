@@ -484,8 +484,8 @@ recomputed the port budgets (376, 336 and 416 ps), the time left inside the
 block (429, 469 and 389 ps), the banks' power (3.4 and 5.7 mW), the
 port-register bar (41.65 ps) and the projections of the known path classes,
 and found them right. The severities are the review's, and the fixes are in
-the plan. The grade's flow run and sign-off have not happened yet, so the
-rows that rest on them are open.
+the plan. The grade's first flow run (run 39) is routed but not signed off,
+so the rows that rest on its sign-off are open.
 
 .. list-table::
    :header-rows: 1
@@ -507,10 +507,10 @@ rows that rest on them are open.
        ``hold_slack_ns``). The flow keeps its 10 ps hold margin, and the
        post-route repair repairs hold to 9 ps with sign-off's extracted
        parasitics.
-     - Sign-off's ``goals`` check of both grade levels (open: the grade's
-       sign-off run). Run 38 read +0.03 ps at FF on release 1.1's base
-       database, with 18 endpoints under 6 ps, so that layout would fail
-       the goal.
+     - Sign-off's ``goals`` check of both grade levels. Run 38 read +0.03 ps
+       at FF on release 1.1's base database, with 18 endpoints under 6 ps.
+       Run 39's swaps reached +3.3 ps at FF (``goals`` failed), and after its
+       cell tier sign-off read −3.6 ps on ``scan_in[11]`` (open).
    * - G2
      - The poison change's paths had at least +56.7 ps at 943 ps and lose
        110 ps at the grade, so on release 1.1's layout they could reach about
@@ -529,7 +529,8 @@ rows that rest on them are open.
        reached from the core reset synchronizer 28 to 38 ps and the walk-end
        and live terms 10 to 13 ps, which sized both margins. The change on a
        candidate base of the grade and the poison level's sign-off (open:
-       the grade's sign-off run).
+       ``make poison-metal-trial`` ran the change's first routing session on
+       run 39's database; the poison level is not built).
    * - G3
      - A second make target never rebuilds every level in one run.
      - medium
@@ -571,10 +572,12 @@ rows that rest on them are open.
        bench, coverage and mutants groups of ``papeete_lpm_1200``, with the
        bench change of run 38): 15 of 15 bench items, lines 410 of 410 and
        branches 110 of 110, mutants 29 of 30 and 20 of 20 in control logic,
-       in 4 min 10 s. The poison bench's core reset sweep stops short of the
-       delivery bound at 833 ps, a testbench fault, so the poison level's
-       bench, coverage and mutants stay open in the pending list until the
-       sweep is fixed.
+       in 4 min 10 s. The poison bench's core reset sweep stopped short of
+       the delivery bound at 833 ps. It now runs to four steps past the
+       bound at either period (60 steps at 943 ps, as released, and 66 at
+       833 ps), and the poison level's bench (16 of 16), coverage (420 of
+       420 lines, 110 of 110 branches) and mutants (29 of 30, 20 of 20) pass
+       at 833 ps.
    * - G6
      - The plan's list of the worst paths named four, not five, and its
        ``lk_valid`` figure (+43.8 ps) came from release 1.0's placement.

@@ -750,8 +750,23 @@ and the port registers spread up to 45.7 ps after the mean, over the 41.65 ps
 bar. The cause is the branch balance, which aligns every gated branch to the
 latest one less 20 ps. The ingress registers sit behind two balance buffers
 and arrive at 454 ps mean (445 to 462 ps), so 43 of the 269 port registers lie
-past the bar, while the result registers (382 to 411 ps) are within it. The
-grade's own figures follow from its first flow run.
+past the bar, while the result registers (382 to 411 ps) are within it.
+
+The grade's first tree (run 39) has the same structure. The branch balance
+added 18 trunk and 264 gate buffers (13 and 283 in release 1.1), and the
+port-branch step gave one back. Sign-off reads the mean arrival of ``core_clk``
+at 420.3 ps at SS, 311.4 ps at TT and 249.1 ps at FF, and the port registers
+within 29.5 ps of the mean at SS, so the spread is now inside its bar.
+
+The tree costs the grade in two ways. At 420 ps of insertion, the 5% derates
+put up to about 42 ps between a late launch clock and an early capture clock
+whose paths part near the root, less the reconvergence credit of their shared
+part. And the clock gates are clocked a gate's subtree ahead of their registers
+(280 ps against 459 ps for the core reset synchronizer in run 38), so an enable
+path loses that difference. We did not shorten the tree in the first attempt.
+The reset's enable paths were closed in the flow instead (the reset margin
+above), and setup at SS came out at +42.8 ps in run 39, the same as release
+1.1 at 943 ps.
 
 Poison revision
 ---------------

@@ -130,7 +130,7 @@ poison-metal-picture:
 POISON_TRIAL_VARIANT := poison_trial
 POISON_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/papeete_lpm/$(POISON_TRIAL_VARIANT)
 
-.PHONY: poison-metal-trial
+.PHONY: poison-metal-trial poison-metal-trial-timing
 
 poison-metal-trial: POISON_METAL_DIR := $(BUILD)/poison_trial
 poison-metal-trial: | flow-home
@@ -144,9 +144,13 @@ poison-metal-trial: | flow-home
 	$(ECO_ROUTE_ENV) ECO_HOLD=special ECO_RELEASE_IN= $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_first.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/route_first.log; exit 1; }
 	grep '^ECO route:' $(POISON_METAL_DIR)/route_first.log
+	$(MAKE) --no-print-directory poison-metal-trial-timing POISON_METAL_DIR=$(POISON_METAL_DIR)
+
+# A first session that ends on violations writes its wires only to the try file.
+poison-metal-trial-timing: | flow-home
 	cat $(POISON_METAL_DIR)/changed_nets.txt $(POISON_METAL_DIR)/released_nets.txt > $(POISON_METAL_DIR)/routed_nets.txt
-	python3 flow/scripts/eco_splice.py $(POISON_METAL_DIR)/routed.def $(POISON_METAL_DIR)/routed_nets.txt \
-	  $(POISON_METAL_DIR)/nets.def
+	routed=$(POISON_METAL_DIR)/routed.def; [ -f $$routed ] || routed=$(POISON_METAL_DIR)/routed.try.def; \
+	python3 flow/scripts/eco_splice.py $$routed $(POISON_METAL_DIR)/routed_nets.txt $(POISON_METAL_DIR)/nets.def
 	ECO_IN_ODB=$(POISON_METAL_DIR)/patched.odb ECO_NETS_DEF=$(POISON_METAL_DIR)/nets.def \
 	  ECO_OUT_ODB=$(POISON_TRIAL_RESULTS)/6_final.odb openroad -python -no_splash flow/scripts/eco_apply.py \
 	  > $(POISON_METAL_DIR)/apply.log 2>&1 || { tail -n 20 $(POISON_METAL_DIR)/apply.log; exit 1; }

@@ -12,6 +12,48 @@ be reused. A register ring at 250 MHz carries status, error counters and epochs.
 The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
 in blue. The notch is empty on every layer.
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds a 1.2 GHz speed grade of the same RTL, spare cells, tap nets and entry gates, pin-compatible with
+release 1.1: `papeete_lpm_1200` and its metal-only poison revision `papeete_lpm_1200_poison`, with `core_clk` at
+833 ps in mode func (see the specification, Speed grade 1.2 GHz). `make GRADE=1200 ...` builds and judges the grade
+under `build/grade1200`; without `GRADE` every target is that of the 1.06 GHz grade, whose flow inputs and stage keys
+did not change. Release 1.2 is not complete, and nothing of the grade is signed off yet.
+
+| Level | State | Run |
+|---|---|---|
+| `papeete_lpm` (1.06 GHz) | signed off as released (release 1.1); its configuration now also compares pins, outline and the grid above M7 with the pin file: SIGNOFF PASS, 29 passed, on run 37's database | run 40 |
+| `papeete_lpm_1200` | first attempt routed with 0 violations; setup +42.8 ps at SS, port-register spread 29.5 ps against 41.65; not signed off: hold −3.6 ps at FF on one scan input after the post-route repair's cell tier (see below) | runs 38, 39 |
+| `papeete_lpm_1200_poison` | functional checks pass at 833 ps (bench 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20); the change has not been made on a grade database | - |
+
+What release 1.2 has so far:
+
+- The first measurement (run 38): sign-off's timing of release 1.1's final databases at 833 ps failed on the core
+  reset into five clock-gate enables (−64.6 ps) and on `scan_in[0]` (−13.5 ps), with a port-register spread of
+  45.7 ps, and the poison change cost the reset's endpoints 28 to 38 ps. That sized the grade's flow settings.
+- The pin file of release 1.1 (`make pin-file`, `flow/pins/papeete_lpm.pins.def`): 384 pins and 408 rectangles equal
+  to release 1.1's hand-off LEF. Both grades' base configurations check ports, pins, pin order, outline and M8, V8 and
+  M9 against it (`frozen`), and `make pins-selftest` shows the check failing on a moved pin. The grade places its
+  pins from it.
+- The grade's constraints and flow: budgets in the same shares of the period, bounds at 833 ps, the core reset's
+  paths closed 45 ps inside the period by the flow once the tree is built, 30 ps of setup repair margin, and a step
+  after the tree that gives back balance buffers of late port-register branches. The post-route repair of the grade
+  adds delay cells, then repairs again by swaps with fresh parasitics.
+- The bench at 833 ps for both grade revisions, a poison bench whose reset sweep reaches past the delivery bound at
+  either period, and the four-state run at the grade's period.
+- CI builds the grade through global placement and runs its early sign-off beside the 1.06 GHz grade's checks.
+
+Open in release 1.2:
+
+- `papeete_lpm_1200` is not signed off. Run 39's hold at FF is −3.6 ps on `scan_in[11]` into the first register of
+  chain 11 after the cell tier's incremental routing, where the swaps had left +3.3 ps; sign-off's hold goal is +6 ps.
+- The poison revision of the grade has not been built or signed off, and `make signoff GRADE=1200` has not been run
+  from an empty build folder. `signoff run --release` has not been run on either grade revision, and there is no tag
+  `v1.2`.
+- The integration notes and hand-off views of the grade have not been written.
+- `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison
+  (run 40 judged run 37's database with it).
+
 ## Release 1.1
 
 Release 1.1 adds spare cells to the base revision and makes the poison revision a metal-only change on it, the form
@@ -183,6 +225,10 @@ which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: `signoff run signoff/papeete_lpm.toml --only lock,design,bench,coverage,mutants` |
+| `GRADE=1200` | With any target: the 1.2 GHz grade (`signoff/papeete_lpm_1200.toml`, `flow/config_1200.mk`, the grade's SDC), built under `build/grade1200` |
+| `make pin-file`, `make pin-file-compare`, `make pins-selftest`, `make pins-from-file-test` | The pin file of release 1.1 written from a final base database, its comparison with the hand-off LEF, the `frozen` check on a database with one pin moved, which must fail, and the grade's pin hook on a placed database |
+| `make design-grade GRADE=1200`, `make design-grade-check GRADE=1200` | `design_1200.json`, a generated file, written from `design.json` by `scripts/grade_design.py`, and the check that the committed file equals it (with `design-grade-selftest` on broken copies) |
+| `make poison-metal-trial GRADE=1200` | The poison change and its first routing session on a candidate base, with sign-off's timing of the result (not a sign-off of the poison revision) |
 | `make sim` | The eleven testbench runs in Verilator, outside `signoff` |
 | `make model` | The two Murphi models of the update protocol (outside CI) |
 | `make place` | Synthesis, floorplan and global placement in `build/flow` |
@@ -231,7 +277,9 @@ clocks check reads the slew at every register clock pin at each corner.
 CI (`.ci/run`) runs `make ci`: the test command, the flow through global placement, the early sign-off run, the
 floorplan, Vt and four-state checks, for each of the project's own checks a run on a broken input that must fail, and
 `make eco-near-test`, the metal-only routing's near measurement on run 29's two missed geometries, run 33's missed
-patch and cases beyond reach.
+patch and cases beyond reach. Beside these, CI runs the 1.2 GHz grade's flow through global placement, its early sign-off run, its
+floorplan and Vt checks, the pin hook's test and the check of `design_1200.json` (log in `build/grade1200/ci.log`).
+CI took 15 minutes with both grades on this machine.
 
 ## Layout of the repository
 
