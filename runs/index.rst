@@ -409,6 +409,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - run 37's
      - run 37's
+   * - 39
+     - 57a96cb (flow), eec19d1 and 5a35265 (post-route repair), ``make route postroute-repair GRADE=1200``
+     - 1.2 GHz grade, first attempt: GDS with 0 router violations; sign-off of the swapped database failed on hold +3.3 ps (goal 6) and 23 scan-enable slews, that of the cell tier's database on hold −3.6 ps at FF (scan_in[11])
+     - +44.4
+     - 0
+     - +3.8 (SS), −3.6 (FF); +13.1 and +3.3 before the cell tier
+     - 0
+     - 0 (routing check)
+     - 27,958
+     - 5,471
    * - 40
      - 4ddace5, whole sign-off of the 1.06 GHz grade's configuration with the pin file, on run 37's base database
      - SIGNOFF PASS papeete_lpm (29 passed, frozen 7 of 7); make pins-selftest fails on lk_valid moved
@@ -465,4 +475,5 @@ Records
    run36_poison_release
    run37_make_signoff
    run38_grade_first_measurement
+   run39_grade_first_flow
    run40_frozen_pins_106
