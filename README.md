@@ -23,8 +23,8 @@ did not change. Release 1.2 is not complete, and nothing of the grade is signed 
 | Level | State | Run |
 |---|---|---|
 | `papeete_lpm` (1.06 GHz) | signed off as released (release 1.1); its configuration now also compares pins, outline and the grid above M7 with the pin file: SIGNOFF PASS, 29 passed, on run 37's database | run 40 |
-| `papeete_lpm_1200` | first attempt routed with 0 violations; setup +42.8 ps at SS, port-register spread 29.5 ps against 41.65; not signed off: hold −3.6 ps at FF on one scan input after the post-route repair's cell tier (see below) | runs 38, 39 |
-| `papeete_lpm_1200_poison` | functional checks pass at 833 ps (bench 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20); the change has not been made on a grade database | - |
+| `papeete_lpm_1200` | first attempt: `SIGNOFF FAIL`, 27 passed, every own check passed; routed with 0 violations, setup +44.4 ps at SS, port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; hold −3.6 ps at FF on one scan input after the post-route repair's cell tier, listed in `signoff/pending` with the hold goal | runs 38, 39 |
+| `papeete_lpm_1200_poison` | functional checks pass at 833 ps (bench 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20); not built: a trial of the change on run 39's database (its first routing session's wires) keeps setup at +48.1 ps at SS | run 39 |
 
 What release 1.2 has so far:
 
