@@ -506,11 +506,16 @@ so the rows that rest on its sign-off are open.
        every corner and mode, in both revisions (a goal on
        ``hold_slack_ns``). The flow keeps its 10 ps hold margin, and the
        post-route repair repairs hold to 9 ps with sign-off's extracted
-       parasitics.
+       parasitics, and puts delay cells to 20 ps in front of an endpoint
+       that ``repair_timing`` leaves under that.
      - Sign-off's ``goals`` check of both grade levels. Run 38 read +0.03 ps
        at FF on release 1.1's base database, with 18 endpoints under 6 ps.
        Run 39's swaps reached +3.3 ps at FF (``goals`` failed), and after its
-       cell tier sign-off read −3.6 ps on ``scan_in[11]`` (open).
+       cell tier sign-off read −3.6 ps on ``scan_in[11]``, where
+       ``repair_timing -hold`` had left the path (RSZ-0064). Run 41 repaired
+       run 39's routed database again with the repair's own delay cells in
+       front of such an endpoint: +9.0 ps at FF and SIGNOFF PASS of the base
+       level. The poison level's hold is open until its sign-off.
    * - G2
      - The poison change's paths had at least +56.7 ps at 943 ps and lose
        110 ps at the grade, so on release 1.1's layout they could reach about

@@ -455,7 +455,15 @@ them locally (``flow/scripts/incremental_route.tcl``, run 13): only the new
 and resized cells are legalized, only the nets whose pins changed lose their
 wires, and detailed routing repairs only around its markers. The step is off
 by default because the router's first pass still takes about 30 minutes at
-four threads (run 13). Its result is the variant ``postroute``, which sign-off reads.
+four threads (run 13). Where ``repair_timing -hold`` leaves an endpoint under
+the margin (RSZ-0064), the repair makes a delay cell itself in the database at
+the endpoint's pin, in front of it, and grows it from HB1 to HB4 (up to three
+cells) until the endpoint reads ``REPAIR_DELAY_TARGET`` ps, while the endpoint
+keeps 30 ps of setup at every corner. The target (20 ps at the 1.2 GHz grade)
+lies above the margin because the session read the one such endpoint of run 39
+3.5 ps better than sign-off did and the incremental routing moved it by 7 ps
+more (run 41). A second pass then extracts the result and repairs it by swaps
+alone. Its result is the variant ``postroute``, which sign-off reads.
 
 Scan chains
 -----------
@@ -724,7 +732,9 @@ the grade with the constraints above alone.
    * - Hold repair margin
      - 10 ps, as in the 1.06 GHz grade. The grade's 6 ps hold goal is left to
        the post-route repair, which repairs hold to 9 ps with sign-off's
-       extracted parasitics (5 ps in the 1.06 GHz grade).
+       extracted parasitics (5 ps in the 1.06 GHz grade) and takes an
+       endpoint that ``repair_timing`` leaves under that to 20 ps with delay
+       cells of its own.
      - A 16 ps margin, tried on the grade's first tree in a flow run that
        was stopped, added more than twice as many hold buffers after the
        tree.
@@ -737,8 +747,9 @@ the grade with the constraints above alone.
        (5% of 833 ps). The 26 ps allowance leaves 15.65 ps of it for the
        changes after the tree.
 
-Whether these settings meet the grade's limits is known only after its first
-flow run and sign-off.
+With these settings the grade's first flow (run 39) and a second post-route
+repair of its routed database (run 41) met every limit of the base revision:
+setup +44.4 ps at SS and hold +9.0 ps at FF.
 
 Clock tree at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,10 @@ REPAIR_SWAP_SETUP ?= 30
 # four threads), so the 1.06 GHz grade stops after the threshold-voltage swaps. The 1.2 GHz grade adds delay cells
 # where the swaps leave hold under its 6 ps goal.
 REPAIR_ADD_CELLS ?= $(if $(GRADE),1,0)
+# Where repair_timing leaves an endpoint under the hold margin, the cell tier puts delay cells in front of its pin
+# until it reaches this many ps (0: never). The target lies above the margin by what the session's view and the
+# incremental routing moved the scan_in[11] path in run 39 (3.5 and 7 ps).
+REPAIR_DELAY_TARGET ?= $(if $(GRADE),20,0)
 # With 0, the repair reads the parasitics that an earlier extraction left in $(REPAIR_DIR)/signoff.
 REPAIR_EXTRACT ?= 1
 # The typical corner joins the session so that the report shows it too. Its Liberty is the platform's TT set with
@@ -47,5 +51,5 @@ postroute-pass: | flow-home
 	  REPAIR_IN_ODB=$(REPAIR_IN) REPAIR_SPEF_DIR=$(REPAIR_SPEF) \
 	  REPAIR_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)/6_1_fill.odb \
 	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) \
-	  REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_CELLS)
+	  REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_CELLS) REPAIR_DELAY_TARGET=$(REPAIR_DELAY_TARGET)
 	$(ORFS) FLOW_VARIANT=$(REPAIR_VARIANT) do-6_final.sdc do-6_report do-gds

@@ -430,6 +430,17 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 27,958
      - 5,499
 
+   * - 41
+     - the commit of its record, ``make postroute-repair GRADE=1200 REPAIR_EXTRACT=0`` on run 39's routed database, then ``make signoff-checks`` and ``make signoff-run`` with ``GRADE=1200``
+     - 1.2 GHz grade, base revision: the repair's own delay cell in front of ``scan_in[11]``'s register; SIGNOFF PASS papeete_lpm_1200 (29 passed), every own check passed
+     - +44.4
+     - 0
+     - +14.7 (SS), +9.0 (FF)
+     - run 39's
+     - 0 (routing check)
+     - 27,958
+     - 5,471
+
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -477,3 +488,4 @@ Records
    run38_grade_first_measurement
    run39_grade_first_flow
    run40_frozen_pins_106
+   run41_grade_base_hold

@@ -18,19 +18,19 @@ papeete_lpm,wire_length_um,205865
 papeete_lpm_1200,bench_least_bank_reads,3669
 papeete_lpm_1200,bench_lost_lookup_slots,0
 papeete_lpm_1200,bench_result_latency_cycles,53
-papeete_lpm_1200,cell_area_um2,5470.65
+papeete_lpm_1200,cell_area_um2,5470.75
 papeete_lpm_1200,core_area_um2,56255.9
 papeete_lpm_1200,die_area_um2,58342.4
 papeete_lpm_1200,excepted_endpoints,8079
 papeete_lpm_1200,exceptions,11
-papeete_lpm_1200,hold_slack_ns,-0.003566
+papeete_lpm_1200,hold_slack_ns,0.009032
 papeete_lpm_1200,max_delays_ns,0.833
 papeete_lpm_1200,period_ns,0.833
 papeete_lpm_1200,power_mw,154.362
-papeete_lpm_1200,setup_slack_ns,0.044403
+papeete_lpm_1200,setup_slack_ns,0.044396
 papeete_lpm_1200,synth_cells,27958
 papeete_lpm_1200,timed_endpoints,42667
-papeete_lpm_1200,wire_length_um,206140
+papeete_lpm_1200,wire_length_um,206141
 papeete_lpm_poison,bench_least_bank_reads,3780
 papeete_lpm_poison,bench_lost_lookup_slots,0
 papeete_lpm_poison,bench_result_latency_cycles,53

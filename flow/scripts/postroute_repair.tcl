@@ -232,6 +232,125 @@ if { [sta::endpoint_violation_count max] > 0 } {
 }
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
+# DELAY CELLS IN FRONT OF AN ENDPOINT
+# repair_timing -hold can leave endpoints under the margin (RSZ-0064). In run 39 it left the path from scan_in[11]
+# into chain 11's first register at +7.6 ps in this session, with +203.8 ps of setup, and sign-off read -3.6 ps at FF
+# after the incremental routing. An endpoint still under the margin gets a delay cell made directly in the database,
+# at its pin and in front of it; the cell grows from HB1 to HB4, and a further cell is put in front of the pin, until
+# the endpoint reaches REPAIR_DELAY_TARGET ps, which lies above the margin because this session read that path 3.5 ps
+# better than sign-off did and the routing moved it by 7 ps more. The endpoint keeps REPAIR_SWAP_SETUP ps of setup at every corner,
+# or the last step is undone. The new nets have no parasitics until they are routed, so their wires count nothing.
+set delay_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set delay_vt R
+set delay_cells_per_pin 3
+proc delay_master { index } {
+  global delay_sizes delay_vt
+  set master [[ord::get_db] findMaster "[lindex $delay_sizes $index]_ASAP7_75t_$delay_vt"]
+  if { $master == "NULL" } { error "Repair: no delay cell [lindex $delay_sizes $index]_ASAP7_75t_$delay_vt in the kit" }
+  return $master
+}
+proc unique_name { prefix } {
+  set block [ord::get_db_block]
+  set index 0
+  while { [$block findInst "${prefix}_$index"] != "NULL" || [$block findNet "${prefix}_net_$index"] != "NULL" } {
+    incr index
+  }
+  return [list "${prefix}_$index" "${prefix}_net_$index"]
+}
+# The cell goes between the net that drives the pin and the pin; it is placed at the pin and legalized later.
+proc insert_delay_cell { iterm } {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [unique_name hold_delay] inst_name net_name
+  set inst [odb::dbInst_create $block [delay_master 0] $inst_name]
+  set new_net [odb::dbNet_create $block $net_name]
+  $new_net setSigType SIGNAL
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  $inst setLocation $x $y
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $new_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  return $inst
+}
+proc remove_delay_cell { inst iterm } {
+  set block [ord::get_db_block]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  $iterm connect $in_net
+}
+
+set delay_added 0
+set delay_left {}
+if { $::env(REPAIR_DELAY_TARGET) > 0 } {
+  sta::worst_slack_cmd max
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) -group_path_count 2000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+    if { ![[$end pin] is_top_level_port] } { lappend ends [get_full_name [$end pin]] }
+  }
+  puts "Repair delay cells: [llength $ends] endpoints under the margin after repair_timing"
+  foreach name $ends {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    sta::worst_slack_cmd max
+    set hold_before [get_property $pin slack_min]
+    set setup_before [get_property $pin slack_max]
+    set cells {}
+    set why "reached the target"
+    while { 1 } {
+      sta::worst_slack_cmd max
+      set hold [get_property $pin slack_min]
+      if { $hold >= $::env(REPAIR_DELAY_TARGET) } { break }
+      # The next step: a larger delay cell, or a new one once the last is the largest
+      set last [lindex $cells end]
+      set size [expr { $last == "" ? 3 : [lsearch -exact $delay_sizes [regsub {_ASAP7_75t_\w+$} [[$last getMaster] getName] {}]] }]
+      if { $size < 3 } {
+        $last swapMaster [delay_master [expr { $size + 1 }]]
+        set undo [list swap $last [delay_master $size]]
+      } elseif { [llength $cells] < $delay_cells_per_pin } {
+        set inst [insert_delay_cell $iterm]
+        lappend cells $inst
+        set undo [list remove $inst]
+      } else {
+        set why "has $delay_cells_per_pin cells"
+        break
+      }
+      sta::worst_slack_cmd max
+      if { [get_property $pin slack_max] < $::env(REPAIR_SWAP_SETUP) } {
+        lassign $undo kind inst master
+        if { $kind == "swap" } {
+          $inst swapMaster $master
+        } else {
+          remove_delay_cell $inst $iterm
+          set cells [lrange $cells 0 end-1]
+        }
+        set why "would leave setup under $::env(REPAIR_SWAP_SETUP) ps"
+        break
+      }
+    }
+    sta::worst_slack_cmd max
+    set masters {}
+    foreach inst $cells { lappend masters [[$inst getMaster] getName] }
+    incr delay_added [llength $cells]
+    set hold_after [get_property $pin slack_min]
+    puts [format "Repair delay cells: %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, cells {%s}; it %s" $name \
+      $hold_before $hold_after $setup_before [get_property $pin slack_max] [join $masters { }] $why]
+    if { $hold_after < $::env(REPAIR_DELAY_TARGET) } { lappend delay_left $name }
+  }
+}
+puts "Repair delay cells: $delay_added added, [llength $delay_left] endpoints left under the target"
+
 incremental_route_finish 5_4_repair
 write_db $::env(REPAIR_OUT_ODB)
 

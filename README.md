@@ -18,12 +18,12 @@ Release 1.2 adds a 1.2 GHz speed grade of the same RTL, spare cells, tap nets an
 release 1.1: `papeete_lpm_1200` and its metal-only poison revision `papeete_lpm_1200_poison`, with `core_clk` at
 833 ps in mode func (see the specification, Speed grade 1.2 GHz). `make GRADE=1200 ...` builds and judges the grade
 under `build/grade1200`; without `GRADE` every target is that of the 1.06 GHz grade, whose flow inputs and stage keys
-did not change. Release 1.2 is not complete, and nothing of the grade is signed off yet.
+did not change. Release 1.2 is not complete: the grade's base revision is signed off (run 41), its poison revision is not.
 
 | Level | State | Run |
 |---|---|---|
 | `papeete_lpm` (1.06 GHz) | signed off as released (release 1.1); its configuration now also compares pins, outline and the grid above M7 with the pin file: SIGNOFF PASS, 29 passed, on run 37's database | run 40 |
-| `papeete_lpm_1200` | first attempt: `SIGNOFF FAIL`, 27 passed, every own check passed; routed with 0 violations, setup +44.4 ps at SS, port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; hold −3.6 ps at FF on one scan input after the post-route repair's cell tier, listed in `signoff/pending` with the hold goal | runs 38, 39 |
+| `papeete_lpm_1200` | `SIGNOFF PASS papeete_lpm_1200`, 29 passed, every own check passed, on run 39's routed database repaired again (run 41): setup +44.4 ps at SS, hold +9.0 ps at FF (goal +6), port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; not yet rebuilt by `make signoff GRADE=1200` from an empty build folder | runs 38, 39, 41 |
 | `papeete_lpm_1200_poison` | functional checks pass at 833 ps (bench 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20); not built: a trial of the change on run 39's database (its first routing session's wires) keeps setup at +48.1 ps at SS | run 39 |
 
 What release 1.2 has so far:
@@ -38,15 +38,14 @@ What release 1.2 has so far:
 - The grade's constraints and flow: budgets in the same shares of the period, bounds at 833 ps, the core reset's
   paths closed 45 ps inside the period by the flow once the tree is built, 30 ps of setup repair margin, and a step
   after the tree that gives back balance buffers of late port-register branches. The post-route repair of the grade
-  adds delay cells, then repairs again by swaps with fresh parasitics.
+  adds delay cells, its own in front of an endpoint that `repair_timing` leaves under the margin, then repairs again
+  by swaps with fresh parasitics.
 - The bench at 833 ps for both grade revisions, a poison bench whose reset sweep reaches past the delivery bound at
   either period, and the four-state run at the grade's period.
 - CI builds the grade through global placement and runs its early sign-off beside the 1.06 GHz grade's checks.
 
 Open in release 1.2:
 
-- `papeete_lpm_1200` is not signed off. Run 39's hold at FF is −3.6 ps on `scan_in[11]` into the first register of
-  chain 11 after the cell tier's incremental routing, where the swaps had left +3.3 ps; sign-off's hold goal is +6 ps.
 - The poison revision of the grade has not been built or signed off, and `make signoff GRADE=1200` has not been run
   from an empty build folder. `signoff run --release` has not been run on either grade revision, and there is no tag
   `v1.2`.
