@@ -432,7 +432,7 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
 
    * - 41
      - the commit of its record, ``make postroute-repair GRADE=1200 REPAIR_EXTRACT=0`` on run 39's routed database, then ``make signoff-checks`` and ``make signoff-run`` with ``GRADE=1200``
-     - 1.2 GHz grade, base revision: the repair's own delay cell in front of ``scan_in[11]``'s register; SIGNOFF PASS papeete_lpm_1200 (29 passed), every own check passed
+     - 1.2 GHz grade, base revision: the repair's own delay cell in front of ``scan_in[11]``'s register; SIGNOFF PASS papeete_lpm_1200 (29 passed), every own check passed; release sign-off at f51f120: SIGNOFF PASS (30 passed, lock and record among them); views read back
      - +44.4
      - 0
      - +14.7 (SS), +9.0 (FF)

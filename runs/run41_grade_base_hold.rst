@@ -127,5 +127,30 @@ The layout (spare cells in pink, entry gates in light green, flops in orange, ot
 
 .. image:: images/run41_layout.png
 
+Release sign-off
+----------------
+
+``signoff run signoff/papeete_lpm_1200.toml --release -j 7`` in the main checkout at f51f120 (the commit of this
+record's first part, with ``signoff/pending`` empty and the figures above in ``runs/signoff.csv``), beside the locked
+limits, on the same database, from 13:04 to 13:30::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 107 s
+    PASS  slack        36 of 36 items passed, 228 s
+    PASS  clocks       16 of 16 items passed, 594 s
+    PASS  ir           2 of 2 items passed, 954 s
+    PASS  drc          3 of 3 items passed, 1547 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS papeete_lpm_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those above.
+
+The hand-off views (``make handoff GRADE=1200 HANDOFF_PARASITICS=build/signoff/papeete_lpm_1200``) were written from
+this database and read back: GDS, LEF, netlists, Liberty at SS, TT and FF, SPEF and both modes' SDC, and the
+read-back's self-test failed on the physical netlist without one flop, as it must. Clock to output of ``rs_valid`` in
+the models: 710.3, 535.2 and 435.8 ps at SS, TT and FF, each corner's model faster than the one before at all 133
+outputs. ``make integration-figures GRADE=1200`` gave the figures of the integration notes' grade section.
+
 What this run did not do: it did not rebuild the flow stages (run 39's stand, and a clean clone reran them
 separately), and it is no ``make signoff GRADE=1200`` from an empty build folder.

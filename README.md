@@ -23,7 +23,7 @@ did not change. Release 1.2 is not complete: the grade's base revision is signed
 | Level | State | Run |
 |---|---|---|
 | `papeete_lpm` (1.06 GHz) | signed off as released (release 1.1); its configuration now also compares pins, outline and the grid above M7 with the pin file: SIGNOFF PASS, 29 passed, on run 37's database | run 40 |
-| `papeete_lpm_1200` | `SIGNOFF PASS papeete_lpm_1200`, 29 passed, every own check passed, on run 39's routed database repaired again (run 41): setup +44.4 ps at SS, hold +9.0 ps at FF (goal +6), port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; not yet rebuilt by `make signoff GRADE=1200` from an empty build folder | runs 38, 39, 41 |
+| `papeete_lpm_1200` | `SIGNOFF PASS papeete_lpm_1200`, 29 passed, every own check passed, and the release sign-off `signoff run --release` passed (30 passed), on run 39's routed database repaired again (run 41): setup +44.4 ps at SS, hold +9.0 ps at FF (goal +6), port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; not yet rebuilt by `make signoff GRADE=1200` from an empty build folder | runs 38, 39, 41 |
 | `papeete_lpm_1200_poison` | functional checks pass at 833 ps (bench 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20); not built: a trial of the change on run 39's database (its first routing session's wires) keeps setup at +48.1 ps at SS | run 39 |
 
 What release 1.2 has so far:
@@ -47,7 +47,7 @@ What release 1.2 has so far:
 Open in release 1.2:
 
 - The poison revision of the grade has not been built or signed off, and `make signoff GRADE=1200` has not been run
-  from an empty build folder. `signoff run --release` has not been run on either grade revision, and there is no tag
+  from an empty build folder. `signoff run --release` has not been run on the grade's poison revision, and there is no tag
   `v1.2`.
 - The integration notes and hand-off views of the grade have not been written.
 - `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison
