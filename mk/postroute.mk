@@ -15,13 +15,17 @@ REPAIR_ADD_CELLS ?= $(if $(GRADE),1,0)
 # until it reaches this many ps (0: never). The target lies above the margin by what the session's view and the
 # incremental routing moved the scan_in[11] path in run 39 (3.5 and 7 ps).
 REPAIR_DELAY_TARGET ?= $(if $(GRADE),20,0)
+# Endpoints from which the poison revision's metal-only change takes hold get that much more margin in the base
+# revision (a table of endpoint and extra ps, lines with # are comments). The grade's table is made from the
+# sign-off folders of a base and its poison revision by make hold-extra.
+REPAIR_HOLD_EXTRA ?= $(if $(GRADE),flow/postroute/$(LEVEL)_hold_extra.tsv,)
 # With 0, the repair reads the parasitics that an earlier extraction left in $(REPAIR_DIR)/signoff.
 REPAIR_EXTRACT ?= 1
 # The typical corner joins the session so that the report shows it too. Its Liberty is the platform's TT set with
 # the same threshold voltages as the other two, and the macros' single view.
 REPAIR_CORNERS := slow typ fast
 
-.PHONY: postroute-repair postroute-parasitics postroute-second-pass postroute-pass
+.PHONY: postroute-repair postroute-parasitics postroute-second-pass postroute-pass hold-extra
 
 postroute-parasitics:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
@@ -51,5 +55,16 @@ postroute-pass: | flow-home
 	  REPAIR_IN_ODB=$(REPAIR_IN) REPAIR_SPEF_DIR=$(REPAIR_SPEF) \
 	  REPAIR_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)/6_1_fill.odb \
 	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) \
-	  REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_CELLS) REPAIR_DELAY_TARGET=$(REPAIR_DELAY_TARGET)
+	  REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_CELLS) REPAIR_DELAY_TARGET=$(REPAIR_DELAY_TARGET) \
+	  REPAIR_HOLD_EXTRA=$(REPAIR_HOLD_EXTRA)
 	$(ORFS) FLOW_VARIANT=$(REPAIR_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# The table of REPAIR_HOLD_EXTRA from the sign-off folders of a base revision and of its poison revision, with the
+# note naming the runs that made them (HOLD_EXTRA_NOTE).
+HOLD_EXTRA_BASE ?= build/signoff/$(LEVEL)
+HOLD_EXTRA_POISON ?= build/signoff/$(LEVEL)_poison
+HOLD_EXTRA_NOTE ?=
+hold-extra:
+	python3 scripts/poison_hold_losses.py $(HOLD_EXTRA_BASE) $(HOLD_EXTRA_POISON) --note '$(HOLD_EXTRA_NOTE)' \
+	  > $(REPAIR_HOLD_EXTRA).tmp
+	mv $(REPAIR_HOLD_EXTRA).tmp $(REPAIR_HOLD_EXTRA)

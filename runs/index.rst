@@ -441,6 +441,17 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 27,958
      - 5,471
 
+   * - 42
+     - f51f120, ``make poison-metal-eco`` and ``make poison-metal-signoff`` with ``GRADE=1200`` on run 41's base
+     - 1.2 GHz grade, poison revision: 319 nets routed in five sessions (2 h 4 min), 0 cells changed, frozen 9 of 9; SIGNOFF FAIL papeete_lpm_1200_poison (28 passed) on the hold goal alone, +5.58 ps at FF on a scan hop whose neighbour net the change rerouted
+     - +47.7
+     - 0
+     - +14.4 (SS), +5.6 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,894
+     - 5,471 (no cell added)
+
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -489,3 +500,4 @@ Records
    run39_grade_first_flow
    run40_frozen_pins_106
    run41_grade_base_hold
+   run42_grade_poison_first

@@ -69,13 +69,54 @@ proc slow_clock_pins {} {
   return $pins
 }
 
+# EXTRA MARGIN AT LISTED ENDPOINTS
+# REPAIR_HOLD_EXTRA names a table of endpoints from which the later metal-only change takes hold, with the ps that it
+# took on a candidate base (scripts/poison_hold_losses.py); each of them is repaired to the margin plus that extra,
+# by swaps and, with cells allowed, by delay cells. Lines that start with # are comments.
+set hold_extra [dict create]
+if { [info exists ::env(REPAIR_HOLD_EXTRA)] && $::env(REPAIR_HOLD_EXTRA) != "" } {
+  set table [open $::env(REPAIR_HOLD_EXTRA)]
+  foreach line [split [read $table] "\n"] {
+    if { [string trim $line] == "" || [string index $line 0] == "#" } { continue }
+    lassign [split $line "\t"] name extra
+    if { ![string is double -strict $extra] || $extra < 0 } {
+      error "Repair: unreadable line in $::env(REPAIR_HOLD_EXTRA): $line"
+    }
+    if { [llength [get_pins -quiet $name]] != 1 } {
+      error "Repair: $::env(REPAIR_HOLD_EXTRA) names $name, which is no single pin of this design"
+    }
+    dict set hold_extra $name $extra
+  }
+  close $table
+  puts "Repair: [dict size $hold_extra] endpoints with an extra hold margin, from $::env(REPAIR_HOLD_EXTRA)"
+}
+# {name need}: each listed endpoint under its margin, and the ps that it lacks
+proc extra_short {} {
+  global hold_extra
+  sta::worst_slack_cmd max
+  set short {}
+  dict for {name extra} $hold_extra {
+    set need [expr { $::env(REPAIR_HOLD_MARGIN) + $extra - [get_property [get_pins $name] slack_min] }]
+    if { $need > 0 } { lappend short [list $name $need] }
+  }
+  return $short
+}
+proc extra_target { name } {
+  global hold_extra
+  return [expr { $::env(REPAIR_HOLD_MARGIN) + [dict get $hold_extra $name] }]
+}
+foreach item [extra_short] {
+  lassign $item name need
+  puts [format "Repair: %s is %.1f ps short of its margin of %.1f ps" $name $need [extra_target $name]]
+}
+
 # With cells allowed, an endpoint under the hold margin or a pin over its slew limit still calls for them.
 set under_margin [llength [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) \
   -group_path_count 2000 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
 puts "Repair: $under_margin endpoints under the hold margin, $slew_misses pins over their slew limit"
 if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 0 \
-  && [sta::endpoint_violation_count max] == 0 \
+  && [sta::endpoint_violation_count max] == 0 && [llength [extra_short]] == 0 \
   && (!$::env(REPAIR_ADD_CELLS) || ($under_margin == 0 && $slew_misses == 0)) } {
   puts "Repair: no clock edge over the margin and no endpoint misses setup or hold at any corner; the routed design is written unchanged"
   write_db $::env(REPAIR_OUT_ODB)
@@ -132,6 +173,18 @@ for { set round 1 } { $round <= 4 } { incr round } {
     }
     lappend work [list [expr { $::env(REPAIR_HOLD_MARGIN) - [sta::time_sta_ui [$end slack]] }] $pins]
   }
+  foreach item [extra_short] {
+    lassign $item name need
+    set end [lindex [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if { $end == "" } { continue }
+    set pins {}
+    foreach pin [lreverse [[$end path] pins]] {
+      if { [sta::is_clock $pin] || ![$pin is_driver] || [$pin is_top_level_port] } { continue }
+      lappend pins $pin
+    }
+    lappend work [list $need $pins]
+  }
   set swapped 0
   foreach item $work {
     lassign $item need pins
@@ -161,8 +214,12 @@ set under_margin [llength [find_timing_paths -path_delay min -slack_max $::env(R
   -group_path_count 2000 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
 puts "Repair: $under_margin endpoints under the hold margin, $slew_misses pins over their slew limit"
+foreach item [extra_short] {
+  lassign $item name need
+  puts [format "Repair: after the swaps %s is %.1f ps short of its margin of %.1f ps" $name $need [extra_target $name]]
+}
 if { [llength [slow_clock_pins]] == 0 && [sta::endpoint_violation_count min] == 0 \
-  && [sta::endpoint_violation_count max] == 0 \
+  && [sta::endpoint_violation_count max] == 0 && [llength [extra_short]] == 0 \
   && (!$::env(REPAIR_ADD_CELLS) || ($under_margin == 0 && $slew_misses == 0)) } {
   puts "Repair: swaps alone met every corner; no cell is added and no net is routed again"
   write_db $::env(REPAIR_OUT_ODB)
@@ -299,7 +356,10 @@ if { $::env(REPAIR_DELAY_TARGET) > 0 } {
     -endpoint_path_count 1 -sort_by_slack] {
     if { ![[$end pin] is_top_level_port] } { lappend ends [get_full_name [$end pin]] }
   }
-  puts "Repair delay cells: [llength $ends] endpoints under the margin after repair_timing"
+  foreach item [extra_short] {
+    if { [lindex $item 0] ni $ends } { lappend ends [lindex $item 0] }
+  }
+  puts "Repair delay cells: [llength $ends] endpoints under the margin or their own margin after repair_timing"
   foreach name $ends {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
@@ -308,10 +368,12 @@ if { $::env(REPAIR_DELAY_TARGET) > 0 } {
     set setup_before [get_property $pin slack_max]
     set cells {}
     set why "reached the target"
+    set target $::env(REPAIR_DELAY_TARGET)
+    if { [dict exists $hold_extra $name] } { set target [expr { max($target, [extra_target $name]) }] }
     while { 1 } {
       sta::worst_slack_cmd max
       set hold [get_property $pin slack_min]
-      if { $hold >= $::env(REPAIR_DELAY_TARGET) } { break }
+      if { $hold >= $target } { break }
       # The next step: a larger delay cell, or a new one once the last is the largest
       set last [lindex $cells end]
       set size [expr { $last == "" ? 3 : [lsearch -exact $delay_sizes [regsub {_ASAP7_75t_\w+$} [[$last getMaster] getName] {}]] }]
@@ -346,7 +408,7 @@ if { $::env(REPAIR_DELAY_TARGET) > 0 } {
     set hold_after [get_property $pin slack_min]
     puts [format "Repair delay cells: %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, cells {%s}; it %s" $name \
       $hold_before $hold_after $setup_before [get_property $pin slack_max] [join $masters { }] $why]
-    if { $hold_after < $::env(REPAIR_DELAY_TARGET) } { lappend delay_left $name }
+    if { $hold_after < $target } { lappend delay_left $name }
   }
 }
 puts "Repair delay cells: $delay_added added, [llength $delay_left] endpoints left under the target"
