@@ -515,7 +515,10 @@ so the rows that rest on its sign-off are open.
        ``repair_timing -hold`` had left the path (RSZ-0064). Run 41 repaired
        run 39's routed database again with the repair's own delay cells in
        front of such an endpoint: +9.0 ps at FF and SIGNOFF PASS of the base
-       level. The poison level's hold is open until its sign-off.
+       level. The poison level built on it (run 42) read +5.58 ps at FF on
+       one scan hop whose neighbour the change rerouted (open: the base
+       repair now adds that loss to the hop's margin, and both levels are to
+       be built again).
    * - G2
      - The poison change's paths had at least +56.7 ps at 943 ps and lose
        110 ps at the grade, so on release 1.1's layout they could reach about
@@ -533,9 +536,11 @@ so the rows that rest on its sign-off are open.
        synchronizer and on ``scan_in[0]``. The change costs the endpoints
        reached from the core reset synchronizer 28 to 38 ps and the walk-end
        and live terms 10 to 13 ps, which sized both margins. The change on a
-       candidate base of the grade and the poison level's sign-off (open:
+       candidate base of the grade and the poison level's sign-off:
        ``make poison-metal-trial`` ran the change's first routing session on
-       run 39's database; the poison level is not built).
+       run 39's database, and the poison level built on run 41's base (run
+       42) read setup +47.7 ps at SS, 3.3 ps more than its base, with every
+       slack item passed; it failed only the hold goal (row G1).
    * - G3
      - A second make target never rebuilds every level in one run.
      - medium
@@ -544,8 +549,10 @@ so the rows that rest on its sign-off are open.
        grade. One run of both grades is not offered, because one grade took
        4 h 51 min (run 37), and both would take about ten hours.
      - One clean run of each. ``make signoff GRADE=1200`` has not been run
-       (open: the grade's sign-off run). The 1.06 GHz grade's last clean run
-       is run 37, in which both revisions passed.
+       (open: the grade's sign-off run). Its parts took 101 min (run 39's
+       flow), 34 min (run 41's repair), 124 min (run 42's change) and about
+       45 min of sign-off and views, about six hours in all. The 1.06 GHz
+       grade's last clean run is run 37, in which both revisions passed.
    * - G4
      - The pin check proved only that the pin file was applied. The 1.06 GHz
        grade still took its pins from the pin placer, which moved them

@@ -8,7 +8,8 @@ reset pin per clock domain and seventeen scan chains, and takes its supply
 through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
-These notes are for release 1.1. Its base revision carries 361 spare cells
+These notes are for release 1.1, and the section Speed grade 1.2 GHz adds
+the figures of release 1.2's faster grade, which is not complete. Release 1.1's base revision carries 361 spare cells
 in 19 clusters, among them 44 scan flops that are stitched into the chains,
 and keeps 65 tap nets and 128 entry gates for changes in metal (run 29, see
 the specification, Spare cells and metal-only changes). The poison revision
@@ -729,6 +730,197 @@ revision. With the poison revision it must:
   4 is set, ``NODE_FAILED`` and ``STATUS[1]`` may include poisoned reads.
 
 The rules are those of the interface note, section Poison revision.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.2 adds a second speed grade of the same block, ``papeete_lpm_1200``,
+with ``core_clk`` at 833 ps in mode ``func``. Its RTL, spare cells, tap nets
+and entry gates are those of release 1.1, and its synthesized netlist equals
+release 1.1's byte for byte (run 39). Mode ``shift`` (10 ns) and ``ring_clk``
+(4 ns) do not change, nor do the uncertainties (28 ps setup and 8 ps hold on
+``core_clk``) or the derates. Everything in these notes holds for the grade
+except the figures below, which are the grade's own. The grade has the same two
+revisions, base and poison, and its poison revision is the same metal-only
+change on the grade's base database.
+
+Its pins, outline, notch and the supply grid on M8 and M9 are release 1.1's: the
+grade places its pins from the pin file written once from release 1.1's final
+base database (384 pins and 408 rectangles, equal to release 1.1's hand-off
+LEF), and sign-off's ``frozen`` check compares the grade's final database
+with that file (ports, pins, pin order, outline, M8, V8 and M9). A chip
+floorplan made for release 1.1 takes either grade.
+
+The port budgets keep their shares of the period (see the specification,
+Speed grade 1.2 GHz):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - ``func``, max (ps)
+     - Left inside the block at SS, derived (ps)
+   * - ``lk_valid``, ``lk_key``, ``lk_map``, ``lk_tag``, ``lk_ready``
+     - 376
+     - 429
+   * - ``rs_*``
+     - 336
+     - 469
+   * - ``up_valid``, ``up_cmd``, ``up_ready``, ``cp_*``, ``scan_*`` on
+       ``core_clk``
+     - 416
+     - 389
+
+The ring ports keep 1,800 ps of 4 ns, and every bound between the clocks and
+from the resets is 833 ps.
+
+The figures of the grade's base revision below are run 41's: run 39's flow,
+the post-route repair of run 41, and its sign-off (SIGNOFF PASS, 29 passed).
+``make integration-figures GRADE=1200`` measured them as it does for release
+1.1. They have not yet been repeated by ``make signoff GRADE=1200`` from an
+empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 10 10 10 10 16
+
+   * - Clock pin to
+     - Corner
+     - Early min (ps)
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Late max (ps)
+     - Run
+   * - ``core_clk``, 7,612 registers
+     - SS
+     - 286.5
+     - 306.8
+     - 420.3
+     - 450.9
+     - 483.0
+     - run 41
+   * -
+     - TT
+     - 216.2
+     - 231.5
+     - 311.4
+     - 330.4
+     - 353.2
+     - run 41
+   * -
+     - FF
+     - 175.8
+     - 188.0
+     - 249.2
+     - 262.6
+     - 280.5
+     - run 41
+   * - ``core_clk``, 18 bank clock pins
+     - SS
+     - 337.5
+     - 360.3
+     - 379.4
+     - 427.6
+     - 453.3
+     - run 41
+   * -
+     - TT
+     - 249.4
+     - 265.9
+     - 281.4
+     - 312.6
+     - 331.2
+     - run 41
+   * -
+     - FF
+     - 198.7
+     - 211.6
+     - 225.3
+     - 246.2
+     - 260.5
+     - run 41
+   * - ``ring_clk``, 313 registers
+     - SS
+     - 137.2
+     - 150.2
+     - 176.2
+     - 188.5
+     - 204.9
+     - run 41
+   * -
+     - TT
+     - 99.0
+     - 107.8
+     - 127.5
+     - 136.9
+     - 148.2
+     - run 41
+   * -
+     - FF
+     - 77.6
+     - 84.2
+     - 100.3
+     - 108.3
+     - 116.8
+     - run 41
+
+The port registers of ``core_clk`` lie within 29.5 ps of the mean at SS, against
+41.65 ps at the grade (45.7 ps in release 1.1 against 47.15). The tree is 4 ps
+longer than release 1.1's at SS (420.3 against 416.2 ps mean), so a chip tree
+balanced to release 1.1 takes the grade within that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Poison
+   * - Setup, func, SS / TT / FF
+     - +44.4 / +159.0 / +195.0 ps (run 41)
+     - +47.7 / +160.4 / +195.9 ps (run 42)
+   * - Setup, shift, SS / TT / FF
+     - +744.6 / +773.0 / +787.9 ps (run 41)
+     - +744.6 / +773.0 / +787.9 ps (run 42)
+   * - Hold, SS / TT / FF (both modes)
+     - +14.7 / +14.7 / +9.0 ps (run 41)
+     - +14.4 / +12.7 / +5.6 ps (run 42), under the +6 ps goal at FF
+   * - Port registers from the mean, ``core_clk`` at SS
+     - 29.5 ps (run 41)
+     - 29.6 ps (run 42)
+   * - Block power, of which the banks (SS)
+     - 154.4 mW, 126.6 mW (run 41)
+     - 154.0 mW (run 42)
+   * - Static drop inside the block, ``VDD`` / ``VSS``
+     - 1.14% (7.19 mV) / 1.30% (8.20 mV) (run 41)
+     - 1.14% (7.18 mV) / 1.30% (8.19 mV) (run 42)
+   * - Left for the chip grid to the block's pins, ``VDD`` / ``VSS``, derived
+     - 1.86% / 1.70% (run 41)
+     - 1.86% / 1.70% (derived from run 42)
+   * - Block current at 0.63 V, derived
+     - 244.9 mA (run 41)
+     - 244.5 mA (derived from run 42)
+   * - Sign-off
+     - SIGNOFF PASS, 29 passed (run 41)
+     - not signed off: run 42 passed 28 checks and failed the hold goal alone (+5.58 ps at FF on one scan hop)
+   * - Views
+     - ``build/grade1200/handoff/base/``
+     - ``build/grade1200/handoff/poison/``
+
+The grade keeps at least 6 ps of hold at every corner in both revisions (a goal
+of its limits), for the 4 to 6 ps by which flat chip timing has read a block's
+hold worse than the block alone. Its hold at FF is +9.0 ps in the base
+revision.
+
+``scan_en`` may change from 421 to 4,101 ps after the common rising edge
+(derived from run 41's mean arrivals, 420.3 ps for ``core_clk`` at SS and
+100.3 ps for ``ring_clk`` at FF), against 417 to 4,101 ps in release 1.1. The
+chains, their lengths and polarities are release 1.1's (16 of 475 or 476 flops
+on ``core_clk``, 313 on ``ring_clk``, 476 shift cycles; run 41). The scan
+inputs may change at the mean arrival: the path from ``scan_in[11]`` holds
++49.7 ps at FF, and the least of the scan inputs +14.4 ps (``scan_in[5]``).
 
 Estimates
 ---------

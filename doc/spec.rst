@@ -462,7 +462,11 @@ cells) until the endpoint reads ``REPAIR_DELAY_TARGET`` ps, while the endpoint
 keeps 30 ps of setup at every corner. The target (20 ps at the 1.2 GHz grade)
 lies above the margin because the session read the one such endpoint of run 39
 3.5 ps better than sign-off did and the incremental routing moved it by 7 ps
-more (run 41). A second pass then extracts the result and repairs it by swaps
+more (run 41). Endpoints listed in ``REPAIR_HOLD_EXTRA`` are repaired to the
+margin plus the hold that the metal-only poison change took from them on a
+candidate base: at the grade, a scan hop in level 4 lost 6.3 ps when the
+change rerouted a net that ran beside it (run 42), and it is taken 7 ps above
+the margin. A second pass then extracts the result and repairs it by swaps
 alone. Its result is the variant ``postroute``, which sign-off reads.
 
 Scan chains

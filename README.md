@@ -18,13 +18,15 @@ Release 1.2 adds a 1.2 GHz speed grade of the same RTL, spare cells, tap nets an
 release 1.1: `papeete_lpm_1200` and its metal-only poison revision `papeete_lpm_1200_poison`, with `core_clk` at
 833 ps in mode func (see the specification, Speed grade 1.2 GHz). `make GRADE=1200 ...` builds and judges the grade
 under `build/grade1200`; without `GRADE` every target is that of the 1.06 GHz grade, whose flow inputs and stage keys
-did not change. Release 1.2 is not complete: the grade's base revision is signed off (run 41), its poison revision is not.
+did not change. Release 1.2 is not complete: the grade's base revision was signed off (run 41), its poison revision
+missed the hold goal by 0.42 ps (run 42), and the fix for that changes the base revision's repair, so both grade
+revisions are to be built again.
 
 | Level | State | Run |
 |---|---|---|
 | `papeete_lpm` (1.06 GHz) | signed off as released (release 1.1); its configuration now also compares pins, outline and the grid above M7 with the pin file: SIGNOFF PASS, 29 passed, on run 37's database | run 40 |
-| `papeete_lpm_1200` | `SIGNOFF PASS papeete_lpm_1200`, 29 passed, every own check passed, and the release sign-off `signoff run --release` passed (30 passed), on run 39's routed database repaired again (run 41): setup +44.4 ps at SS, hold +9.0 ps at FF (goal +6), port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; not yet rebuilt by `make signoff GRADE=1200` from an empty build folder | runs 38, 39, 41 |
-| `papeete_lpm_1200_poison` | functional checks pass at 833 ps (bench 16 of 16, lines and branches 100%, mutants 29 of 30 and 20 of 20); not built: a trial of the change on run 39's database (its first routing session's wires) keeps setup at +48.1 ps at SS | run 39 |
+| `papeete_lpm_1200` | `SIGNOFF PASS papeete_lpm_1200`, 29 passed, every own check passed, and the release sign-off `signoff run --release` passed (30 passed), on run 39's routed database repaired again (run 41): setup +44.4 ps at SS, hold +9.0 ps at FF (goal +6), port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; its views read back. The repair has changed since (extra margin on one endpoint for the poison change), so this database is not what the committed flow builds; not yet rebuilt by `make signoff GRADE=1200` from an empty build folder | runs 38, 39, 41 |
+| `papeete_lpm_1200_poison` | built on run 41's base: 319 nets routed, no cell changed, `frozen` 9 of 9; `SIGNOFF FAIL`, 28 passed, failed `goals` on hold alone: +5.58 ps at FF against +6 on one scan hop in level 4, whose neighbour net the change rerouted (listed in `signoff/pending`); setup +47.7 ps at SS, every own check passed | run 42 |
 
 What release 1.2 has so far:
 
@@ -39,17 +41,22 @@ What release 1.2 has so far:
   paths closed 45 ps inside the period by the flow once the tree is built, 30 ps of setup repair margin, and a step
   after the tree that gives back balance buffers of late port-register branches. The post-route repair of the grade
   adds delay cells, its own in front of an endpoint that `repair_timing` leaves under the margin, then repairs again
-  by swaps with fresh parasitics.
+  by swaps with fresh parasitics. Endpoints from which the poison change took hold on a candidate base
+  (`make hold-extra`, `flow/postroute/papeete_lpm_1200_hold_extra.tsv`) are repaired that much above the margin.
+- Hand-off views of the grade's base revision (run 41), read back, and the integration notes' section Speed grade
+  1.2 GHz with runs 41 and 42's figures.
 - The bench at 833 ps for both grade revisions, a poison bench whose reset sweep reaches past the delivery bound at
   either period, and the four-state run at the grade's period.
 - CI builds the grade through global placement and runs its early sign-off beside the 1.06 GHz grade's checks.
 
 Open in release 1.2:
 
-- The poison revision of the grade has not been built or signed off, and `make signoff GRADE=1200` has not been run
-  from an empty build folder. `signoff run --release` has not been run on the grade's poison revision, and there is no tag
-  `v1.2`.
-- The integration notes and hand-off views of the grade have not been written.
+- The grade's poison revision is not signed off: run 42 read hold +5.58 ps at FF against the +6 ps goal. Both grade
+  revisions are to be built again with the extra margin, and `make signoff GRADE=1200` has not been run from an
+  empty build folder. It would take about 6 hours (run 39's flow 101 min, run 41's repair 34 min, run 42's change
+  124 min and both sign-offs), which a session holds but with little to spare. `signoff run --release` has not
+  been run on the grade's poison revision, and there is no tag `v1.2`.
+- The integration notes' figures of the grade come from runs 41 and 42, not from a release run.
 - `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison
   (run 40 judged run 37's database with it).
 
@@ -238,6 +245,7 @@ which is the project's sign-off.
 | `make check-vt` | The SLVT share of the placed database |
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
 | `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
+| `make hold-extra GRADE=1200` | Writes `flow/postroute/papeete_lpm_1200_hold_extra.tsv` with `scripts/poison_hold_losses.py` from the sign-off folders of a base revision and its poison revision (`HOLD_EXTRA_BASE`, `HOLD_EXTRA_POISON`, `HOLD_EXTRA_NOTE`): each endpoint that the poison change leaves under 9 ps of hold and the ps that it lost, which the base revision's post-route repair adds to its margin there |
 | `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan, spares and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison revision as a metal-only change on that database (`make poison-metal-eco`), its sign-off, own checks, clock-arrival comparison and views. Stages that do not read each other run side by side (the poison synthesis beside the base flow; the base sign-off, checks and views beside the ECO's routing sessions on `SIGNOFF_BESIDE_CORES`, 6; the poison sign-off on `SIGNOFF_ALONE_CORES`, 13, with its own checks beside it), with logs in `build/signoff-logs`; the flow and the routing sessions keep their fixed eight threads |
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
