@@ -41,7 +41,8 @@ ci:
 ci-base: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state \
 	four-state-selftest eco-near-test
 
-ci-grade: flow-ci early check-floorplan check-vt pins-from-file-test design-grade-check design-grade-selftest
+ci-grade: flow-ci early check-floorplan check-vt pins-from-file-test design-grade-check design-grade-selftest \
+	hold-extra-test
 
 # VT MIX OF THE PLACED DATABASE
 .PHONY: check-vt check-vt-selftest

@@ -25,7 +25,7 @@ REPAIR_EXTRACT ?= 1
 # the same threshold voltages as the other two, and the macros' single view.
 REPAIR_CORNERS := slow typ fast
 
-.PHONY: postroute-repair postroute-parasitics postroute-second-pass postroute-pass hold-extra
+.PHONY: postroute-repair postroute-parasitics postroute-second-pass postroute-pass hold-extra hold-extra-test
 
 postroute-parasitics:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
@@ -68,3 +68,7 @@ hold-extra:
 	python3 scripts/poison_hold_losses.py $(HOLD_EXTRA_BASE) $(HOLD_EXTRA_POISON) --note '$(HOLD_EXTRA_NOTE)' \
 	  > $(REPAIR_HOLD_EXTRA).tmp
 	mv $(REPAIR_HOLD_EXTRA).tmp $(REPAIR_HOLD_EXTRA)
+
+# The generator on small tables made by the test, and the committed table's format.
+hold-extra-test:
+	python3 tests/postroute/hold_losses_test.py $(REPAIR_HOLD_EXTRA)

@@ -246,6 +246,7 @@ which is the project's sign-off.
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
 | `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
 | `make hold-extra GRADE=1200` | Writes `flow/postroute/papeete_lpm_1200_hold_extra.tsv` with `scripts/poison_hold_losses.py` from the sign-off folders of a base revision and its poison revision (`HOLD_EXTRA_BASE`, `HOLD_EXTRA_POISON`, `HOLD_EXTRA_NOTE`): each endpoint that the poison change leaves under 9 ps of hold and the ps that it lost, which the base revision's post-route repair adds to its margin there |
+| `make hold-extra-test` | `tests/postroute/hold_losses_test.py`: the generator of `make hold-extra` on small tables that the test writes (it must list the one endpoint that lost hold under the aim, with its loss rounded up, and fail on a missing table, a table without hold rows and an endpoint timed only in the poison revision), and the format of the grade's committed table; CI runs it with the grade. With the loss rounded to the nearest ps instead, it failed |
 | `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan, spares and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison revision as a metal-only change on that database (`make poison-metal-eco`), its sign-off, own checks, clock-arrival comparison and views. Stages that do not read each other run side by side (the poison synthesis beside the base flow; the base sign-off, checks and views beside the ECO's routing sessions on `SIGNOFF_BESIDE_CORES`, 6; the poison sign-off on `SIGNOFF_ALONE_CORES`, 13, with its own checks beside it), with logs in `build/signoff-logs`; the flow and the routing sessions keep their fixed eight threads |
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
