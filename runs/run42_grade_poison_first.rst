@@ -122,3 +122,21 @@ The fix, for the next build: ``scripts/poison_hold_losses.py`` lists every endpo
 ``flow/postroute/papeete_lpm_1200_hold_extra.tsv`` from runs 41 and 42: this endpoint, 7 ps), and the base revision's
 post-route repair takes each listed endpoint to its margin plus that loss, by swaps and, with cells allowed, by delay
 cells. The miss stays in ``signoff/pending`` until both revisions are built again with it.
+
+Clock arrivals and views
+------------------------
+
+``make poison-metal-arrivals GRADE=1200`` (the late arrival at SS of every register and bank clock pin, each revision
+with its own sign-off parasitics)::
+
+    Clock arrivals: 7943 clock pins, 18 of them banks
+    Clock arrivals: largest change +0.53 ps at u_ring.scratch[2]$_SDFFE_PP0P_/CLK
+    Clock arrivals: largest change at a bank -0.34 ps at g_level[14].u_level.u_bank.u_ram/clk
+
+The poison revision's hand-off views (``make handoff GRADE=1200 HANDOFF_REVISION=poison HANDOFF_VARIANT=poison_metal
+HANDOFF_PARASITICS=build/signoff/papeete_lpm_1200_poison``) were written and read back, and the read-back's
+self-test failed on the physical netlist without one flop, as it must. Clock to output of ``rs_valid`` in the models:
+725.2, 545.3 and 444.0 ps at SS, TT and FF (710.3, 535.2 and 435.8 ps in the base revision), each corner faster than
+the one before at all 133 outputs. They are views of a revision that is not signed off.
+
+Not done in this run: ``signoff run --release`` on the poison revision, since it is not signed off.
