@@ -152,5 +152,19 @@ read-back's self-test failed on the physical netlist without one flop, as it mus
 the models: 710.3, 535.2 and 435.8 ps at SS, TT and FF, each corner's model faster than the one before at all 133
 outputs. ``make integration-figures GRADE=1200`` gave the figures of the integration notes' grade section.
 
-What this run did not do: it did not rebuild the flow stages (run 39's stand, and a clean clone reran them
-separately), and it is no ``make signoff GRADE=1200`` from an empty build folder.
+The flow again in a clean clone
+-------------------------------
+
+To see whether the grade's flow repeats, ``make route GRADE=1200`` ran in a clean clone of 065fbbd (whose flow inputs
+are run 39's) from an empty build folder, at eight threads, beside the runs above. It was paused while they needed
+the cores and stopped at 14:45 in the second iteration of detailed routing, so it gives no routed database. Up to
+there it repeated run 39:
+
+* the synthesized netlist and the databases of synthesis, floorplan, placement and the tree are equal to run 39's
+  byte for byte;
+* after global routing, the route guides are equal byte for byte, and so are the stage's metrics and its log apart
+  from run times; the database file itself differs in its bytes, and the SDC written after the tree lists two
+  derate lines of the banks in the other order.
+
+What this run did not do: it did not rebuild the flow stages (run 39's stand), and it is no ``make signoff
+GRADE=1200`` from an empty build folder.
