@@ -452,6 +452,17 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 27,894
      - 5,471 (no cell added)
 
+   * - 43
+     - 3870158 in a clean clone on copies of run 39's flow results, ``make postroute-repair``, ``signoff-checks`` and ``poison-metal-eco`` with ``GRADE=1200``
+     - 1.2 GHz grade, base again with the poison change's hold loss on one hop: SIGNOFF PASS papeete_lpm_1200 (28 passed in the clone), the hop at +22.8 ps at FF; the poison revision on it was still routing when the record was written
+     - +44.4
+     - 0
+     - +14.7 (SS), +9.0 (FF)
+     - run 39's
+     - 0 (routing check)
+     - 27,958
+     - 5,471
+
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -501,3 +512,4 @@ Records
    run40_frozen_pins_106
    run41_grade_base_hold
    run42_grade_poison_first
+   run43_grade_hold_extra

@@ -51,8 +51,9 @@ What release 1.2 has so far:
 
 Open in release 1.2:
 
-- The grade's poison revision is not signed off: run 42 read hold +5.58 ps at FF against the +6 ps goal. Both grade
-  revisions are to be built again with the extra margin, and `make signoff GRADE=1200` has not been run from an
+- The grade's poison revision is not signed off: run 42 read hold +5.58 ps at FF against the +6 ps goal. Run 43
+  built the base again with the extra margin (SIGNOFF PASS in a clean clone, the hop at +22.8 ps), and its poison
+  revision was still being routed when this was written, and `make signoff GRADE=1200` has not been run from an
   empty build folder. It would take about 6 hours (run 39's flow 101 min, run 41's repair 34 min, run 42's change
   124 min and both sign-offs), which a session holds but with little to spare. `signoff run --release` has not
   been run on the grade's poison revision, and there is no tag `v1.2`.
