@@ -549,9 +549,11 @@ so the rows that rest on its sign-off are open.
        grade. One run of both grades is not offered, because one grade took
        4 h 51 min (run 37), and both would take about ten hours.
      - One clean run of each. ``make signoff GRADE=1200`` has not been run
-       (open: the grade's sign-off run). Its parts took 101 min (run 39's
-       flow), 34 min (run 41's repair), 124 min (run 42's change) and about
-       45 min of sign-off and views, about six hours in all. The 1.06 GHz
+       (open: the grade's sign-off run). Its parts in order took 101 min
+       (run 39's flow), about 40 min (run 41's repair with its extractions),
+       124 min (run 42's change, with the base revision's sign-off and views
+       beside it) and about 30 min (the poison revision's sign-off and
+       views), about five hours in all. The 1.06 GHz
        grade's last clean run is run 37, in which both revisions passed.
    * - G4
      - The pin check proved only that the pin file was applied. The 1.06 GHz

@@ -54,8 +54,9 @@ Open in release 1.2:
 - The grade's poison revision is not signed off: run 42 read hold +5.58 ps at FF against the +6 ps goal. Run 43
   built the base again with the extra margin (SIGNOFF PASS in a clean clone, the hop at +22.8 ps), and its poison
   revision was still being routed when this was written, and `make signoff GRADE=1200` has not been run from an
-  empty build folder. It would take about 6 hours (run 39's flow 101 min, run 41's repair 34 min, run 42's change
-  124 min and both sign-offs), which a session holds but with little to spare. `signoff run --release` has not
+  empty build folder. Its parts in order took 101 min (run 39's flow), about 40 min (run 41's repair with its
+  extractions), 124 min (run 42's change, with the base revision's sign-off and views beside it) and about 30 min
+  (the poison revision's sign-off and views): about five hours, as run 37 took for the 1.06 GHz grade. `signoff run --release` has not
   been run on the grade's poison revision, and there is no tag `v1.2`.
 - The integration notes' figures of the grade come from runs 41 and 42, not from a release run.
 - `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison
