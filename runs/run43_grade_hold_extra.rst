@@ -47,3 +47,18 @@ own check passed and failed on its broken input (SLVT 3,057 of 32,944 cells, LVT
 
 The poison revision's first routing session on this base repeated run 42's (317 nets, 2 violations against
 ``_16542_`` and ``net1402``, 2,500 held nets to read as ``FIXED``), as expected from a base whose wires are run 41's.
+
+A forecast of the poison revision
+---------------------------------
+
+Run 43's base differs from run 41's in the master of one cell, ``g_level[4].u_level.control_c[1]`` (LVT to RVT), and of
+three fill cells; every wire is the same. Its poison revision should therefore be run 42's with that one swap. We
+made that database by script (run 42's poison database with the swap written as the variant ``poison_predict``) and
+timed it with sign-off's timing group in the scratch configuration (``signoff run
+signoff/papeete_lpm_1200_measure.toml --only timing -D build=build/grade1200 -D variant=poison_predict``)::
+
+    PASS  slack        36 of 36 items passed, 128 s
+
+Hold is +14.4, +14.0 and +9.0 ps at SS, TT and FF in both modes, the hop +15.8 ps at FF, and setup +47.7 ps at SS.
+This is a forecast, not the poison revision's sign-off: that database was not built by the flow, and only the
+timing group ran on it. Run 43's own poison revision was still being routed.
