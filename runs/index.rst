@@ -454,7 +454,7 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
 
    * - 43
      - 3870158 in a clean clone on copies of run 39's flow results, ``make postroute-repair``, ``signoff-checks`` and ``poison-metal-eco`` with ``GRADE=1200``
-     - 1.2 GHz grade, base again with the poison change's hold loss on one hop: SIGNOFF PASS papeete_lpm_1200 (28 passed in the clone), the hop at +22.8 ps at FF; the poison revision on it was still routing when the record was written
+     - 1.2 GHz grade, base again with the poison change's hold loss on one hop: SIGNOFF PASS papeete_lpm_1200 (28 passed in the clone), the hop at +22.8 ps at FF; its poison revision (routed again at f6a900b) has run 42's wires, and sign-off's timing group read hold +9.0 ps at FF on it, the hop +15.8 ps (no whole sign-off)
      - +44.4
      - 0
      - +14.7 (SS), +9.0 (FF)

@@ -1,5 +1,5 @@
-Run 43: the grade's base again with the poison change's hold loss (in progress)
-================================================================================
+Run 43: the grade's base again with the poison change's hold loss
+==================================================================
 
 Run 42's poison revision missed the hold goal on one scan hop, ``g_level[4].u_level.control_r[0]``'s SI pin, which
 the change made 6.3 ps faster by rerouting a neighbour net. This run builds the grade's base revision again with that
@@ -7,8 +7,8 @@ loss in the post-route repair (``flow/postroute/papeete_lpm_1200_hold_extra.tsv`
 poison revision on it. It runs in a clean clone of 3870158 under ``/var/cache``, with copies of run 39's flow results
 and of the parasitics that sign-off extracted from run 39's routed database (``make postroute-repair GRADE=1200
 REPAIR_EXTRACT=0``, then ``make signoff-checks GRADE=1200`` beside ``make poison-metal-eco GRADE=1200``, then ``make
-poison-metal-signoff GRADE=1200``). This record gives the base revision; the poison revision's routing was still
-running when it was written.
+poison-metal-signoff GRADE=1200``). The first poison routing was stopped with the session that started it; the last
+section gives the poison revision of a second start.
 
 Base revision
 -------------
@@ -62,3 +62,28 @@ signoff/papeete_lpm_1200_measure.toml --only timing -D build=build/grade1200 -D 
 Hold is +14.4, +14.0 and +9.0 ps at SS, TT and FF in both modes, the hop +15.8 ps at FF, and setup +47.7 ps at SS.
 This is a forecast, not the poison revision's sign-off: that database was not built by the flow, and only the
 timing group ran on it. Run 43's own poison revision was still being routed.
+
+The poison revision
+-------------------
+
+``make poison-metal-eco GRADE=1200`` ran again in the clone, on the base revision above and at eight threads, from
+16:43 to 19:03, beside the clean build of run 44 (which shared the machine's cores with it)::
+
+    Poison ECO: 123 spare cells used, 317 nets connected or changed
+    ECO route: 2 violations, 2 held nets in them: ['_16542_', 'net1402']
+    ECO route: first session done in 790 s, 2 held nets to release, 2500 to read as FIXED
+    ECO route: 319 nets to route (2 of them released), held nets: 2500 read as FIXED, ...
+    ECO route: 0 violations, 0 held nets in them: []
+    (three more sessions, 2,627, 2,662 and 2,664 held nets read as FIXED, 0 violations each)
+    ECO route: done in 1774 s
+    ECO apply: wires of 287 nets encoded into .../poison_metal/6_1_fill.odb
+
+The sessions are run 42's. The final DEF differs from run 42's in four lines only: the master of
+``g_level[4].u_level.control_c[1]`` (RVT here, LVT in run 42) and of three fill cells beside it. Every wire is run
+42's, so the database is the one that the forecast above made by script.
+
+Sign-off's timing group on it (``signoff run signoff/papeete_lpm_1200_poison.toml --only timing -j 4`` with its own
+``--out``, in the clone at f6a900b) passed ``parasitics``, ``electrical``, ``slack`` and ``corners``. In mode func,
+hold reads +14.4, +14.0 and +9.0 ps at SS, TT and FF, and the hop +15.76 ps at FF, as forecast. The run was stopped
+while it timed mode shift, since run 44 builds and signs off both revisions from an empty build folder. This is not
+the poison revision's sign-off: the whole sign-off, the own checks and the views were not run on this database.
