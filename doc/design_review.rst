@@ -484,8 +484,8 @@ recomputed the port budgets (376, 336 and 416 ps), the time left inside the
 block (429, 469 and 389 ps), the banks' power (3.4 and 5.7 mW), the
 port-register bar (41.65 ps) and the projections of the known path classes,
 and found them right. The severities are the review's, and the fixes are in
-the plan. The grade's first flow run (run 39) is routed but not signed off,
-so the rows that rest on its sign-off are open.
+the plan. Run 44 built and signed off both levels of the grade from an empty
+build folder; the rows say what stays open.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +516,11 @@ so the rows that rest on its sign-off are open.
        run 39's routed database again with the repair's own delay cells in
        front of such an endpoint: +9.0 ps at FF and SIGNOFF PASS of the base
        level. The poison level built on it (run 42) read +5.58 ps at FF on
-       one scan hop whose neighbour the change rerouted (open: the base
-       repair now adds that loss to the hop's margin, and both levels are to
-       be built again).
+       one scan hop whose neighbour the change rerouted. The base repair now
+       adds that loss to the hop's margin (runs 43 and 44), and run 44's
+       ``make signoff GRADE=1200`` from an empty build folder passed the
+       goal in both levels: +9.0 ps at FF, the hop at +22.75 ps in the base
+       and +15.76 ps in the poison level.
    * - G2
      - The poison change's paths had at least +56.7 ps at 943 ps and lose
        110 ps at the grade, so on release 1.1's layout they could reach about
@@ -540,7 +542,8 @@ so the rows that rest on its sign-off are open.
        ``make poison-metal-trial`` ran the change's first routing session on
        run 39's database, and the poison level built on run 41's base (run
        42) read setup +47.7 ps at SS, 3.3 ps more than its base, with every
-       slack item passed; it failed only the hold goal (row G1).
+       slack item passed; it failed only the hold goal (row G1). Run 44
+       repeated that setup in both levels, signed off.
    * - G3
      - A second make target never rebuilds every level in one run.
      - medium
@@ -548,13 +551,12 @@ so the rows that rest on its sign-off are open.
        grade from an empty build folder, and ``make signoff`` the 1.06 GHz
        grade. One run of both grades is not offered, because one grade took
        4 h 51 min (run 37), and both would take about ten hours.
-     - One clean run of each. ``make signoff GRADE=1200`` has not been run
-       (open: the grade's sign-off run). Its parts in order took 101 min
-       (run 39's flow), about 40 min (run 41's repair with its extractions),
-       124 min (run 42's change, with the base revision's sign-off and views
-       beside it) and about 30 min (the poison revision's sign-off and
-       views), about five hours in all. The 1.06 GHz
-       grade's last clean run is run 37, in which both revisions passed.
+     - One clean run of each. Run 44, ``make signoff GRADE=1200`` in a
+       clean clone from an empty build folder, signed off both levels of the
+       grade from 16:43 to 22:18 (5 h 35 min); for its first 2 h 20 min another routing
+       run shared the machine. The 1.06 GHz grade's last clean run is run
+       37, in which both revisions passed; it has not been run again since
+       its configuration gained the pin comparison (open).
    * - G4
      - The pin check proved only that the pin file was applied. The 1.06 GHz
        grade still took its pins from the pin placer, which moved them
@@ -572,8 +574,10 @@ so the rows that rest on its sign-off are open.
        copy with ``lk_valid`` moved differs on that pin. ``frozen``
        passed 7 of 7 items on run 37's final base database, and ``make
        pins-selftest`` sees it fail on the moved copy, on ``lk_valid``.
-       The ``frozen`` check in each grade's sign-off run (open: the grade's
-       sign-off run, and the next ``make signoff`` of the 1.06 GHz grade).
+       The ``frozen`` check in each grade's sign-off run: 7 of 7 items in
+       the grade's ``make signoff`` from an empty build folder and in its
+       release sign-off (run 44). The next ``make signoff`` of the 1.06 GHz
+       grade has not been run (open).
    * - G5
      - One ring cycle is 4.24 core cycles at 943 ps and 4.80 at 833 ps, so a
        bound or reset length counted in core cycles at 943 ps would be about

@@ -9,7 +9,7 @@ through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
 These notes are for release 1.1, and the section Speed grade 1.2 GHz adds
-the figures of release 1.2's faster grade, which is not complete. Release 1.1's base revision carries 361 spare cells
+the figures of release 1.2's faster grade. Release 1.1's base revision carries 361 spare cells
 in 19 clusters, among them 44 scan flops that are stitched into the chains,
 and keeps 65 tap nets and 128 entry gates for changes in metal (run 29, see
 the specification, Spare cells and metal-only changes). The poison revision
@@ -775,11 +775,12 @@ Speed grade 1.2 GHz):
 The ring ports keep 1,800 ps of 4 ns, and every bound between the clocks and
 from the resets is 833 ps.
 
-The figures of the grade's base revision below are run 41's: run 39's flow,
-the post-route repair of run 41, and its sign-off (SIGNOFF PASS, 29 passed).
-``make integration-figures GRADE=1200`` measured them as it does for release
-1.1. They have not yet been repeated by ``make signoff GRADE=1200`` from an
-empty build folder.
+The figures of the grade's base revision below are run 44's: ``make signoff
+GRADE=1200`` from an empty build folder, and the release sign-off of its final
+base database (SIGNOFF PASS, 30 passed). ``make integration-figures
+GRADE=1200`` measured them from that database and the release run's sign-off
+folder, as it does for release 1.1. They equal run 41's, whose database run 44
+repeated but for one threshold-voltage swap.
 
 .. list-table::
    :header-rows: 1
@@ -800,7 +801,7 @@ empty build folder.
      - 420.3
      - 450.9
      - 483.0
-     - run 41
+     - run 44
    * -
      - TT
      - 216.2
@@ -808,7 +809,7 @@ empty build folder.
      - 311.4
      - 330.4
      - 353.2
-     - run 41
+     - run 44
    * -
      - FF
      - 175.8
@@ -816,7 +817,7 @@ empty build folder.
      - 249.2
      - 262.6
      - 280.5
-     - run 41
+     - run 44
    * - ``core_clk``, 18 bank clock pins
      - SS
      - 337.5
@@ -824,7 +825,7 @@ empty build folder.
      - 379.4
      - 427.6
      - 453.3
-     - run 41
+     - run 44
    * -
      - TT
      - 249.4
@@ -832,7 +833,7 @@ empty build folder.
      - 281.4
      - 312.6
      - 331.2
-     - run 41
+     - run 44
    * -
      - FF
      - 198.7
@@ -840,7 +841,7 @@ empty build folder.
      - 225.3
      - 246.2
      - 260.5
-     - run 41
+     - run 44
    * - ``ring_clk``, 313 registers
      - SS
      - 137.2
@@ -848,7 +849,7 @@ empty build folder.
      - 176.2
      - 188.5
      - 204.9
-     - run 41
+     - run 44
    * -
      - TT
      - 99.0
@@ -856,7 +857,7 @@ empty build folder.
      - 127.5
      - 136.9
      - 148.2
-     - run 41
+     - run 44
    * -
      - FF
      - 77.6
@@ -864,7 +865,7 @@ empty build folder.
      - 100.3
      - 108.3
      - 116.8
-     - run 41
+     - run 44
 
 The port registers of ``core_clk`` lie within 29.5 ps of the mean at SS, against
 41.65 ps at the grade (45.7 ps in release 1.1 against 47.15). The tree is 4 ps
@@ -879,46 +880,46 @@ balanced to release 1.1 takes the grade within that.
      - Base
      - Poison
    * - Setup, func, SS / TT / FF
-     - +44.4 / +159.0 / +195.0 ps (run 41)
-     - +47.7 / +160.4 / +195.9 ps (run 42)
+     - +44.4 / +159.0 / +195.0 ps (run 44)
+     - +47.7 / +160.4 / +195.9 ps (run 44)
    * - Setup, shift, SS / TT / FF
-     - +744.6 / +773.0 / +787.9 ps (run 41)
-     - +744.6 / +773.0 / +787.9 ps (run 42)
+     - +744.6 / +773.0 / +787.9 ps (run 44)
+     - +744.6 / +773.0 / +787.9 ps (run 44)
    * - Hold, SS / TT / FF (both modes)
-     - +14.7 / +14.7 / +9.0 ps (run 41)
-     - +14.4 / +12.7 / +5.6 ps (run 42), under the +6 ps goal at FF
+     - +14.7 / +14.7 / +9.0 ps (run 44)
+     - +14.4 / +14.0 / +9.0 ps (run 44)
    * - Port registers from the mean, ``core_clk`` at SS
-     - 29.5 ps (run 41)
-     - 29.6 ps (run 42)
+     - 29.5 ps (run 44)
+     - 29.6 ps (run 44)
    * - Block power, of which the banks (SS)
-     - 154.4 mW, 126.6 mW (run 41)
-     - 154.0 mW (run 42)
+     - 154.4 mW, 126.6 mW (run 44)
+     - 154.0 mW (run 44)
    * - Static drop inside the block, ``VDD`` / ``VSS``
-     - 1.14% (7.19 mV) / 1.30% (8.20 mV) (run 41)
-     - 1.14% (7.18 mV) / 1.30% (8.19 mV) (run 42)
+     - 1.14% (7.19 mV) / 1.30% (8.20 mV) (run 44)
+     - 1.14% (7.18 mV) / 1.30% (8.19 mV) (run 44)
    * - Left for the chip grid to the block's pins, ``VDD`` / ``VSS``, derived
-     - 1.86% / 1.70% (run 41)
-     - 1.86% / 1.70% (derived from run 42)
+     - 1.86% / 1.70% (run 44)
+     - 1.86% / 1.70% (derived from run 44)
    * - Block current at 0.63 V, derived
-     - 244.9 mA (run 41)
-     - 244.5 mA (derived from run 42)
+     - 244.9 mA (run 44)
+     - 244.5 mA (derived from run 44)
    * - Sign-off
-     - SIGNOFF PASS, 29 passed (run 41)
-     - not signed off: run 42 passed 28 checks and failed the hold goal alone (+5.58 ps at FF on one scan hop)
+     - SIGNOFF PASS, 30 passed in the release sign-off (run 44)
+     - SIGNOFF PASS, 30 passed in the release sign-off (run 44)
    * - Views
      - ``build/grade1200/handoff/base/``
      - ``build/grade1200/handoff/poison/``
 
 The grade keeps at least 6 ps of hold at every corner in both revisions (a goal
 of its limits), for the 4 to 6 ps by which flat chip timing has read a block's
-hold worse than the block alone. Its hold at FF is +9.0 ps in the base
-revision.
+hold worse than the block alone. Its hold at FF is +9.0 ps in both
+revisions (run 44).
 
 ``scan_en`` may change from 421 to 4,101 ps after the common rising edge
-(derived from run 41's mean arrivals, 420.3 ps for ``core_clk`` at SS and
+(derived from run 44's mean arrivals, 420.3 ps for ``core_clk`` at SS and
 100.3 ps for ``ring_clk`` at FF), against 417 to 4,101 ps in release 1.1. The
 chains, their lengths and polarities are release 1.1's (16 of 475 or 476 flops
-on ``core_clk``, 313 on ``ring_clk``, 476 shift cycles; run 41). The scan
+on ``core_clk``, 313 on ``ring_clk``, 476 shift cycles; run 44). The scan
 inputs may change at the mean arrival: the path from ``scan_in[11]`` holds
 +49.7 ps at FF, and the least of the scan inputs +14.4 ps (``scan_in[5]``).
 

@@ -753,7 +753,10 @@ the grade with the constraints above alone.
 
 With these settings the grade's first flow (run 39) and a second post-route
 repair of its routed database (run 41) met every limit of the base revision:
-setup +44.4 ps at SS and hold +9.0 ps at FF.
+setup +44.4 ps at SS and hold +9.0 ps at FF. With the poison change's hold
+loss on one scan hop added to the repair's margin there, ``make signoff
+GRADE=1200`` from an empty build folder (run 44) signed off both revisions:
+setup +44.4 and +47.7 ps at SS, hold +9.0 ps at FF in both.
 
 Clock tree at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -665,13 +665,13 @@ Speed grade 1.2 GHz
 The grade's design files set ``+period_ns=0.833``, so every run of the bench,
 the gate-level runs and the mutant runs take ``core_clk`` at 833 ps, with the
 reset lengths, crossings and event bounds that the bench derives from the
-period (see Runs). In the sign-off of the grade's base revision (run 41, its
-release sign-off included) the eleven runs passed on the RTL, and on the
+period (see Runs). In the sign-off of the grade's base revision (run 44's
+``make signoff GRADE=1200`` and its release sign-off, as in run 41) the eleven runs passed on the RTL, and on the
 synthesized and the final netlist from three random starts and from all ones;
 lines and branches were covered 100% (410 and 110); sign-off's draw of 30
 mutants caught 29 and of 20 in control logic all 20, the survivor being
 mutant 17, which the proof above answers. In the poison revision's sign-off
-of the grade (run 42) the twelve runs, ``+test=poison`` among them, passed
+of the grade (runs 42 and 44) the twelve runs, ``+test=poison`` among them, passed
 on the RTL and at gate level, lines and branches were covered 100% (420 and
 110), and the mutants 29 of 30 and 20 of 20, the survivor being mutant 18. These are sign-off's figures; no run
 of the bench at 833 ps was compared with its run at 943 ps.

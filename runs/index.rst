@@ -463,6 +463,17 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 27,958
      - 5,471
 
+   * - 44
+     - f6a900b in a clean clone, ``make signoff GRADE=1200`` from an empty build folder; release sign-offs in the main checkout
+     - 1.2 GHz grade, both revisions: the flow equals run 39's and the repaired base run 43's byte for byte; SIGNOFF PASS papeete_lpm_1200 (28 passed; release sign-off 30 passed) and SIGNOFF PASS papeete_lpm_1200_poison (28 passed, 319 nets routed, 0 cells changed; release sign-off 30 passed), every own check passed, views read back
+     - +44.4 / +47.7
+     - 0
+     - +14.7 (SS), +9.0 (FF) in both
+     - run 39's
+     - 0 (routing check)
+     - 27,958 / 27,894
+     - 5,471
+
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
 the figures of the whole ``signoff run`` with extracted parasitics, and their area is sign-off's ``cell_area_um2`` of the
@@ -513,3 +524,4 @@ Records
    run41_grade_base_hold
    run42_grade_poison_first
    run43_grade_hold_extra
+   run44_grade_make_signoff

@@ -39,7 +39,7 @@ papeete_lpm_1200_poison,core_area_um2,56255.9
 papeete_lpm_1200_poison,die_area_um2,58342.4
 papeete_lpm_1200_poison,excepted_endpoints,8081
 papeete_lpm_1200_poison,exceptions,11
-papeete_lpm_1200_poison,hold_slack_ns,0.005579
+papeete_lpm_1200_poison,hold_slack_ns,0.009032
 papeete_lpm_1200_poison,max_delays_ns,0.833
 papeete_lpm_1200_poison,period_ns,0.833
 papeete_lpm_1200_poison,power_mw,154.014

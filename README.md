@@ -5,62 +5,98 @@ key in one of four maps, walks a stride-4 tree-bitmap trie through sixteen pipel
 node bank, reads the value from two 2048x39 result banks, and returns it 53 cycles later. The map-management core
 changes the tries by copy-on-write commits on an update port and learns through an 8-bit epoch when replaced nodes may
 be reused. A register ring at 250 MHz carries status, error counters and epochs. The block is hardened flat in ASAP7 at
-943 ps (1.06 GHz) as an L-shaped macro whose northeast quarter is left to the packet buffer.
+943 ps (1.06 GHz) as an L-shaped macro whose northeast quarter is left to the packet buffer, and since release 1.2
+also at 833 ps (1.2 GHz) in the same footprint.
 
 ![Final layout of run 17](runs/images/run17_layout.png)
 
 The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
 in blue. The notch is empty on every layer.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds a 1.2 GHz speed grade of the same RTL, spare cells, tap nets and entry gates, pin-compatible with
 release 1.1: `papeete_lpm_1200` and its metal-only poison revision `papeete_lpm_1200_poison`, with `core_clk` at
 833 ps in mode func (see the specification, Speed grade 1.2 GHz). `make GRADE=1200 ...` builds and judges the grade
 under `build/grade1200`; without `GRADE` every target is that of the 1.06 GHz grade, whose flow inputs and stage keys
-did not change. Release 1.2 is not complete: the grade's base revision was signed off (run 41), its poison revision
-missed the hold goal by 0.42 ps (run 42), and the fix for that changes the base revision's repair, so both grade
-revisions are to be built again.
+did not change. Both grades' base configurations compare ports, pins, pin order, outline and the supply grid on M8, V8
+and M9 with the pin file written once from release 1.1's final base database (`frozen`).
 
-| Level | State | Run |
+| Level | What it is | Built and signed off | Release sign-off |
+|---|---|---|---|
+| `papeete_lpm` | the 1.06 GHz base revision, as released in 1.1 | run 37 (`make signoff` of 9d12210 in a clean clone, see Release 1.1); with the pin comparison in its configuration, `SIGNOFF PASS papeete_lpm` (29 passed) on run 37's database (run 40) | run 31 (release 1.1) |
+| `papeete_lpm_poison` | the 1.06 GHz poison revision, as released in 1.1 | run 37 | run 36 (release 1.1) |
+| `papeete_lpm_1200` | the same RTL, spares and pins at 833 ps: the grade's constraints, flow settings and post-route repair (see the specification, Speed grade 1.2 GHz) | run 44, `make signoff GRADE=1200` of f6a900b in a clean clone from an empty build folder: `SIGNOFF PASS papeete_lpm_1200` (28 passed; `lock` and `record` do not apply in a clone), every own check passed, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200` (30 passed) |
+| `papeete_lpm_1200_poison` | release 1.1's poison change in the grade base's spare cells, metal only: no cell added, removed, resized or moved, 319 nets routed again (317 whose pins change and 2 held nets that the first routing session named) | run 44, the same `make signoff GRADE=1200`: `SIGNOFF PASS papeete_lpm_1200_poison` (28 passed, the same two not applicable), every own check passed, clock arrivals compared, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed) |
+
+Run 44 built both revisions in one `make signoff GRADE=1200` from 16:43 to 22:18 (5 h 35 min), with the flow and the routing sessions at eight threads; for its first 2 h 20 min it shared the machine with another routing run. Its databases equal those of the runs that closed the grade step by step: the flow is run 39's byte
+for byte, the repaired base run 43's, and the poison revision has run 42's wires with run 43's one extra swap.
+
+### Targets of the 1.2 GHz grade
+
+Every target of the requirements at the grade's period, every bar of `signoff` and the grade's locked limits are met
+by both revisions. Figures are run 44's.
+
+| Target (from the requirements and the grade's limits, and sign-off's own bars) | Base (run 44) | Poison (run 44) |
 |---|---|---|
-| `papeete_lpm` (1.06 GHz) | signed off as released (release 1.1); its configuration now also compares pins, outline and the grid above M7 with the pin file: SIGNOFF PASS, 29 passed, on run 37's database | run 40 |
-| `papeete_lpm_1200` | `SIGNOFF PASS papeete_lpm_1200`, 29 passed, every own check passed, and the release sign-off `signoff run --release` passed (30 passed), on run 39's routed database repaired again (run 41): setup +44.4 ps at SS, hold +9.0 ps at FF (goal +6), port-register spread 29.5 ps against 41.65, 154.4 mW, drop 1.30%; its views read back. The repair has changed since (extra margin on one endpoint for the poison change), so this database is not what the committed flow builds; not yet rebuilt by `make signoff GRADE=1200` from an empty build folder | runs 38, 39, 41 |
-| `papeete_lpm_1200_poison` | built on run 41's base: 319 nets routed, no cell changed, `frozen` 9 of 9; `SIGNOFF FAIL`, 28 passed, failed `goals` on hold alone: +5.58 ps at FF against +6 on one scan hop in level 4, whose neighbour net the change rerouted (listed in `signoff/pending`); setup +47.7 ps at SS, every own check passed | run 42 |
+| Core clock 833 ps, setup at SS with 5% OCV, mode func | +44.4 ps at SS, +159.0 at TT, +195.0 at FF (output paths included) | +47.7 ps at SS, +160.4 at TT, +195.9 at FF |
+| Scan shift at 100 MHz, setup, mode shift | +744.6 ps at SS, +773.0 at TT, +787.9 at FF | the same |
+| Hold at every corner, both modes, goal at least +6 ps | +14.7 ps at SS, +14.7 at TT, +9.0 at FF | +14.4 ps at SS, +14.0 at TT, +9.0 at FF |
+| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | in the setup figures above |
+| Port budgets in the same shares of the period: lookup input 376 ps, result output 336 ps, update and completion 416 ps, ring 1.8 ns each way; every bound 833 ps | the constraints of both modes; `sdc` passed and every path meets them | the same |
+| Port registers near the mean clock arrival, sign-off's 41.65 ps for `core_clk` | 29.5 ps at SS, none of 270 over | 29.6 ps at SS, none of 270 over |
+| Latency 53 cycles request to result | 53 | 53 |
+| One lookup per clock less one slot per node write | 0 lost slots | 0 lost slots |
+| Workload reads every bank | at least 3,669 reads per bank | at least 3,356 reads per bank |
+| SLVT at most 32% of cells | 9.3% of 32,944 cells | the same cells |
+| Outline L, about 1.3:1, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um²; `frozen` against the pin file: 0 changes to ports, pins, pin order, outline, M8, V8 and M9 | the same (`frozen` against the base: 0 changes) |
+| Utilization over the L | 52.7% of the L's 43,757 um² (own floorplan check) | the same cells in the same places |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch; the pins of release 1.1 | the same |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | the same |
+| Static IR drop at most 3% per rail | 1.14% on VDD (7.19 mV), 1.30% on VSS (8.20 mV), at 154.4 mW | 1.14% on VDD (7.18 mV), 1.30% on VSS (8.19 mV), at 154.0 mW |
+| DRC | 0 router violations; the deck found no error beyond a stock block's in its sample | the same |
+| LVS | passed | passed |
+| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 39.3 ps | 39.3 ps |
+| Size about 50,000 cells | 27,958 cells at synthesis; 32,944 placed | the base's cells |
+| Metal-only change: no cell added, removed, resized or moved; `base_layers` and clock tree kept | - | 0 of each; 319 nets rerouted (at most 326); `frozen` 9 of 9, clock tree kept; clock arrivals moved at most 0.53 ps (0.34 ps at a bank) |
+| Equivalence with the RTL | proved against the synthesized RTL (7,916 registers, 116 outputs) | proved against the resynthesized changed RTL (7,923 registers, 116 outputs) |
+| Bench at 833 ps, coverage, mutants | 11 bench runs pass on RTL (`bench` 15 of 15), and `gatesim` 22 of 22 at gate level; lines and branches 100%; mutants 29 of 30 and 20 of 20 | 12 bench runs pass on RTL, `poison` among them (`bench` 16 of 16), and `gatesim` 24 of 24; lines and branches 100%; mutants 29 of 30 and 20 of 20 |
 
-What release 1.2 has so far:
+### What changed from 1.1
 
+- A second grade, not a change of the first: the 1.06 GHz grade's flow inputs and stage keys are those of release
+  1.1, and its configuration only gained the pin comparison (run 40).
 - The first measurement (run 38): sign-off's timing of release 1.1's final databases at 833 ps failed on the core
   reset into five clock-gate enables (−64.6 ps) and on `scan_in[0]` (−13.5 ps), with a port-register spread of
-  45.7 ps, and the poison change cost the reset's endpoints 28 to 38 ps. That sized the grade's flow settings.
+  45.7 ps, and the poison change cost the reset's endpoints 28 to 38 ps. That sized the grade's flow settings: the
+  core reset's paths closed 45 ps inside the period once the tree is built, 30 ps of setup repair margin, 15 ps of
+  extra flow hold margin on the scan inputs, and a step after the tree that gives back balance buffers of late
+  port-register branches (port-register spread 29.5 ps at SS against 41.65).
 - The pin file of release 1.1 (`make pin-file`, `flow/pins/papeete_lpm.pins.def`): 384 pins and 408 rectangles equal
-  to release 1.1's hand-off LEF. Both grades' base configurations check ports, pins, pin order, outline and M8, V8 and
-  M9 against it (`frozen`), and `make pins-selftest` shows the check failing on a moved pin. The grade places its
-  pins from it.
-- The grade's constraints and flow: budgets in the same shares of the period, bounds at 833 ps, the core reset's
-  paths closed 45 ps inside the period by the flow once the tree is built, 30 ps of setup repair margin, and a step
-  after the tree that gives back balance buffers of late port-register branches. The post-route repair of the grade
-  adds delay cells, its own in front of an endpoint that `repair_timing` leaves under the margin, then repairs again
-  by swaps with fresh parasitics. Endpoints from which the poison change took hold on a candidate base
-  (`make hold-extra`, `flow/postroute/papeete_lpm_1200_hold_extra.tsv`) are repaired that much above the margin.
-- Hand-off views of the grade's base revision (run 41), read back, and the integration notes' section Speed grade
-  1.2 GHz with runs 41 and 42's figures.
+  to release 1.1's hand-off LEF; the grade places its pins from it, and `make pins-selftest` shows `frozen` failing on
+  a moved pin.
+- The grade's post-route repair adds its own delay cells in front of an endpoint that `repair_timing` leaves under
+  the hold margin (run 41), and repairs the endpoints from which the poison change took hold on a candidate base that
+  much above the margin (`make hold-extra`, `flow/postroute/papeete_lpm_1200_hold_extra.tsv`: one scan hop in level 4,
+  7 ps; runs 42 and 43).
 - The bench at 833 ps for both grade revisions, a poison bench whose reset sweep reaches past the delivery bound at
   either period, and the four-state run at the grade's period.
 - CI builds the grade through global placement and runs its early sign-off beside the 1.06 GHz grade's checks.
 
-Open in release 1.2:
+### Open in release 1.2
 
-- The grade's poison revision is not signed off: run 42 read hold +5.58 ps at FF against the +6 ps goal. Run 43
-  built the base again with the extra margin (SIGNOFF PASS in a clean clone, the hop at +22.8 ps), and its poison
-  revision was still being routed when this was written, and `make signoff GRADE=1200` has not been run from an
-  empty build folder. Its parts in order took 101 min (run 39's flow), about 40 min (run 41's repair with its
-  extractions), 124 min (run 42's change, with the base revision's sign-off and views beside it) and about 30 min
-  (the poison revision's sign-off and views): about five hours, as run 37 took for the 1.06 GHz grade. `signoff run --release` has not
-  been run on the grade's poison revision, and there is no tag `v1.2`.
-- The integration notes' figures of the grade come from runs 41 and 42, not from a release run.
-- `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison
-  (run 40 judged run 37's database with it).
+- `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison;
+  run 40 judged run 37's database with it (SIGNOFF PASS). Its flow inputs and stage keys are release 1.1's.
+- Hold at FF in the 1.06 GHz grade's base revision stays at +0.03 ps on one endpoint (+0.08 ps in its poison
+  revision), as released in 1.1, with no margin for flat chip timing; the +6 ps goal and the post-route delay cells
+  are the 1.2 GHz grade's only.
+- The port-register spread of the 1.06 GHz grade stays at 45.7 ps at SS against 47.15 ps (release 1.1).
+- CI builds the grade only through global placement and its early sign-off; the grade's routing, repair and poison
+  change run only in `make signoff GRADE=1200` (5 h 35 min in run 44, partly beside another routing run).
+- The DRC deck ran on sign-off's sample of windows in every run, as in release 1.1; the rest of the layout was not
+  checked by the deck.
+- The poison configuration's bound on `nets_rerouted` stays at the 1.06 GHz grade's 326; the grade's change routes
+  319 nets (runs 42 to 44), and its comment still says that the count on the grade's base was to come.
 
 ## Release 1.1
 
