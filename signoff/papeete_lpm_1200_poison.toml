@@ -38,12 +38,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The bound of the 1.06 GHz grade: the 318 nets that the change connects there and at most eight held nets whose
-# wires cover the only access to a spare pin. It is kept until the change has been made on the grade's base, whose
-# counts are in build/grade1200/poison_metal/changed_nets.txt and released_nets.txt.
+# The 317 nets that the change connects on the grade's base (build/grade1200/poison_metal/changed_nets.txt, runs 42
+# to 44), and at most eight held nets whose wires cover the only access to a spare pin, which the router releases
+# (build/grade1200/poison_metal/released_nets.txt: 2 in runs 42 to 44).
 [[goal]]
 figure = "nets_rerouted"
-max = 326
+max = 325
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/papeete_lpm_1200_func.sdc"]
