@@ -473,6 +473,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958 / 27,894
      - 5,471
+   * - 46
+     - cf6fdc8, ``signoff run --release`` of the grade's poison configuration with the grade's own bound on rerouted nets, on run 44's database
+     - 1.2 GHz grade, poison revision: SIGNOFF PASS papeete_lpm_1200_poison (30 passed), 319 nets rerouted (at most 325), figures equal to run 44's
+     - +47.7
+     - 0
+     - +14.4 (SS), +9.0 (FF)
+     - run 39's
+     - 0 (routing check)
+     - 27,894
+     - 5,471
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -525,3 +535,4 @@ Records
    run42_grade_poison_first
    run43_grade_hold_extra
    run44_grade_make_signoff
+   run46_grade_poison_bound

@@ -27,7 +27,7 @@ and M9 with the pin file written once from release 1.1's final base database (`f
 | `papeete_lpm` | the 1.06 GHz base revision, as released in 1.1 | run 37 (`make signoff` of 9d12210 in a clean clone, see Release 1.1); with the pin comparison in its configuration, `SIGNOFF PASS papeete_lpm` (29 passed) on run 37's database (run 40) | run 31 (release 1.1) |
 | `papeete_lpm_poison` | the 1.06 GHz poison revision, as released in 1.1 | run 37 | run 36 (release 1.1) |
 | `papeete_lpm_1200` | the same RTL, spares and pins at 833 ps: the grade's constraints, flow settings and post-route repair (see the specification, Speed grade 1.2 GHz) | run 44, `make signoff GRADE=1200` of f6a900b in a clean clone from an empty build folder: `SIGNOFF PASS papeete_lpm_1200` (28 passed; `lock` and `record` do not apply in a clone), every own check passed, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200` (30 passed) |
-| `papeete_lpm_1200_poison` | release 1.1's poison change in the grade base's spare cells, metal only: no cell added, removed, resized or moved, 319 nets routed again (317 whose pins change and 2 held nets that the first routing session named) | run 44, the same `make signoff GRADE=1200`: `SIGNOFF PASS papeete_lpm_1200_poison` (28 passed, the same two not applicable), every own check passed, clock arrivals compared, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed) |
+| `papeete_lpm_1200_poison` | release 1.1's poison change in the grade base's spare cells, metal only: no cell added, removed, resized or moved, 319 nets routed again (317 whose pins change and 2 held nets that the first routing session named) | run 44, the same `make signoff GRADE=1200`: `SIGNOFF PASS papeete_lpm_1200_poison` (28 passed, the same two not applicable), every own check passed, clock arrivals compared, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed); run 46, again with the grade's own bound on rerouted nets (325): `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed, 319 nets) |
 
 Run 44 built both revisions in one `make signoff GRADE=1200` from 16:43 to 22:18 (5 h 35 min), with the flow and the routing sessions at eight threads; for its first 2 h 20 min it shared the machine with another routing run. Its databases equal those of the runs that closed the grade step by step: the flow is run 39's byte
 for byte, the repaired base run 43's, and the poison revision has run 42's wires with run 43's one extra swap.
@@ -58,7 +58,7 @@ by both revisions. Figures are run 44's.
 | LVS | passed | passed |
 | Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 39.3 ps | 39.3 ps |
 | Size about 50,000 cells | 27,958 cells at synthesis; 32,944 placed | the base's cells |
-| Metal-only change: no cell added, removed, resized or moved; `base_layers` and clock tree kept | - | 0 of each; 319 nets rerouted (at most 326); `frozen` 9 of 9, clock tree kept; clock arrivals moved at most 0.53 ps (0.34 ps at a bank) |
+| Metal-only change: no cell added, removed, resized or moved; `base_layers` and clock tree kept | - | 0 of each; 319 nets rerouted (at most 325, the grade's 317 connected nets and at most eight released ones; run 46); `frozen` 9 of 9, clock tree kept; clock arrivals moved at most 0.53 ps (0.34 ps at a bank) |
 | Equivalence with the RTL | proved against the synthesized RTL (7,916 registers, 116 outputs) | proved against the resynthesized changed RTL (7,923 registers, 116 outputs) |
 | Bench at 833 ps, coverage, mutants | 11 bench runs pass on RTL (`bench` 15 of 15), and `gatesim` 22 of 22 at gate level; lines and branches 100%; mutants 29 of 30 and 20 of 20 | 12 bench runs pass on RTL, `poison` among them (`bench` 16 of 16), and `gatesim` 24 of 24; lines and branches 100%; mutants 29 of 30 and 20 of 20 |
 
@@ -95,8 +95,6 @@ by both revisions. Figures are run 44's.
   change run only in `make signoff GRADE=1200` (5 h 35 min in run 44, partly beside another routing run).
 - The DRC deck ran on sign-off's sample of windows in every run, as in release 1.1; the rest of the layout was not
   checked by the deck.
-- The poison configuration's bound on `nets_rerouted` stays at the 1.06 GHz grade's 326; the grade's change routes
-  319 nets (runs 42 to 44), and its comment still says that the count on the grade's base was to come.
 
 ## Release 1.1
 
