@@ -554,9 +554,10 @@ build folder; the rows say what stays open.
      - One clean run of each. Run 44, ``make signoff GRADE=1200`` in a
        clean clone from an empty build folder, signed off both levels of the
        grade from 16:43 to 22:18 (5 h 35 min); for its first 2 h 20 min another routing
-       run shared the machine. The 1.06 GHz grade's last clean run is run
-       37, in which both revisions passed; it has not been run again since
-       its configuration gained the pin comparison (open).
+       run shared the machine. Run 45, ``make signoff`` of the 1.06 GHz
+       grade with the pin comparison in a clean clone from an empty build
+       folder, signed off both of its revisions from 22:51 to 04:15
+       (5 h 24 min), repeating run 37.
    * - G4
      - The pin check proved only that the pin file was applied. The 1.06 GHz
        grade still took its pins from the pin placer, which moved them
@@ -576,8 +577,9 @@ build folder; the rows say what stays open.
        pins-selftest`` sees it fail on the moved copy, on ``lk_valid``.
        The ``frozen`` check in each grade's sign-off run: 7 of 7 items in
        the grade's ``make signoff`` from an empty build folder and in its
-       release sign-off (run 44). The next ``make signoff`` of the 1.06 GHz
-       grade has not been run (open).
+       release sign-off (run 44), and in the 1.06 GHz grade's ``make
+       signoff`` from an empty build folder (run 45, with ``make
+       pins-selftest``) and its release sign-off (run 47).
    * - G5
      - One ring cycle is 4.24 core cycles at 943 ps and 4.80 at 833 ps, so a
        bound or reset length counted in core cycles at 943 ps would be about

@@ -495,7 +495,8 @@ testbench and the poison change are unchanged. Only the core period in mode
 setup and 8 ps hold uncertainty, because jitter does not scale with the
 period. ``ring_clk`` stays at 4 ns with 120 ps and 8 ps, and mode ``shift``
 stays at 10 ns on both clocks. The 1.06 GHz grade stays as released and can
-still be built.
+still be built: run 45 built both of its revisions from an empty build folder
+with the pin comparison, equal to release 1.1's run 37.
 
 .. list-table::
    :header-rows: 1

@@ -473,6 +473,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958 / 27,894
      - 5,471
+   * - 45
+     - dc06173, ``make signoff`` of the 1.06 GHz grade in a clean clone from an empty build folder
+     - both revisions of the 1.06 GHz grade with the pin comparison: base SIGNOFF PASS (28 passed, frozen 7 of 7), poison SIGNOFF PASS (28 passed), every own check passed, views of both read back; flow, routing sessions and figures equal run 37's
+     - +42.5 / +39.3
+     - 0
+     - +17.3 (SS), +0.03 / +0.08 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958 / 27,894
+     - 5,499
    * - 46
      - cf6fdc8, ``signoff run --release`` of the grade's poison configuration with the grade's own bound on rerouted nets, on run 44's database
      - 1.2 GHz grade, poison revision: SIGNOFF PASS papeete_lpm_1200_poison (30 passed), 319 nets rerouted (at most 325), figures equal to run 44's
@@ -483,6 +493,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,894
      - 5,471
+   * - 47
+     - d0bdb5b, ``signoff run --release`` of the 1.06 GHz grade's base configuration with the pin comparison, on run 45's database
+     - SIGNOFF PASS papeete_lpm (30 passed), frozen 7 of 7; figures equal runs 37 and 45
+     - +42.5
+     - 0
+     - +17.3 (SS), +0.03 (FF)
+     - not read
+     - 0 (routing check)
+     - 27,958
+     - 5,499
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -535,4 +555,6 @@ Records
    run42_grade_poison_first
    run43_grade_hold_extra
    run44_grade_make_signoff
+   run45_make_signoff_106
    run46_grade_poison_bound
+   run47_release_106

@@ -24,13 +24,18 @@ and M9 with the pin file written once from release 1.1's final base database (`f
 
 | Level | What it is | Built and signed off | Release sign-off |
 |---|---|---|---|
-| `papeete_lpm` | the 1.06 GHz base revision, as released in 1.1 | run 37 (`make signoff` of 9d12210 in a clean clone, see Release 1.1); with the pin comparison in its configuration, `SIGNOFF PASS papeete_lpm` (29 passed) on run 37's database (run 40) | run 31 (release 1.1) |
-| `papeete_lpm_poison` | the 1.06 GHz poison revision, as released in 1.1 | run 37 | run 36 (release 1.1) |
+| `papeete_lpm` | the 1.06 GHz base revision, as released in 1.1 | run 45, `make signoff` of dc06173 in a clean clone from an empty build folder: `SIGNOFF PASS papeete_lpm` (28 passed; `lock` and `record` do not apply in a clone), `frozen` 7 of 7 against the pin file, every own check passed, views read back; the flow and its databases equal run 37's (release 1.1) byte for byte | run 47: `signoff run --release` with the pin comparison, `SIGNOFF PASS papeete_lpm` (30 passed); release 1.1's was run 31 |
+| `papeete_lpm_poison` | the 1.06 GHz poison revision, as released in 1.1 | run 45, the same `make signoff`: `SIGNOFF PASS papeete_lpm_poison` (28 passed, the same two not applicable), every own check passed, views read back; run 37's routing sessions and wires | run 36 (release 1.1); not run again with the poison bench's new reset sweep |
 | `papeete_lpm_1200` | the same RTL, spares and pins at 833 ps: the grade's constraints, flow settings and post-route repair (see the specification, Speed grade 1.2 GHz) | run 44, `make signoff GRADE=1200` of f6a900b in a clean clone from an empty build folder: `SIGNOFF PASS papeete_lpm_1200` (28 passed; `lock` and `record` do not apply in a clone), every own check passed, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200` (30 passed) |
 | `papeete_lpm_1200_poison` | release 1.1's poison change in the grade base's spare cells, metal only: no cell added, removed, resized or moved, 319 nets routed again (317 whose pins change and 2 held nets that the first routing session named) | run 44, the same `make signoff GRADE=1200`: `SIGNOFF PASS papeete_lpm_1200_poison` (28 passed, the same two not applicable), every own check passed, clock arrivals compared, views read back | run 44: `signoff run --release`, `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed); run 46, again with the grade's own bound on rerouted nets (325): `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed, 319 nets) |
 
 Run 44 built both revisions in one `make signoff GRADE=1200` from 16:43 to 22:18 (5 h 35 min), with the flow and the routing sessions at eight threads; for its first 2 h 20 min it shared the machine with another routing run. Its databases equal those of the runs that closed the grade step by step: the flow is run 39's byte
 for byte, the repaired base run 43's, and the poison revision has run 42's wires with run 43's one extra swap.
+
+Run 45 built the 1.06 GHz grade's two revisions in one `make signoff` of dc06173 in a clean clone from an empty build
+folder, from 22:51 to 04:15 (5 h 24 min), with its pin comparison and `make pins-selftest`: the flow, the repaired base,
+the poison change's routing sessions and wires, the sign-off figures and the hand-off views repeat run 37's (see its
+record for the few differences).
 
 ### Targets of the 1.2 GHz grade
 
@@ -65,7 +70,7 @@ by both revisions. Figures are run 44's.
 ### What changed from 1.1
 
 - A second grade, not a change of the first: the 1.06 GHz grade's flow inputs and stage keys are those of release
-  1.1, and its configuration only gained the pin comparison (run 40).
+  1.1, and its configuration only gained the pin comparison (runs 40, 45 and 47).
 - The first measurement (run 38): sign-off's timing of release 1.1's final databases at 833 ps failed on the core
   reset into five clock-gate enables (−64.6 ps) and on `scan_in[0]` (−13.5 ps), with a port-register spread of
   45.7 ps, and the poison change cost the reset's endpoints 28 to 38 ps. That sized the grade's flow settings: the
@@ -85,8 +90,9 @@ by both revisions. Figures are run 44's.
 
 ### Open in release 1.2
 
-- `make signoff` of the 1.06 GHz grade has not been run again since its configuration gained the pin comparison;
-  run 40 judged run 37's database with it (SIGNOFF PASS). Its flow inputs and stage keys are release 1.1's.
+- The 1.06 GHz grade's poison revision had no release sign-off in release 1.2. Its configuration is release 1.1's
+  (run 36), but the poison bench's core reset sweep is now derived from the delivery bound (60 steps at 943 ps);
+  run 45's whole sign-off ran it and passed.
 - Hold at FF in the 1.06 GHz grade's base revision stays at +0.03 ps on one endpoint (+0.08 ps in its poison
   revision), as released in 1.1, with no margin for flat chip timing; the +6 ps goal and the post-route delay cells
   are the 1.2 GHz grade's only.
