@@ -2445,12 +2445,59 @@ module papeete_lpm_tb;
       end
     endtask
 
+    // Lookups made while the ring is held in reset, all of whose results come before it ends. Their events wait
+    // for the next transfer, so each counter takes every one of them and the status bits are set, also when a
+    // kind makes exactly 256 events.
+    task long_ring_reset(input int lookups);
+      path_t path;
+      bit [31:0] counters [EVENT_KINDS];
+      bit [31:0] status_value;
+      bit [15:0] tag;
+      int hold;
+      build_counting_path(2'd0, path);
+      settle();
+      phase = $sformatf("reset_crossing: %0d lookups in one long ring reset", lookups);
+      hold = ring_reset_cycles + $rtoi(real'(lookups + LATENCY + 40) * core_period / RING_PERIOD) + 1;
+      fork
+        ring_reset_pulse(hold);
+        begin
+          wait_ring_reset_entry();
+          for (int i = 0; i < lookups; i++) begin
+            push_lookup(path.key, path.map, tag);
+          end
+          while (!result_seen.exists(int'(tag))) begin
+            @(core_ticked);
+          end
+          if (!model.ring_in_reset) begin
+            fail("the ring left reset before the last result");
+          end
+        end
+      join
+      wait_out_of_reset();
+      settle();
+      read_counters(counters);
+      ring_read(REG_STATUS, status_value);
+      if (counters[EVENT_LOOKUP] != 32'(lookups) || counters[EVENT_NODE_CORRECTED] != 32'(lookups)
+          || counters[EVENT_NODE_FAILED] != 32'd0 || counters[EVENT_RESULT_CORRECTED] != 32'(lookups)
+          || counters[EVENT_RESULT_FAILED] != 32'd0) begin
+        fail($sformatf("after %0d lookups in one ring reset the counters read %0d %0d %0d %0d %0d", lookups,
+                       counters[EVENT_LOOKUP], counters[EVENT_NODE_CORRECTED], counters[EVENT_NODE_FAILED],
+                       counters[EVENT_RESULT_CORRECTED], counters[EVENT_RESULT_FAILED]));
+      end
+      if (status_value != 32'h5) begin
+        fail($sformatf("after %0d lookups in one ring reset STATUS reads %02h, expected 05", lookups, status_value));
+      end
+      clear_ring_state();
+    endtask
+
     task test_reset_crossing();
       choose_windows(1'b0);
       init_map();
       reset_sweep(1'b1, 1'b0, 46, 1);
       reset_sweep(1'b0, 1'b1, 14, 4);
       reset_sweep(1'b1, 1'b1, 12, 3);
+      long_ring_reset(256);
+      long_ring_reset(300);
     endtask
 
     // ================================================================
