@@ -167,17 +167,17 @@
    input  logic [7:0]  issued_epoch,
    input  logic [7:0]  completed_epoch,
    input  logic        ring_in_valid,
-@@ -51,6 +52,9 @@
-   logic [7:0] payload_count [KINDS];
+@@ -52,6 +53,9 @@
+   logic             payload_clock;
+   logic [31:0]      payload_count [KINDS];
+   logic [KINDS-1:1] payload_occurred;
++  logic             poison_pending;
++  logic             poison_accumulated;
++  logic             payload_poison;
    logic [7:0] payload_issued;
    logic [7:0] payload_completed;
-+  logic       poison_pending;
-+  logic       poison_accumulated;
-+  logic       payload_poison;
  
-   // RING SIDE
-   logic        request_synced;
-@@ -77,9 +81,9 @@
+@@ -80,9 +84,9 @@
    logic [31:0] out_data;
    logic        register_enable;
    logic        register_clock;
@@ -190,40 +190,39 @@
    logic [31:0] counter [KINDS];
    logic [7:0]  epoch_issued;
    logic [7:0]  epoch_completed;
-@@ -92,6 +96,8 @@
-     assign accumulated[kind] = accumulator[kind] + {7'd0, events[kind]};
+@@ -100,6 +104,7 @@
    end
  
+   assign occurred_next = occurred | events[KINDS-1:1];
 +  assign poison_accumulated = poison_pending || event_poison;
-+
+ 
    // A new transfer starts only once the acknowledge of the last one is low,
    // also after a core reset, so the ring never samples a changing payload.
-   assign start = !request && !acknowledge_synced && !core_reset;
-@@ -102,6 +108,7 @@
-       for (int kind = 0; kind < KINDS; kind++) begin
-         accumulator[kind] <= 8'd0;
+@@ -112,6 +117,7 @@
+         accumulator[kind] <= 32'd0;
        end
+       occurred <= '0;
 +      poison_pending <= 1'b0;
      end else begin
        if (start) begin
          request <= 1'b1;
-@@ -111,6 +118,7 @@
-       for (int kind = 0; kind < KINDS; kind++) begin
-         accumulator[kind] <= start ? 8'd0 : accumulated[kind];
+@@ -122,6 +128,7 @@
+         accumulator[kind] <= start ? 32'd0 : accumulated[kind];
        end
+       occurred <= start ? '0 : occurred_next;
 +      poison_pending <= !start && poison_accumulated;
      end
    end
  
-@@ -133,6 +141,7 @@
-       end
+@@ -145,6 +152,7 @@
+       payload_occurred <= occurred_next;
        payload_issued <= issued_epoch;
        payload_completed <= completed_epoch;
 +      payload_poison <= poison_accumulated;
      end
    end
  
-@@ -197,7 +206,7 @@
+@@ -209,7 +217,7 @@
      read_data = 32'd0;
      case (in_addr)
        ADDRESS_ID: read_data = IDENTIFIER;
@@ -232,14 +231,14 @@
        ADDRESS_COUNTER + 8'd0: read_data = counter[0];
        ADDRESS_COUNTER + 8'd1: read_data = counter[1];
        ADDRESS_COUNTER + 8'd2: read_data = counter[2];
-@@ -219,16 +228,17 @@
+@@ -231,16 +239,17 @@
      .gated_clock(register_clock)
    );
  
 -  // Status bits follow counters 1 to 4. An event on the edge of a W1C wins.
 +  // Status bits 0 to 3 follow counters 1 to 4, and bit 4 the poison flag. An event on the edge of a W1C wins.
    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_status
-     assign status_set[bit_index] = take && (payload_count[bit_index + 1] != 8'd0);
+     assign status_set[bit_index] = take && payload_occurred[bit_index + 1];
    end
  
 -  assign status_clear = (write_here && (in_addr == ADDRESS_STATUS)) ? in_data[3:0] : 4'd0;

@@ -44,11 +44,14 @@ module lpm_ring
   logic       request;
   logic       acknowledge_synced;
   logic       start;
-  logic [7:0] accumulator [KINDS];
-  logic [7:0] accumulated [KINDS];
-  logic       payload_enable;
-  logic       payload_clock;
-  logic [7:0] payload_count [KINDS];
+  logic [31:0]      accumulator [KINDS];
+  logic [31:0]      accumulated [KINDS];
+  logic [KINDS-1:1] occurred;
+  logic [KINDS-1:1] occurred_next;
+  logic             payload_enable;
+  logic             payload_clock;
+  logic [31:0]      payload_count [KINDS];
+  logic [KINDS-1:1] payload_occurred;
   logic [7:0] payload_issued;
   logic [7:0] payload_completed;
 
@@ -88,9 +91,15 @@ module lpm_ring
   assign events = {event_result_failed, event_result_corrected, event_node_failed, event_node_corrected, event_lookup};
 
   // EVENT ACCUMULATORS
+  // Each count is as wide as its counter, so the events of one transfer are exact however long the ring takes none,
+  // as during a ring reset, which has no maximum length. The counters add modulo 2^32 and so do the counts. The flag
+  // of each error kind records that one occurred since the last transfer and sets its status bit, also when the
+  // count has wrapped to zero.
   for (genvar kind = 0; kind < KINDS; kind++) begin : g_kind
-    assign accumulated[kind] = accumulator[kind] + {7'd0, events[kind]};
+    assign accumulated[kind] = accumulator[kind] + {31'd0, events[kind]};
   end
+
+  assign occurred_next = occurred | events[KINDS-1:1];
 
   // A new transfer starts only once the acknowledge of the last one is low,
   // also after a core reset, so the ring never samples a changing payload.
@@ -100,8 +109,9 @@ module lpm_ring
     if (core_reset) begin
       request <= 1'b0;
       for (int kind = 0; kind < KINDS; kind++) begin
-        accumulator[kind] <= 8'd0;
+        accumulator[kind] <= 32'd0;
       end
+      occurred <= '0;
     end else begin
       if (start) begin
         request <= 1'b1;
@@ -109,8 +119,9 @@ module lpm_ring
         request <= 1'b0;
       end
       for (int kind = 0; kind < KINDS; kind++) begin
-        accumulator[kind] <= start ? 8'd0 : accumulated[kind];
+        accumulator[kind] <= start ? 32'd0 : accumulated[kind];
       end
+      occurred <= start ? '0 : occurred_next;
     end
   end
 
@@ -131,6 +142,7 @@ module lpm_ring
       for (int kind = 0; kind < KINDS; kind++) begin
         payload_count[kind] <= accumulated[kind];
       end
+      payload_occurred <= occurred_next;
       payload_issued <= issued_epoch;
       payload_completed <= completed_epoch;
     end
@@ -221,7 +233,7 @@ module lpm_ring
 
   // Status bits follow counters 1 to 4. An event on the edge of a W1C wins.
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_status
-    assign status_set[bit_index] = take && (payload_count[bit_index + 1] != 8'd0);
+    assign status_set[bit_index] = take && payload_occurred[bit_index + 1];
   end
 
   assign status_clear = (write_here && (in_addr == ADDRESS_STATUS)) ? in_data[3:0] : 4'd0;
@@ -241,7 +253,7 @@ module lpm_ring
       // A clear on the edge of an increment leaves the increment.
       for (int kind = 0; kind < KINDS; kind++) begin
         counter[kind] <= ((write_here && (in_addr == ADDRESS_COUNTER + 8'(kind))) ? 32'd0 : counter[kind])
-                         + (take ? {24'd0, payload_count[kind]} : 32'd0);
+                         + (take ? payload_count[kind] : 32'd0);
       end
 
       if (take) begin

@@ -13,7 +13,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-if { $tap_count != 16 + 40 + 2 + 4 + 2 + 1 } {
-  utl::error FLW 970 "Tap nets: found $tap_count of the 65 kept nets."
+if { $tap_count != 16 + 160 + 2 + 4 + 2 + 1 } {
+  utl::error FLW 970 "Tap nets: found $tap_count of the 185 kept nets."
 }
 puts "Tap nets: $tap_count nets kept with dont_touch"
