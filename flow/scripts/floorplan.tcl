@@ -1,3 +1,6 @@
+# The kept nets get dont_touch before the floorplan's removal of dead logic (flow/scripts/tap_nets.tcl).
+source flow/scripts/tap_nets.tcl
+
 # OUTLINE FROM THE NETLIST
 # The L is the bounding box less its northeast quadrant, so it holds three quarters of W x H.
 set block [ord::get_db_block]

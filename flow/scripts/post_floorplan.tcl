@@ -1,3 +1,2 @@
-source flow/scripts/tap_nets.tcl
 source flow/scripts/scan_swap.tcl
 source flow/scripts/entry_gates.tcl

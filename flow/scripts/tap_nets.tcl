@@ -1,6 +1,9 @@
 # TAP NETS
 # The nets that synthesis keeps for later metal-only changes get dont_touch, since buffer removal in placement would
-# otherwise merge them into their drivers' nets and lose their names.
+# otherwise merge them into their drivers' nets and lose their names. This runs before the floorplan's removal of dead
+# logic, which would otherwise take out a kept net that synthesis left without loads, with its driver: synthesis may
+# feed a kept net's loads from an equal signal of its own (in the first flow of the 32-bit event counts, bit 15 of
+# each count and event_node_failed), and such a net with its driver is still a tap for a change in metal.
 set tap_patterns {*u_level.double_error u_ring.accumulated* u_ring.start u_ring.take u_ring.status_set*
   u_ring.read_here u_ring.write_here event_node_failed}
 set tap_count 0
