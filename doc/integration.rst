@@ -561,7 +561,7 @@ only the 900 ps bound above.
      - 4 ``ring_clk`` periods (16 ns in ``func``, 40 ns in ``shift``)
      - The ring drops flits and clears ``STATUS``, the counters and
        ``SCRATCH``. The core runs on, and its events wait for the next
-       transfer.
+       transfer however long the reset lasts, each counted once.
 
 The full rules, including the cases in which either outcome is allowed, are in
 the interface note, section Resets.
@@ -718,7 +718,13 @@ other within 1 ps. Both revisions have almost no hold margin at FF, and the
 advice on flat timing above applies to both.
 
 Firmware runs unchanged on both revisions, and no register names the
-revision. With the poison revision it must:
+revision. With either revision:
+
+- Firmware cannot tell which accepted commands were written, so after a core
+  reset it writes again the nodes and results that it needs, commits every
+  root again, and awaits no epoch from before the reset.
+
+With the poison revision it must also:
 
 - set bit 51 in a node when it frees it, by a node write, once the epoch of
   the commit that replaced the node has returned;

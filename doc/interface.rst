@@ -41,7 +41,7 @@ Ports
    * - ``ring_clk``
      - in
      -
-     - Ring clock, 4 ns, asynchronous to ``core_clk``
+     - Ring clock, 4 ns only, asynchronous to ``core_clk``
    * - ``ring_rst_n``
      - in
      - async
@@ -296,6 +296,12 @@ Commands
        (or the code word in [38:0] if raw). Root commit: valid in [8],
        level-0 address in [7:0].
 
+Fields and payload bits that a command does not use are ignored. These are
+the map of a node or result write, the level and index of a root commit, the
+index bits [85:82] of a node command, root payload bits above [8], and payload
+bits [63:57] of a non-raw node, [63:32] of a non-raw result and [63:39] of a
+raw result.
+
 A node write or node commit writes one node of bank ``level``; a command for a
 level of LEVELS or above writes nothing but still takes its slot. A result
 write writes one result word. A root commit sets the root of ``map``. Node and
@@ -511,13 +517,18 @@ Events from the core
 Every result counts once in ``LOOKUPS``, and once in each of the four error
 counters whose condition it meets. The core sends these counts and its two
 epochs to the ring over a four-phase request and acknowledge handshake that
-runs continuously. The core loads a payload register (an 8-bit count of each
-kind accumulated since the last transfer, and both epochs) and raises its
-request. The ring, behind a two-flop synchronizer, adds the counts and takes
-the epochs at one ring edge, and raises its acknowledge. Every event is
-counted exactly once. The core accumulates at most 255 events of a kind
-between transfers, which holds while ``ring_clk`` runs at more than a
-twentieth of the ``core_clk`` frequency.
+runs continuously. The core loads a payload register (a 32-bit count of each
+kind accumulated since the last transfer, a flag for each of the four error
+kinds that is set when one occurred since then, and both epochs) and raises
+its request. The payload takes the events and the last completion up to and
+including the cycle in which it is loaded, and the epoch of the last commit
+issued before that cycle. The ring, behind a two-flop synchronizer, adds the
+counts, sets the status bit of each flagged kind and takes the epochs at one
+ring edge, and raises its acknowledge. Every event is counted exactly once.
+Each count is as wide as its counter and wraps as the counter does, so the
+events of a kind between two transfers are counted exactly however long the
+ring takes no transfer, as during a ring reset of any length, and a kind that
+occurred sets its status bit also when its count has wrapped to zero.
 
 An event in core cycle e is visible in the ring registers at a ring edge no
 later than 10 ``ring_clk`` periods plus 8 ``core_clk`` periods after the end
@@ -550,13 +561,17 @@ control flop of the domain is cleared by the same edge.
        keeps the epochs sent before it until the first transfer after it, and
        then reads zero for both. The banks keep their contents, and node
        writes that reached their bank before the reset are kept. The ring runs
-       on.
+       on. Firmware cannot tell which accepted commands were written, so after
+       the reset it writes again the nodes and results that it needs, commits
+       every root again, and awaits no epoch from before the reset.
    * - Ring reset alone
-     - The ring node drops incoming flits and holds ``ring_out_valid`` low.
-       Status, counters and ``SCRATCH`` clear, and ``EPOCHS`` reads zero until
-       the next transfer. The core runs on, and its events wait for the next
-       transfer, so after a ring reset the counters may include the events of
-       one transfer that was under way when it began.
+     - From the first ring cycle in which the synchronized reset is asserted,
+       ``ring_out_valid`` is low and incoming flits are dropped. The first ring
+       cycle after its release accepts flits. Status, counters and
+       ``SCRATCH`` clear, and ``EPOCHS`` reads zero until the next transfer.
+       The core runs on, and its events wait for the next transfer, however
+       long the reset lasts, so after a ring reset the counters may include
+       the events of one transfer that was under way when it began.
    * - Both
      - Both of the above.
 
@@ -587,7 +602,8 @@ Test
 
 Mode ``shift`` holds ``scan_en`` high and runs both clocks at 100 MHz. Chains 0
 to 15 hold the core flops by location and chain 16 the ring flops. In
-functional mode ``scan_en`` must be low. The banks are not in the chains.
+functional mode ``scan_en`` must be low. ``scan_in`` is ignored while
+``scan_en`` is low. The banks are not in the chains.
 
 Poison revision
 ---------------

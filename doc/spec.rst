@@ -166,9 +166,14 @@ see the raw pin and the rest of each domain enters and leaves reset on one
 clock edge. This keeps a node write whole: a reset that fell just before a
 bank's sampling edge would otherwise clear part of the word's fields.
 
-The two clocks cross in one place. The core accumulates event counts and
-samples its two epochs into a payload register, and a four-phase request and
-acknowledge handshake passes two-flop synchronizers each way. The payload
+The two clocks cross in one place. The core accumulates a 32-bit count of
+each event kind and a flag for each error kind, and samples them and its two
+epochs into a payload register, and a four-phase request and acknowledge
+handshake passes two-flop synchronizers each way. The counts are as wide as
+the ring's counters and wrap as they do, so a transfer carries every event
+since the last one however long the ring takes none (a ring reset has no
+maximum length), and the flags set the status bits also where a count has
+wrapped to zero. The payload
 register has no reset and loads only when a request starts, so a core reset
 never changes it while the ring can still sample it. The minimum reset
 lengths in the interface note follow from this loop: the ring may take the
@@ -958,7 +963,7 @@ of its own would need a clear from the ring, and only the acknowledge crosses
 back to the core. A one-cycle pulse is shorter than a ring period and would
 be missed, and a toggle loses two events that fall within one ring period.
 
-``poison_pending`` works as the event accumulators do. Each cycle the core
+``poison_pending`` works as the flags of the error kinds do. Each cycle the core
 forms ``poison_pending | event_poison``. At the edge that ends a cycle with
 ``start`` high, ``payload_poison`` loads that value and ``poison_pending``
 clears. At every other edge ``poison_pending`` loads it. A core reset clears

@@ -157,7 +157,11 @@ grade). ``ring_clk`` runs at 4 ns with a random phase.
        steps of 3 core cycles.
        The counters must move together by a whole number of events, never
        more than the burst, and each single-reset sweep must see both whole and
-       cut bursts.
+       cut bursts. Then two long ring resets, each with 256 and then 300
+       lookups on the counting path accepted in consecutive cycles from the
+       first core cycle after the ring domain entered reset, and every result
+       inside the reset: after it each counter must read exactly the number
+       of lookups (0 for the failed kinds) and ``STATUS`` 0x05.
    * - ``+test=workload``
      - 10,000 cycles of lookups at full rate with about 750 updates and ring
        reads, on a result window of 544 entries from index 1,776, which
@@ -510,6 +514,11 @@ the counters and ``STATUS`` and compares them with the case's own count.
        cycles apart in either order, from a random cycle of a stream of
        poisoned lookups. Then the root is committed again and one poisoned
        lookup must fail and count.
+   * - Long ring reset, level 0
+     - 256 poisoned lookups accepted in consecutive cycles from the first
+       core cycle after the ring domain entered reset, every result inside
+       the reset. After it ``LOOKUPS`` and ``NODE_FAILED`` must read 256, the
+       other counters 0, and ``STATUS`` 12h.
 
 After each reset case, bits 1 and 4 and ``NODE_FAILED`` must agree: all set
 by the poisoned lookups whose transfer was applied, or all clear. The sweeps
@@ -679,11 +688,10 @@ of the bench at 833 ps was compared with its run at 943 ps.
 Not covered
 -----------
 
-- The counters are never driven to their 32-bit wrap, and no transfer from
-  the core carries more than a few events of a kind, so the 8-bit accumulators
-  of the core are not filled.
-- ``ring_clk`` stays at 4 ns, so the limit of one twentieth of the core clock
-  frequency is not tried.
+- The counters and the core's 32-bit event counts are never driven to their
+  wrap. The largest transfer from the core carries 300 events of a kind (the
+  long ring resets of ``+test=reset_crossing``), so a status flag whose count
+  has wrapped to zero is not tried.
 - Only ``LEVELS`` of 16 is simulated. Mode ``shift`` and the scan chains are
   covered by the scan shift simulation, not by this bench.
 - After a core reset, ``EPOCHS[15:8]`` is not checked until the next
