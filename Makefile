@@ -25,7 +25,8 @@ test:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-# The 1.2 GHz grade's flow through global placement and its early sign-off run beside the 1.06 GHz grade's checks.
+# The 1.2 GHz grade's functional checks, flow through global placement and early sign-off run beside the 1.06 GHz
+# grade's checks.
 CI_GRADE_LOG := build/grade1200/ci.log
 
 ci:
@@ -38,11 +39,13 @@ ci:
 	[ $$grade_status -eq 0 ] || { echo "ci: failed: the 1.2 GHz grade"; exit 1; }; \
 	echo "ci: both grades passed"
 
-ci-base: test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state \
+# Each grade's functional checks cover both revisions: the test command, and the poison revision's sources built from
+# the patches of eco/ with its bench, coverage and mutants (poison-test).
+ci-base: test poison-test flow-ci early check-floorplan check-floorplan-selftest check-vt check-vt-selftest four-state \
 	four-state-selftest eco-near-test
 
-ci-grade: flow-ci early check-floorplan check-vt pins-from-file-test design-grade-check design-grade-selftest \
-	hold-extra-test
+ci-grade: test poison-test flow-ci early check-floorplan check-vt pins-from-file-test design-grade-check \
+	design-grade-selftest hold-extra-test
 
 # VT MIX OF THE PLACED DATABASE
 .PHONY: check-vt check-vt-selftest

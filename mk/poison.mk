@@ -23,8 +23,9 @@ poison-src:
 	$(if $(GRADE),$(poison_grade_design))
 
 # FUNCTIONAL CHECKS OF THE POISON REVISION
+# The poison revision's part of the test command, which CI runs at each grade.
 poison-test: poison-src
-	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage,mutants --out $(BUILD)/signoff/poison-test
+	signoff run $(POISON_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/poison-test
 
 # POISON REVISION SYNTHESIS
 # The copy is synthesized with the base revision's settings, so that equivalence compares the ECO's layout with the
