@@ -52,8 +52,8 @@ ci-grade: test poison-test flow-ci early check-floorplan check-vt pins-from-file
 check-vt:
 	CHECK_ODB=$(PLACED_ODB) openroad -no_init -exit scripts/check_vt_share.tcl
 
-# A bar of 5% must fail on the same database.
+# A bar of 1%, below the share of the placed and of the final database, must fail on the same database.
 check-vt-selftest:
-	@if CHECK_ODB=$(PLACED_ODB) VT_LIMIT_PCT=5 openroad -no_init -exit scripts/check_vt_share.tcl; then \
-	  echo "check_vt_share.tcl passed an SLVT share above a 5% bar"; exit 1; fi
-	@echo "check_vt_share.tcl fails on a 5% bar, as it must"
+	@if CHECK_ODB=$(PLACED_ODB) VT_LIMIT_PCT=1 openroad -no_init -exit scripts/check_vt_share.tcl; then \
+	  echo "check_vt_share.tcl passed an SLVT share above a 1% bar"; exit 1; fi
+	@echo "check_vt_share.tcl fails on a 1% bar, as it must"
