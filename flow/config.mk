@@ -40,9 +40,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/scripts/pdn.tcl
 
 # PLACEMENT
+# Both grades take their pins from the pin file of release 1.1 (flow/pins/papeete_lpm.pins.def), so a change of the
+# RTL or of the placement moves no pin.
 # The channels hold the logic beside its bank pins at this density and leave the channel mouths free,
 # so the channels need no soft blockages.
-export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
+export PRE_IO_PLACEMENT_TCL = flow/scripts/pins_from_file.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1

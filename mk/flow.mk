@@ -22,9 +22,8 @@ STAGE_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/post_floorplan
 	flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
 	flow/scripts/pdn.tcl
 STAGE_SECTIONS_floorplan := FLOORPLAN
-STAGE_INPUTS_place := flow/scripts/pins.tcl flow/scripts/post_global_place.tcl flow/scripts/spare_clusters.tcl \
-	flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl \
-	$(if $(GRADE),flow/scripts/pins_from_file.tcl flow/pins/papeete_lpm.pins.def)
+STAGE_INPUTS_place := flow/scripts/pins_from_file.tcl flow/pins/papeete_lpm.pins.def flow/scripts/post_global_place.tcl \
+	flow/scripts/spare_clusters.tcl flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl
 STAGE_SECTIONS_place := PLACEMENT
 STAGE_INPUTS_cts := flow/scripts/cts.tcl flow/scripts/post_cts.tcl $(if $(GRADE),flow/scripts/post_cts_$(GRADE).tcl)
 STAGE_SECTIONS_cts := CLOCK
