@@ -1,6 +1,6 @@
 # No flow stage reads this hook: both grades take their pins from the pin file (flow/scripts/pins_from_file.tcl).
-# It placed the pins of the 1.06 GHz grade up to release 1.2 (commit bf2f790), whose final base database wrote the
-# pin file.
+# It placed the pins of the 1.06 GHz grade up to release 1.2 (last run at commit bf2f790), and the pin file was written
+# from the final base database of release 1.1, whose pins it placed.
 # PIN EDGES
 # Every port gets an edge region, so none lands on the two notch edges (the north edge east of W/2 and the
 # east edge above H/2).
