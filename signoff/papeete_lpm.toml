@@ -58,5 +58,5 @@ reason = "the four-phase request and acknowledge between core_clk and ring_clk, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.payload_count*", "u_ring.payload_issued*", "u_ring.payload_completed*"]
+from = ["u_ring.payload_count*", "u_ring.payload_occurred*", "u_ring.payload_issued*", "u_ring.payload_completed*"]
 reason = "the payload is loaded only when a request starts and is held until the acknowledge returns, so the ring takes it when its synchronized request is high"

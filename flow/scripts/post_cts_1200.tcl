@@ -3,7 +3,8 @@ source flow/scripts/post_cts.tcl
 # PORT REGISTERS
 # At 833 ps the port registers must lie within 41.65 ps of the registers' mean arrival, and the gate balance above
 # aligns every gated branch to the latest one. A branch whose port registers arrive more than port_allowance after the
-# mean gives back balance buffers from the gate end of its chain, and timing is repaired again.
+# mean gives back balance buffers from the gate end of its chain, a port register that arrives more than
+# port_allowance before it gets a clock buffer of its own, and timing is repaired again.
 set port_allowance 26.0
 
 proc port_register_pins {} {
@@ -103,13 +104,40 @@ for { set round 1 } { $round <= 4 } { incr round } {
   sta::worst_slack_cmd max
 }
 
+# A port register that arrives more than port_allowance before the mean gets a clock buffer of its own ahead of its
+# clock pin, in up to four rounds.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delayed 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set mean [mean_arrival $all_pins slow]
+  set early {}
+  foreach pin $port_pins {
+    set arrival [clock_arrival $pin slow]
+    if { $arrival ne "" && $arrival < $mean - $port_allowance } {
+      lappend early $pin
+    }
+  }
+  puts [format "Port registers, round %d: mean %.1f ps at SS, %d registers to delay" $round $mean [llength $early]]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach pin $early {
+    set inst [$block findInst [string range $pin 0 end-4]]
+    insert_clock_buffer [$inst findITerm CLK] $port_buffer_master port_clock $delayed [$inst getLocation]
+    puts "Port registers: a clock buffer ahead of $pin"
+    incr delayed
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 set mean [mean_arrival $all_pins slow]
 set arrivals [lmap pin $port_pins { clock_arrival $pin slow }]
-puts [format "Port registers after %d buffers removed: %.1f to %.1f ps at SS against a mean of %.1f ps" $removed \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+puts [format "Port registers after %d buffers removed and %d added: %.1f to %.1f ps at SS against a mean of %.1f ps" \
+  $removed $delayed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 
 # TIMING REPAIR AFTER THE PORT BRANCHES
-if { $removed > 0 } {
+if { $removed > 0 || $delayed > 0 } {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   set cells_before [llength [$block getInsts]]
   repair_timing_helper
