@@ -1173,9 +1173,14 @@ Tap nets
 A metal-only change can connect only nets that the base layout has. Register
 outputs and the D inputs of registers always exist. Synthesis keeps by name
 the internal nets below (``keep`` set by the synthesis script, with the RTL
-unchanged), and the floorplan stage sets ``dont_touch`` on them, because
-buffer removal in placement otherwise merges them into their drivers' nets.
-The floorplan stage fails if any of the 65 nets is missing.
+unchanged), and the floorplan stage's first hook sets ``dont_touch`` on them,
+before the stage removes dead logic, because buffer removal in placement
+otherwise merges them into their drivers' nets and the removal would take out
+a kept net that synthesis left without loads. Such a net keeps its driver and
+is still a tap for a change in metal. The floorplan stage fails if any of the
+185 nets is missing (16 ``double_error``, the 160 bits of the five
+``accumulated`` counts, ``start``, ``take``, the four ``status_set`` bits,
+``read_here``, ``write_here`` and ``event_node_failed``).
 
 .. list-table::
    :header-rows: 1

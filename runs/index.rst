@@ -503,6 +503,26 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958
      - 5,499
+   * - 49
+     - da37be4, ``make signoff GRADE=1200`` of the 32-bit event counts from an empty build folder, stopped after the base revision's sign-off
+     - SIGNOFF FAIL papeete_lpm_1200: crossings (the payload's error flags not listed) and the port-register spread at SS (48.6 ps against 41.65); 26 passed
+     - +33.6
+     - 0
+     - +13.8 (SS), +7.7 (FF)
+     - 0
+     - 0
+     - 30,467
+     - 5,769
+   * - 50
+     - 685ab7c, ``make cts GRADE=1200`` with the tree hook's delayed early port registers, on run 49's placement
+     - clock tree: port registers 394.8 to 441.8 ps at SS against a mean of 418.7 ps (run 49: from 369.7 ps)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 30,467
+     - not read
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -558,3 +578,6 @@ Records
    run45_make_signoff_106
    run46_grade_poison_bound
    run47_release_106
+   run49_grade_make_signoff
+   run50_grade_port_register_trial
+
