@@ -285,7 +285,12 @@ repair_design -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 if { [sta::endpoint_violation_count max] > 0 } {
-  repair_timing -setup -verbose
+  # With SKIP_PIN_SWAP = 1 (the 1.2 GHz grade) the setup repair swaps no pins, as in the flow's own repairs.
+  if { [info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP) == 1 } {
+    repair_timing -setup -skip_pin_swap -verbose
+  } else {
+    repair_timing -setup -verbose
+  }
 }
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
