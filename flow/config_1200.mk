@@ -13,8 +13,8 @@ export SETUP_SLACK_MARGIN = 30
 
 # CLOCK TREE
 export POST_CTS_TCL = flow/scripts/post_cts_1200.tcl
-# repair_timing's pin swaps ignore dont_touch nets: in run 50 the repair after global route stopped with ODB-0372
-# when it tried to move a pin off the tap net u_ring.accumulated[63] (a known issue of the tool, 'repair_timing / SwapPinsMove violates dont_touch net protection
-# and crashes with ODB-0372', where -skip_pin_swap
-# avoids it). The grade's repairs after the tree, after global route and after routing therefore swap no pins.
+# repair_timing's pin swaps ignore dont_touch nets, a known issue of the tool ('repair_timing / SwapPinsMove violates
+# dont_touch net protection and crashes with ODB-0372', where -skip_pin_swap avoids it): in run 50 the repair after
+# global route stopped with ODB-0372 when it tried to move a pin off the tap net u_ring.accumulated[63]. The grade's
+# repairs after the tree, after global route and after routing therefore swap no pins.
 export SKIP_PIN_SWAP = 1
