@@ -607,3 +607,65 @@ build folder; the rows say what stays open.
      - Run 38: ``lk_valid`` into the ingress data gate's enable has +68.9 ps
        at SS at 833 ps, and no port path fails (the worst, +12.9 ps, is the
        core reset into ``up_ready``).
+
+Release 1.3
+-----------
+
+Release 1.3 mends the counting of core events while the ring takes no
+transfer, and makes CI simulate both revisions of both grades. The rows
+below were found after release 1.2, by a case built from the interface note
+and by reading the CI targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - A ring reset has no maximum length, and no transfer from the core is
+       taken while it lasts. The core's 8-bit event accumulators wrapped
+       every 256 events of a kind, so after 256 lookups inside one long ring
+       reset the counters read 0 and ``STATUS`` 00h (05h expected), after 300
+       they read 44, and in the poison revision ``STATUS[4]`` came without
+       ``STATUS[1]`` and ``NODE_FAILED``.
+     - high
+     - Each count of the core is 32 bits, as wide as its counter, and each
+       error kind has a flag that sets its status bit, so the status bit is
+       set also when a count wraps to zero. The poison flag follows the same
+       rule. The interface note, the specification and the integration notes
+       state the rule. The 1.06 GHz grade was laid out and signed off
+       again; the 1.2 GHz grade's new layout is open.
+     - ``+test=reset_crossing`` ends with two long ring resets (256 and 300
+       lookups) and the poison bench's ``+test=poison`` with 256 poisoned
+       lookups in one (``NODE_FAILED`` 256, ``STATUS`` 12h); all three failed
+       on the 8-bit RTL at both grades and pass on the mended RTL.
+       Run 48 laid out and signed off the 1.06 GHz grade with the mend
+       (release sign-offs of runs 51 and 52). The 1.2 GHz grade's layout of it
+       (run 49) failed the port-register spread and is open.
+   * - R2
+     - CI ran the functional checks of the 1.06 GHz base revision alone, so a
+       change that broke the poison patches or either revision at 833 ps
+       passed CI and showed only in ``make signoff``.
+     - medium
+     - ``make ci`` runs ``make poison-test`` at both grades and the test
+       command at 833 ps too.
+     - CI at c8c1f89 in a clean clone with an empty HOME: both grades passed,
+       with ``make poison-test`` at each grade and the test command at 833
+       ps, in 19 min 47 s beside a routing session and a sign-off run.
+   * - R3
+     - Six rules of the interface note had to be guessed by a reader: the
+       cycle that each payload field stands for, flits at the edges of a
+       ring reset, the command fields that are ignored, the ``ring_clk``
+       periods allowed, ``scan_in`` in functional mode, and what firmware
+       does after a core reset.
+     - minor
+     - The interface note states each one (``ring_clk`` at 4 ns only), and
+       the integration notes' firmware list takes the core reset rule.
+     - Documents only. The payload rule and the ring reset's flits were
+       read against ``lpm_ring.sv``, and ``scan_in`` against the scan flops'
+       select; the list of ignored command fields was not traced through
+       the RTL here.

@@ -9,7 +9,13 @@ through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
 These notes are for release 1.1, and the section Speed grade 1.2 GHz adds
-the figures of release 1.2's faster grade. Release 1.1's base revision carries 361 spare cells
+the figures of release 1.2's faster grade. Release 1.3 changes the RTL (the
+32-bit event counts of the interface note, Events from the core) and keeps
+the ports, pins, outline and supply grid of release 1.1, which sign-off's
+``frozen`` check compares with the pin file. Its measured figures (timing,
+clock arrivals, power, drop) are not yet entered here; those of the 1.06 GHz
+grade are in the README's targets table (run 48), and the 1.2 GHz grade has
+no release 1.3 layout yet. Release 1.1's base revision carries 361 spare cells
 in 19 clusters, among them 44 scan flops that are stitched into the chains,
 and keeps 65 tap nets and 128 entry gates for changes in metal (run 29, see
 the specification, Spare cells and metal-only changes). The poison revision

@@ -503,6 +503,16 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 0 (routing check)
      - 27,958
      - 5,499
+   * - 48
+     - f4f7f24, ``make signoff`` of the 1.06 GHz grade with the 32-bit event counts from an empty build folder, both revisions
+     - SIGNOFF FAIL papeete_lpm and papeete_lpm_poison, each on crossings alone (the payload's error flags not listed; 27 passed each); every own check passed, views read back
+     - +63.7 / +44.8
+     - 0
+     - +25.1 / +25.1 (SS), +3.8 / +3.8 (FF)
+     - 0
+     - 0
+     - 30,467
+     - 5,759
    * - 49
      - da37be4, ``make signoff GRADE=1200`` of the 32-bit event counts from an empty build folder, stopped after the base revision's sign-off
      - SIGNOFF FAIL papeete_lpm_1200: crossings (the payload's error flags not listed) and the port-register spread at SS (48.6 ps against 41.65); 26 passed
@@ -514,8 +524,8 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - 30,467
      - 5,769
    * - 50
-     - 685ab7c, ``make cts GRADE=1200`` with the tree hook's delayed early port registers, on run 49's placement
-     - clock tree: port registers 394.8 to 441.8 ps at SS against a mean of 418.7 ps (run 49: from 369.7 ps)
+     - 685ab7c and later, ``make cts``, ``route`` and ``grt`` of the grade with the tree hook's delayed early port registers, on run 49's placement
+     - clock tree: port registers 394.8 to 441.8 ps at SS against a mean of 418.7 ps (run 49: from 369.7 ps); global route stopped on ODB-0372 until pin swaps were turned off, then passed with no overflow
      - not read
      - not read
      - not read
@@ -523,6 +533,26 @@ that stop before routing have no overflow or DRC figure. Area is the placed stan
      - not run
      - 30,467
      - not read
+   * - 51
+     - 685ab7c, ``signoff run --release`` of the 1.06 GHz base configuration with the payload's error flags listed, on run 48's database
+     - SIGNOFF PASS papeete_lpm (30 passed); figures equal run 48's but for one mutant
+     - +63.7
+     - 0
+     - +25.1 (SS), +3.8 (FF)
+     - not read
+     - 0 (routing check)
+     - 30,467
+     - 5,759
+   * - 52
+     - 685ab7c, ``signoff run --release`` of the 1.06 GHz poison configuration, on run 48's poison database
+     - SIGNOFF PASS papeete_lpm_poison (30 passed), frozen 9 of 9, 324 nets rerouted; figures equal run 48's
+     - +44.8
+     - 0
+     - +25.1 (SS), +3.8 (FF)
+     - not read
+     - 0 (routing check)
+     - 30,580
+     - 5,759
 
 Run 04 gives setup and hold after the tree and its repair, and the overflow of global routing. Runs 20 and 37 give the base revision's figure before the poison revision's in each cell. Runs 05 to 12, 17, 20 to 22
 and 24 give
@@ -578,6 +608,7 @@ Records
    run45_make_signoff_106
    run46_grade_poison_bound
    run47_release_106
+   run48_make_signoff_106
    run49_grade_make_signoff
    run50_grade_port_register_trial
 

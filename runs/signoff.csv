@@ -2,19 +2,19 @@ name,figure,value
 papeete_lpm,bench_least_bank_reads,3653
 papeete_lpm,bench_lost_lookup_slots,0
 papeete_lpm,bench_result_latency_cycles,53
-papeete_lpm,cell_area_um2,5498.69
+papeete_lpm,cell_area_um2,5758.53
 papeete_lpm,core_area_um2,56255.9
 papeete_lpm,die_area_um2,58342.4
-papeete_lpm,excepted_endpoints,8079
+papeete_lpm,excepted_endpoints,8327
 papeete_lpm,exceptions,11
-papeete_lpm,hold_slack_ns,3.3e-05
+papeete_lpm,hold_slack_ns,0.003818
 papeete_lpm,max_delays_ns,0.9
 papeete_lpm,period_ns,0.943
-papeete_lpm,power_mw,136.678
-papeete_lpm,setup_slack_ns,0.042543
-papeete_lpm,synth_cells,27958
-papeete_lpm,timed_endpoints,42667
-papeete_lpm,wire_length_um,205865
+papeete_lpm,power_mw,136.376
+papeete_lpm,setup_slack_ns,0.063685
+papeete_lpm,synth_cells,30467
+papeete_lpm,timed_endpoints,43907
+papeete_lpm,wire_length_um,215777
 papeete_lpm_1200,bench_least_bank_reads,3669
 papeete_lpm_1200,bench_lost_lookup_slots,0
 papeete_lpm_1200,bench_result_latency_cycles,53
@@ -50,16 +50,16 @@ papeete_lpm_1200_poison,wire_length_um,208096
 papeete_lpm_poison,bench_least_bank_reads,3780
 papeete_lpm_poison,bench_lost_lookup_slots,0
 papeete_lpm_poison,bench_result_latency_cycles,53
-papeete_lpm_poison,cell_area_um2,5498.69
+papeete_lpm_poison,cell_area_um2,5758.53
 papeete_lpm_poison,core_area_um2,56255.9
 papeete_lpm_poison,die_area_um2,58342.4
-papeete_lpm_poison,excepted_endpoints,8081
+papeete_lpm_poison,excepted_endpoints,8329
 papeete_lpm_poison,exceptions,11
-papeete_lpm_poison,hold_slack_ns,8.1e-05
+papeete_lpm_poison,hold_slack_ns,0.003823
 papeete_lpm_poison,max_delays_ns,0.9
 papeete_lpm_poison,period_ns,0.943
-papeete_lpm_poison,power_mw,136.823
-papeete_lpm_poison,setup_slack_ns,0.039316
-papeete_lpm_poison,synth_cells,27894
-papeete_lpm_poison,timed_endpoints,42711
-papeete_lpm_poison,wire_length_um,207803
+papeete_lpm_poison,power_mw,136.52
+papeete_lpm_poison,setup_slack_ns,0.044791
+papeete_lpm_poison,synth_cells,30580
+papeete_lpm_poison,timed_endpoints,43951
+papeete_lpm_poison,wire_length_um,217992

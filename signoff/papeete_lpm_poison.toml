@@ -37,8 +37,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 318 nets that the change connects (build/poison_metal/changed_nets.txt), and at most eight held nets whose
-# wires cover the only access to a spare pin, which the router releases (build/poison_metal/released_nets.txt).
+# The nets that the change connects (build/poison_metal/changed_nets.txt: 318 on release 1.1's base, 321 on release
+# 1.3's in run 48) and the held nets whose wires cover the only access to a spare pin, which the router releases
+# (build/poison_metal/released_nets.txt: 3 in run 48). The bound is release 1.1's, 318 nets and eight released ones.
 [[goal]]
 figure = "nets_rerouted"
 max = 326

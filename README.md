@@ -8,14 +8,98 @@ be reused. A register ring at 250 MHz carries status, error counters and epochs.
 943 ps (1.06 GHz) as an L-shaped macro whose northeast quarter is left to the packet buffer, and since release 1.2
 also at 833 ps (1.2 GHz) in the same footprint.
 
-![Final layout of run 17](runs/images/run17_layout.png)
+![Final layout of run 48](runs/images/run48_layout.png)
 
-The picture shows the final database of run 17: node banks and result banks in grey, flops in orange, other cells
-in blue. The notch is empty on every layer.
+The picture shows the final base database of the 1.06 GHz grade in run 48: node banks and result banks in grey,
+flops in orange, other cells in blue. The notch is empty on every layer.
+
+## Release 1.3 (open)
+
+Release 1.3 mends the counting of core events. Each event count that the core hands to the ring is now 32 bits,
+as wide as its counter, with a flag per error kind that sets its status bit, so every event made while the ring takes
+no transfer (a ring reset of any length) is counted exactly once and no status bit is lost (see the interface note,
+Events from the core). The 1.06 GHz grade is laid out and signed off with it. The 1.2 GHz grade is not: its one
+layout of the new RTL (run 49) missed the port-register spread, and the fix has been tried only through the clock
+tree and global route (run 50). Until the grade is built again, release 1.2 (below) is the grade's last signed-off layout, of the RTL
+before the mend.
+
+| Level | What it is | Built and signed off | Release sign-off |
+|---|---|---|---|
+| `papeete_lpm` | the 1.06 GHz base revision with the 32-bit event counts; pins from the pin file of release 1.1 | run 48, `make signoff` of f4f7f24 in a clean clone from an empty build folder: every check passed but `crossings` (27 passed), whose configuration did not yet list the payload's new error flags; every own check passed, views read back | run 51: `signoff run --release` with the corrected configuration on run 48's database, `SIGNOFF PASS papeete_lpm` (30 passed) |
+| `papeete_lpm_poison` | the poison change in spare cells of that base, metal only | run 48, the same `make signoff`: every check passed but `crossings` (27 passed), for the same reason; 123 spare cells rewired, 324 nets routed again (321 connected, 3 released); every own check passed, clock arrivals compared, views read back | run 52: `signoff run --release` with the corrected configuration on run 48's poison database, `SIGNOFF PASS papeete_lpm_poison` (30 passed) |
+| `papeete_lpm_1200` | the same RTL at 833 ps | not signed off: run 49 (da37be4) failed the port-register spread at SS (`u_result.rs_valid_q` 48.6 ps before the mean, against 41.65 ps) and `crossings` (the same configuration gap); the tree hook now gives an early port register a clock buffer of its own, which run 50 tried through the tree and global route on run 49's placement (port registers 394.8 to 441.8 ps at SS against a mean of 418.7 ps at the tree; global route without overflow once the grade's repairs swap no pins) | not run |
+| `papeete_lpm_1200_poison` | the poison change on the grade's base | not built: run 49 was stopped after its base sign-off | not run |
+
+### Targets of the 1.06 GHz grade
+
+Every target of the requirements and every bar of `signoff` is met by both revisions of the 1.06 GHz grade. Figures
+are from run 48's sign-off and the release sign-offs of runs 51 and 52.
+
+| Target (from the requirements, and sign-off's own bars) | Base (run 48) | Poison (run 48) |
+|---|---|---|
+| Core clock 943 ps, setup at SS with 5% OCV, mode func | +63.7 ps at SS, +183.2 at TT, +222.7 at FF | +44.8 ps at SS, +183.4 at TT, +222.0 at FF |
+| Scan shift at 100 MHz, setup, mode shift | +804.4 ps at SS, +835.7 at TT, +851.5 at FF | the same |
+| Hold at every corner, both modes | +25.1 ps at SS, +14.4 at TT, +3.8 at FF | +25.1 ps at SS, +14.3 at TT, +3.8 at FF |
+| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | in the setup figures above |
+| Lookup input 425 ps, result output 380 ps, update and completion 470 ps, ring 1.8 ns each way | the constraints of both modes; `sdc` passed and every path meets them | the same |
+| Port registers near the mean clock arrival, sign-off's 47.15 ps for `core_clk` | 26.2 ps at SS, none of 271 over | 26.3 ps at SS, none of 271 over |
+| Latency 53 cycles request to result | 53 | 53 |
+| One lookup per clock less one slot per node write | 0 lost slots | 0 lost slots |
+| Workload reads every bank | at least 3,653 reads per bank | at least 3,780 reads per bank |
+| Events during a ring reset of any length counted exactly once | `+test=reset_crossing`: 256 and 300 lookups in one long ring reset, every counter exact and `STATUS` 05h | the same, and `+test=poison`: 256 poisoned lookups in one, `NODE_FAILED` 256 and `STATUS` 12h |
+| SLVT at most 32% of cells | 5.2% of 35,181 cells | the same cells |
+| Outline L, about 1.3:1, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um²; `frozen` against the pin file: 0 changes to ports, pins, pin order, outline, M8, V8 and M9 | the same (`frozen` against the base: 0 changes) |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch; the pins of release 1.1 | the same |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | the same |
+| Static IR drop at most 3% per rail | 1.02% on VDD (6.43 mV), 1.15% on VSS (7.25 mV), at 136.4 mW | 1.02% on VDD (6.44 mV), 1.15% on VSS (7.26 mV), at 136.5 mW |
+| DRC | 0 router violations; the deck found no error beyond a stock block's in its sample | the same |
+| LVS | passed | passed |
+| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 38.1 ps | 46.4 ps |
+| Size about 50,000 cells | 30,467 cells at synthesis; 35,181 placed | the base's cells |
+| Metal-only change: no cell added, removed, resized or moved; `base_layers` and clock tree kept | - | 0 of each; 324 nets rerouted (at most 326); `frozen` 9 of 9, clock tree kept; clock arrivals moved at most 3.25 ps (0.05 ps at a bank) |
+| Equivalence with the RTL | proved against the synthesized RTL (8,163 registers, 116 outputs) | proved against the resynthesized changed RTL (8,169 registers, 116 outputs) |
+| Bench, coverage, mutants | 11 bench runs pass on RTL (`bench` 15 of 15) and `gatesim` 22 of 22 at gate level; lines 413 of 413 and branches 112 of 112; mutants 30 of 30 in run 48 and 29 of 30 in run 51 (mutant 17 proved equivalent in one and not in the other), 20 of 20 in control logic | 12 bench runs pass on RTL, `poison` among them (`bench` 16 of 16), and `gatesim` 24 of 24; lines 423 of 423 and branches 112 of 112; mutants 30 of 30 and 20 of 20 (runs 48 and 52) |
+
+### What changed from 1.2
+
+- The ring unit's event counts are 32 bits with an error flag per kind, and the poison flag follows the same rule
+  (`rtl/lpm_ring.sv`, `eco/rtl.patch`). The bench's `+test=reset_crossing` ends with two long ring resets and the
+  poison bench's `+test=poison` with a long ring reset of poisoned lookups; all three failed on the 8-bit RTL at both
+  grades.
+- Equivalence counts 247 more registers (8,163 against 7,916), and synthesis 2,509 more cells (30,467). The 185 tap
+  nets (all bits of the five 32-bit counts among them) are marked in the floorplan's first hook, before its removal
+  of dead logic.
+- The 1.06 GHz grade takes its pins from the pin file, as the 1.2 GHz grade does (`flow/scripts/pins_from_file.tcl`).
+  Its own pin placement would have moved 165 of the 384 pins of the new netlist.
+- The sign-off configurations list the payload's error flags with the payload's crossing.
+- The new layout of the 1.06 GHz grade has +3.8 ps of hold at FF (release 1.2: +0.03 ps) and a port-register
+  spread of 26.2 ps at SS (45.7 ps), with setup at +63.7 ps at SS (+42.5 ps).
+- CI simulates both revisions of both grades at RTL (see Use).
+
+### Open in release 1.3
+
+- The 1.2 GHz grade has no signed-off layout of the 32-bit event counts (`signoff/pending`: the port-register spread
+  of run 49). Its next `make signoff GRADE=1200` has to show the tree hook's delayed port register through routing,
+  and the poison change on that base.
+- The grade's repairs swap no pins (`SKIP_PIN_SWAP`): in run 50 a pin swap on a `dont_touch` tap net stopped global
+  route with ODB-0372, a known issue of the tool. The 1.06 GHz grade's repairs still swap pins; its flow made no such
+  move in run 48, but nothing keeps it from one in a later flow of changed inputs.
+- Without pin swaps, run 50's repair after global route ended 19.2 ps short of its 30 ps margin on the 32-bit counts'
+  carry paths from the core reset (run 49, with pin swaps: 8.7 ps short). Whether the grade's routed layout keeps
+  setup there is not known until it is built.
+- Run 48's own `signoff run` of both revisions failed `crossings`, because the configuration at f4f7f24 did not list
+  the payload's error flags; the release sign-offs of runs 51 and 52 ran with the corrected configuration on run 48's
+  databases. No `make signoff` of the 1.06 GHz grade from the corrected configuration has run.
+- The integration notes give the figures of releases 1.1 and 1.2; release 1.3's figures of the 1.06 GHz grade are in
+  this README and the run records, and its hand-off views were written and read back in run 48.
+- `flow/scripts/pins.tcl`, the 1.06 GHz grade's pin hook up to release 1.2, is read by no stage; it ran last at
+  bf2f790. The grade's `flow/postroute/papeete_lpm_1200_hold_extra.tsv` is still read by the grade's post-route
+  repair but was made from the sign-off tables of runs 41 and 42, of release 1.2's layout.
+- The DRC deck ran on sign-off's sample of windows only.
 
 ## Release 1.2
 
-Release 1.2 adds a 1.2 GHz speed grade of the same RTL, spare cells, tap nets and entry gates, pin-compatible with
+Release 1.2 (bf2f790) is of the RTL before the 32-bit event counts. It adds a 1.2 GHz speed grade of the same RTL, spare cells, tap nets and entry gates, pin-compatible with
 release 1.1: `papeete_lpm_1200` and its metal-only poison revision `papeete_lpm_1200_poison`, with `core_clk` at
 833 ps in mode func (see the specification, Speed grade 1.2 GHz). `make GRADE=1200 ...` builds and judges the grade
 under `build/grade1200`; without `GRADE` every target is that of the 1.06 GHz grade, whose flow inputs and stage keys
@@ -291,7 +375,7 @@ which is the project's sign-off.
 | `make hold-extra-test` | `tests/postroute/hold_losses_test.py`: the generator of `make hold-extra` on small tables that the test writes (it must list the one endpoint that lost hold under the aim, with its loss rounded up, and fail on a missing table, a table without hold rows and an endpoint timed only in the poison revision), and the format of the grade's committed table; CI runs it with the grade. With the loss rounded to the nearest ps instead, it failed |
 | `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan, spares and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison revision as a metal-only change on that database (`make poison-metal-eco`), its sign-off, own checks, clock-arrival comparison and views. Stages that do not read each other run side by side (the poison synthesis beside the base flow; the base sign-off, checks and views beside the ECO's routing sessions on `SIGNOFF_BESIDE_CORES`, 6; the poison sign-off on `SIGNOFF_ALONE_CORES`, 13, with its own checks beside it), with logs in `build/signoff-logs`; the flow and the routing sessions keep their fixed eight threads |
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
-| `make poison-test` | The poison revision's functional checks: `signoff run signoff/papeete_lpm_poison.toml --only design,bench,coverage,mutants` |
+| `make poison-test` | The poison revision's functional checks, part of CI at each grade: `make poison-src`, then `signoff run signoff/papeete_lpm_poison.toml --only lock,design,bench,coverage,mutants` |
 | `make poison-synth` | Synthesis of the changed RTL (variant `poison`), the netlist that equivalence compares the poison revision with |
 | `make poison-metal-eco` | The poison change in spare cells on the base revision's final database (variant `poison_metal`): `flow/scripts/poison_metal_eco.tcl` rewires spares, tap nets and the entry gates' tied inputs and lists every net whose pins change, `flow/scripts/eco_route.py` routes those nets with every other wire held: a first session holds them all as special wiring, and a second one routes the change again with the held nets near its wires (corner to corner or at a line end, `flow/scripts/eco_near.py`) read as `FIXED`, so that the corner and end-of-line rules apply to them too, and with the held nets that cover a spare pin released; it fails if a `FIXED` wire changed, and up to eight such sessions follow while new wires come near special wiring, each keeping the wires of the nets that came near nothing and routing the others afresh, `flow/scripts/eco_apply.py` writes their wires into the changed database, then the final report and GDS |
 | `make poison-metal-signoff` | The whole `signoff run` of `signoff/papeete_lpm_poison.toml` (metal-only: `base_layers` kept, no cell added, removed, resized or moved) and the own checks on the poison revision's final database |
@@ -324,12 +408,17 @@ input that must fail: the SLVT share, the outline, utilization, notch, pin edges
 The SDC sets no slew limit on clock paths, so no clock-slew measurement of the project's own is needed; `signoff`'s
 clocks check reads the slew at every register clock pin at each corner.
 
-CI (`.ci/run`) runs `make ci`: the test command, the flow through global placement, the early sign-off run, the
-floorplan, Vt and four-state checks, for each of the project's own checks a run on a broken input that must fail, and
-`make eco-near-test`, the metal-only routing's near measurement on run 29's two missed geometries, run 33's missed
-patch and cases beyond reach. Beside these, CI runs the 1.2 GHz grade's flow through global placement, its early sign-off run, its
-floorplan and Vt checks, the pin hook's test and the check of `design_1200.json` (log in `build/grade1200/ci.log`).
-CI took 15 minutes with both grades on this machine.
+CI (`.ci/run`) runs `make ci`: the test command, the poison revision's functional checks (`make poison-test`: its
+sources built from the patches of `eco/`, then `lock`, `design`, bench, coverage and mutants), the flow through global
+placement, the early sign-off run, the floorplan, Vt and four-state checks, for each of the project's own checks a run
+on a broken input that must fail, and `make eco-near-test`, the metal-only routing's near measurement on run 29's two
+missed geometries, run 33's missed patch and cases beyond reach. Beside these, CI runs the 1.2 GHz grade's test
+command and `make poison-test`, its flow through global placement, its early sign-off run, its floorplan and Vt
+checks, the pin hook's test and the check of `design_1200.json` (log in `build/grade1200/ci.log`). So each landing
+builds and simulates both revisions of both grades at RTL; the gate-level bench (`gatesim`), the layout and the
+poison change in metal run only in `make signoff`.
+CI took 19 minutes 47 seconds at c8c1f89 in a clean clone with an empty HOME, beside a metal-only routing session of
+eight threads and a sign-off run of six; it was not timed on an idle machine with the added runs.
 
 ## Layout of the repository
 
