@@ -653,9 +653,9 @@ and by reading the CI targets.
      - medium
      - ``make ci`` runs ``make poison-test`` at both grades and the test
        command at 833 ps too.
-     - CI at c8c1f89 in a clean clone with an empty HOME: both grades passed,
+     - CI at 0eb6bd4 in a clean clone with an empty HOME: both grades passed,
        with ``make poison-test`` at each grade and the test command at 833
-       ps, in 19 min 47 s beside a routing session and a sign-off run.
+       ps, in 12 min on an otherwise idle machine.
    * - R3
      - Six rules of the interface note had to be guessed by a reader: the
        cycle that each payload field stands for, flits at the edges of a

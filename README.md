@@ -417,8 +417,8 @@ command and `make poison-test`, its flow through global placement, its early sig
 checks, the pin hook's test and the check of `design_1200.json` (log in `build/grade1200/ci.log`). So each landing
 builds and simulates both revisions of both grades at RTL; the gate-level bench (`gatesim`), the layout and the
 poison change in metal run only in `make signoff`.
-CI took 19 minutes 47 seconds at c8c1f89 in a clean clone with an empty HOME, beside a metal-only routing session of
-eight threads and a sign-off run of six; it was not timed on an idle machine with the added runs.
+CI took 12 minutes at 0eb6bd4 in a clean clone with an empty HOME on an otherwise idle machine (19 minutes 47 seconds
+at c8c1f89 beside a routing session and a sign-off run).
 
 ## Layout of the repository
 
