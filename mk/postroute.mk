@@ -31,9 +31,15 @@ postroute-parasitics:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=base --out $(REPAIR_DIR)/signoff
 
 # A design with nothing to repair is written unchanged, so sign-off always reads the variant postroute. With cells
-# allowed, the first pass writes the variant postroute_cells, and a second pass of swaps alone repairs that with its
-# own extracted parasitics, because the incremental routing of the new cells changes wires around them.
+# allowed, the first pass writes the variant postroute_cells. Its incremental routing changes wires around the new
+# cells, so later rounds extract it again and repair it with cells, now only where hold is under REPAIR_HOLD_GOAL;
+# a round that changes the design becomes postroute_cells for the next. In run 53 the routing of the first pass's 13
+# hold buffers took u_ingress.slot_key[16] from +9 ps to +1.4 ps at FF, and a second pass of swaps alone, which then
+# acted only on negative slack, wrote it unchanged under the grade's goal.
 REPAIR_CELLS_VARIANT := postroute_cells
+# Sign-off's hold goal of the grade is 6 ps; its timing read run 53's worst hold 0.3 ps below this session's.
+REPAIR_HOLD_GOAL ?= 7
+REPAIR_ROUNDS := 2 3 4
 
 postroute-repair: $(if $(filter 1,$(REPAIR_EXTRACT)),postroute-parasitics) | flow-home
 	$(MAKE) --no-print-directory postroute-pass REPAIR_IN=$(FLOW_RESULTS)/6_final.odb \
@@ -42,10 +48,26 @@ postroute-repair: $(if $(filter 1,$(REPAIR_EXTRACT)),postroute-parasitics) | flo
 	if [ "$(REPAIR_ADD_CELLS)" = 1 ]; then $(MAKE) --no-print-directory postroute-second-pass; fi
 
 postroute-second-pass: | flow-home
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=$(REPAIR_CELLS_VARIANT) \
-	  --out $(REPAIR_DIR)/signoff_cells
-	$(MAKE) --no-print-directory postroute-pass REPAIR_IN=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_CELLS_VARIANT)/6_final.odb \
-	  REPAIR_SPEF=$(REPAIR_DIR)/signoff_cells/parasitics REPAIR_CELLS=0 REPAIR_VARIANT=postroute
+	@for round in $(REPAIR_ROUNDS); do \
+	  echo "postroute: round $$round"; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics -D variant=$(REPAIR_CELLS_VARIANT) \
+	    --out $(REPAIR_DIR)/signoff_cells || exit 1; \
+	  for kind in results logs reports objects; do rm -rf $(FLOW_WORK)/$$kind/asap7/papeete_lpm/postroute; done; \
+	  $(MAKE) --no-print-directory postroute-pass REPAIR_IN=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_CELLS_VARIANT)/6_final.odb \
+	    REPAIR_SPEF=$(REPAIR_DIR)/signoff_cells/parasitics REPAIR_CELLS=1 REPAIR_CHECK_MARGIN=$(REPAIR_HOLD_GOAL) \
+	    REPAIR_VARIANT=postroute || exit 1; \
+	  log=$(FLOW_WORK)/logs/asap7/papeete_lpm/postroute/5_4_repair.log; \
+	  cp $$log $(REPAIR_DIR)/repair_round$$round.log; \
+	  if grep -q '^Repair: no clock edge over the margin .* written unchanged$$\|^Repair: swaps alone met every corner' $$log; then \
+	    echo "postroute: round $$round leaves the routing as it is; the result is the variant postroute"; exit 0; fi; \
+	  echo "postroute: round $$round routed new cells; it becomes $(REPAIR_CELLS_VARIANT) and is extracted again"; \
+	  for kind in results logs reports objects; do \
+	    rm -rf $(FLOW_WORK)/$$kind/asap7/papeete_lpm/$(REPAIR_CELLS_VARIANT); \
+	    if [ -d $(FLOW_WORK)/$$kind/asap7/papeete_lpm/postroute ]; then \
+	      mv $(FLOW_WORK)/$$kind/asap7/papeete_lpm/postroute $(FLOW_WORK)/$$kind/asap7/papeete_lpm/$(REPAIR_CELLS_VARIANT); fi; \
+	  done; \
+	done; \
+	echo "postroute: failed: the design still changes after round $(lastword $(REPAIR_ROUNDS))"; exit 1
 
 postroute-pass: | flow-home
 	mkdir -p $(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)
@@ -56,7 +78,7 @@ postroute-pass: | flow-home
 	  REPAIR_OUT_ODB=$(FLOW_WORK)/results/asap7/papeete_lpm/$(REPAIR_VARIANT)/6_1_fill.odb \
 	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) \
 	  REPAIR_SWAP_SETUP=$(REPAIR_SWAP_SETUP) REPAIR_ADD_CELLS=$(REPAIR_CELLS) REPAIR_DELAY_TARGET=$(REPAIR_DELAY_TARGET) \
-	  REPAIR_HOLD_EXTRA=$(REPAIR_HOLD_EXTRA)
+	  REPAIR_HOLD_EXTRA=$(REPAIR_HOLD_EXTRA) REPAIR_CHECK_MARGIN=$(REPAIR_CHECK_MARGIN)
 	$(ORFS) FLOW_VARIANT=$(REPAIR_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # The table of REPAIR_HOLD_EXTRA from the sign-off folders of a base revision and of its poison revision, with the

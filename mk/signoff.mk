@@ -4,7 +4,7 @@ FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-final check-floorplan-selftest check-vt-final \
 	check-vt-selftest scan-sim scan-selftest four-state-final four-state-selftest pins-selftest
 
-.PHONY: signoff signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
+.PHONY: signoff signoff-revisions signoff-run signoff-checks check-floorplan-final check-vt-final four-state-final
 
 # The stages that do not read each other run side by side, each with its log under SIGNOFF_LOGS: the poison
 # revision's synthesis beside the base revision's flow, and the base revision's sign-off, own checks and hand-off
@@ -27,14 +27,21 @@ signoff:
 	echo "make signoff: poison-synth exited $$synth_status"; \
 	[ $$synth_status -eq 0 ] || tail -n 20 $(SIGNOFF_LOGS)/poison_synth.log; \
 	if [ $$base -ne 0 ]; then echo "make signoff: failed: base flow"; exit 1; fi; \
-	failed=""; \
+	$(MAKE) signoff-revisions POISON_SYNTH_STATUS=$$synth_status
+
+# Both revisions from the repaired base onwards, which a run can take up again once a later stage has changed
+# (POISON_SYNTH_STATUS is the exit status of the poison revision's synthesis).
+POISON_SYNTH_STATUS ?= 0
+signoff-revisions:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
 	echo "make signoff: the base revision's checks and views beside poison-metal-eco, log $(SIGNOFF_LOGS)/base.log"; \
 	{ side=""; \
 	  $(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_BESIDE_CORES) || side="$$side base"; \
 	  $(MAKE) handoff HANDOFF_PARASITICS=build/signoff/$(LEVEL) || side="$$side base-handoff"; \
 	  if [ -n "$$side" ]; then echo "base part: failed:$$side"; exit 1; fi; echo "base part: passed"; \
 	} > $(SIGNOFF_LOGS)/base.log 2>&1 & checks=$$!; \
-	if [ $$synth_status -eq 0 ]; then $(MAKE) poison-metal-eco || failed="$$failed poison-build"; \
+	if [ $(POISON_SYNTH_STATUS) -eq 0 ]; then $(MAKE) poison-metal-eco || failed="$$failed poison-build"; \
 	else failed="$$failed poison-build"; fi; \
 	wait $$checks || failed="$$failed $$(sed -n 's/^base part: failed://p' $(SIGNOFF_LOGS)/base.log)"; \
 	grep '^make signoff\|^make handoff\|^handoff\|^SIGNOFF\|^FAIL\|^base part' $(SIGNOFF_LOGS)/base.log; \

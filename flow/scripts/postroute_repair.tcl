@@ -110,8 +110,14 @@ foreach item [extra_short] {
   puts [format "Repair: %s is %.1f ps short of its margin of %.1f ps" $name $need [extra_target $name]]
 }
 
-# With cells allowed, an endpoint under the hold margin or a pin over its slew limit still calls for them.
-set under_margin [llength [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) \
+# With cells allowed, an endpoint under the hold margin or a pin over its slew limit still calls for them. A later
+# round, whose design the previous round's routing has moved, leaves endpoints alone down to REPAIR_CHECK_MARGIN,
+# just above sign-off's hold goal, since each new round routes again and moves other endpoints by a few ps.
+set check_margin $::env(REPAIR_HOLD_MARGIN)
+if { [info exists ::env(REPAIR_CHECK_MARGIN)] && $::env(REPAIR_CHECK_MARGIN) != "" } {
+  set check_margin $::env(REPAIR_CHECK_MARGIN)
+}
+set under_margin [llength [find_timing_paths -path_delay min -slack_max $check_margin \
   -group_path_count 2000 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
 puts "Repair: $under_margin endpoints under the hold margin, $slew_misses pins over their slew limit"
@@ -209,8 +215,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
 puts "Repair: $vt_swaps threshold-voltage swaps"
 report_corners "Timing after the threshold-voltage swaps:"
 
-# With cells allowed, an endpoint under the hold margin or a pin over its slew limit still calls for them.
-set under_margin [llength [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) \
+set under_margin [llength [find_timing_paths -path_delay min -slack_max $check_margin \
   -group_path_count 2000 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
 puts "Repair: $under_margin endpoints under the hold margin, $slew_misses pins over their slew limit"
