@@ -8,34 +8,34 @@ reset pin per clock domain and seventeen scan chains, and takes its supply
 through straps on M9. Behaviour at the ports and registers is in the interface
 note, and the plan of the block in the specification.
 
-These notes are for release 1.1, and the section Speed grade 1.2 GHz adds
-the figures of release 1.2's faster grade. Release 1.3 changes the RTL (the
-32-bit event counts of the interface note, Events from the core) and keeps
-the ports, pins, outline and supply grid of release 1.1, which sign-off's
-``frozen`` check compares with the pin file. Its measured figures (timing,
-clock arrivals, power, drop) are not yet entered here; those of the 1.06 GHz
-grade are in the README's targets table (run 48), and the 1.2 GHz grade has
-no release 1.3 layout yet. Release 1.1's base revision carries 361 spare cells
-in 19 clusters, among them 44 scan flops that are stitched into the chains,
-and keeps 65 tap nets and 128 entry gates for changes in metal (run 29, see
-the specification, Spare cells and metal-only changes). The poison revision
-is a metal-only change on the base revision's final database: it has the
-same cells in the same places, and only the nets whose pins change are routed
-again. Its outline, pins, scan chains and clock tree are therefore those of
-the base revision.
+These notes are for release 1.3. It changes the RTL (the 32-bit event
+counts of the interface note, Events from the core) and keeps the ports,
+pins, outline and supply grid of release 1.1, which sign-off's ``frozen``
+check compares with the pin file written from release 1.1's final base
+database. The figures of the 1.06 GHz grade are release 1.3's, from run 48
+and the release sign-offs of runs 51 and 52. The section Speed grade 1.2 GHz
+is for release 1.2, whose RTL is that of release 1.1, until the grade's
+release 1.3 layout is entered.
 
-The base revision is signed off by run 29, the ``make signoff`` of release
-1.1, and the poison revision by run 34, which built it with the poison part
-of ``make signoff`` on a copy of run 29's base build. The figures below come
-from those two runs, and both sign-offs ran on the final database as built,
-``grid`` and ``ir`` included. Run 34's own sign-off passed 27 checks and
-failed only the pending item of ``routing``, because the poison routing was
-still listed as open although nothing failed under it (0 violations, opens
-and shorts). With that entry removed, the release sign-off of run 34's final
-database (run 36) passed every one of the 30 checks that apply, with the
-same figures. Every figure below names the run that measured it, and
-``make integration-figures`` regenerates the measured ones from a final
-database and its sign-off folder.
+The base revision carries 361 spare cells in 19 clusters, among them 44 scan
+flops that are stitched into the chains, and keeps 185 tap nets and 128 entry
+gates for changes in metal (run 48, see the specification, Spare cells and
+metal-only changes). The poison revision is a metal-only change on the base
+revision's final database: it has the same cells in the same places, and only
+the nets whose pins change are routed again. Its outline, pins, scan chains
+and clock tree are therefore those of the base revision.
+
+Both revisions were built by run 48, a ``make signoff`` of f4f7f24 in a clean
+clone from an empty build folder. Its own sign-off of each revision passed
+every check that applies except ``crossings`` (27 passed), because the
+configuration did not yet list the payload's new error flags. With the
+corrected configuration, the release sign-offs of run 48's final databases
+passed every one of the 30 checks that apply, run 51 for the base revision
+and run 52 for the poison revision, and read the same timing, clock, power
+and drop figures. All of these sign-offs ran on the final databases as built,
+``grid`` and ``ir`` included. Every figure below names the run that measured
+it, and ``make integration-figures`` regenerates the measured ones from a
+final database and its sign-off folder.
 
 Outline and placement
 ---------------------
@@ -54,15 +54,15 @@ rows) from every die edge and from both walls of the notch.
      - Source
    * - Bounding box (die)
      - (0, 0) to (275.616, 211.680) um, 1.30:1, 58,342.4 um²
-     - runs 29 and 34
+     - run 48
    * - Notch, northeast corner
      - (137.808, 105.840) to (275.616, 211.680) um, 14,585.6 um²,
        placement blockage and obstructions on M1 to M9
-     - runs 29 and 34
+     - run 48
    * - L area
-     - 43,756.8 um², 52.7% used at placement (own floorplan check, run 29,
+     - 43,756.8 um², 53.5% used at placement (own floorplan check, run 48,
        on the placement that both revisions share)
-     - runs 29 and 34
+     - run 48
    * - Orientation
      - R0, notch at the northeast. No other orientation has been built or
        checked.
@@ -88,9 +88,12 @@ the notch as open from the abstract's obstructions, not from its size.
 Pins
 ----
 
-``flow/scripts/pins.tcl`` gives each interface an edge region and nothing
-more. The pin placer orders the pins inside a region for wire length, so the
-bit order along an edge is not monotonic (``lk_key`` and ``lk_tag`` bits are
+The pins are those of release 1.1. The flow places every pin from the pin
+file written from release 1.1's final base database, and sign-off's
+``frozen`` check found no change to the ports, pins and pin order in run 48.
+Release 1.1's pin placement gave each interface an edge region and nothing
+more, and ordered the pins inside a region for wire length, so the bit order
+along an edge is not monotonic (``lk_key`` and ``lk_tag`` bits are
 interleaved, for example). The chip takes the order from the LEF or the DEF
 of the final database, never from the bit index. The poison revision keeps
 every pin shape, edge and order of the base revision.
@@ -98,11 +101,12 @@ every pin shape, edge and order of the base revision.
 No pin lies on the east edge or on either wall of the notch. Signal pins are
 0.024 um wide and 0.084 um deep, set at the die edge, at a pitch of at least
 0.096 um (two tracks).
-The extents below were read from the final databases of runs 29 and 34,
-and the two agree. The pin placer ran again on the spare-cell placement, so
-the scan and register-ring pins and the top of the update pins lie elsewhere
-than in release 1.0 (run 20). A chip floorplan made for release 1.0 must take
-the new positions.
+The extents below were read from the final databases of both revisions of
+run 48, and the two agree. They equal release 1.1's (run 29), so a chip
+floorplan made for release 1.1 or 1.2 takes release 1.3 as it is. The scan
+and register-ring pins and the top of the update pins lie elsewhere than in
+release 1.0 (run 20), so a chip floorplan made for release 1.0 must take the
+new positions.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +116,8 @@ the new positions.
      - Pins
      - Edge
      - Layer
-     - Region (``pins.tcl``)
-     - Extent on the final database, runs 29 and 34 (both revisions)
+     - Region (release 1.1)
+     - Extent on the final database, run 48 (both revisions)
    * - Lookup request: ``lk_valid``, ``lk_ready``, ``lk_key``, ``lk_map``,
        ``lk_tag``
      - 84
@@ -167,7 +171,7 @@ the new positions.
      -
      -
      - all on their edges (142 on the west, 144 on the south and 96 on the
-       north edge), runs 29 and 34
+       north edge), run 48
 
 The reserved command bits are read by no logic. Firmware writes them as zero,
 and the chip may tie them low.
@@ -220,8 +224,9 @@ M2 to M7 only, and M8 and M9 carry the grid alone.
 The supply pins are thirteen M9 straps of each net. ``VSS`` straps are centred
 at x = 7.56 + 21.6·k um and ``VDD`` straps 3.2 um east of them. The six pairs
 west of x = 136 um run from y = 2.151 to 209.529 um, and the seven pairs east
-of it stop at y = 104.84 um, below the notch (runs 29 and 34). No pin
-reaches a die edge.
+of it stop at y = 104.84 um, below the notch (run 48, both revisions). No
+pin reaches a die edge. Sign-off's ``frozen`` check found no change to M8, V8
+and M9 against release 1.1 in run 48.
 
 The only layer above M9 in the ASAP7 stack is Pad, so the chip grid owns Pad
 and V9 over the block and joins the block through V9 onto the M9 pins. Every one
@@ -243,32 +248,32 @@ its grid, from its supply to the block's M9 pins.
      - ``VSS``
      - Run
    * - Static drop inside the block, base
-     - 1.10% (6.96 mV)
+     - 1.02% (6.43 mV)
      - 1.15% (7.25 mV)
-     - run 29
+     - run 48
    * - Static drop inside the block, poison
-     - 1.11% (6.97 mV)
+     - 1.02% (6.44 mV)
      - 1.15% (7.26 mV)
-     - run 34
+     - run 48
    * - Left for the chip grid to the block's pins
-     - 1.89% (11.93 mV)
+     - 1.98% (12.47 mV)
      - 1.85% (11.65 mV)
-     - derived from run 34
+     - derived from run 48 (poison)
    * - Block power, of which the banks
-     - 136.7 mW, 112.0 mW (base), 136.8 mW, 112.0 mW (poison)
+     - 136.4 mW, 112.0 mW (base), 136.5 mW, 112.0 mW (poison)
      -
-     - runs 29 and 34
+     - run 48
    * - Block current at 0.63 V
-     - 217.1 mA
+     - 216.6 mA
      -
-     - derived from run 34
+     - derived from run 48
 
 Power and drop are estimates (see Estimates). The grid was sized for the
 specification's 83 mW, and it met the limit at the larger figure that
 sign-off reads. The flow joins the spare cells' supply pins to the grid
-itself, so the base figures are those of run 29's own sign-off on its final
-database, which passed ``grid`` and ``ir``, and the poison figures those of
-run 34's, which passed both too.
+itself, so the figures are those of run 48's own sign-off of each final
+database, which passed ``grid`` and ``ir`` in both revisions. The release
+sign-offs of runs 51 and 52 read the same figures.
 
 Clocks
 ------
@@ -297,19 +302,20 @@ bounded to 900 ps and have no hold check.
 
 Both clocks need a propagated tree on the chip up to the block's clock pins,
 and the block's own tree takes them from there. The table gives the insertion
-delay from each clock pin to the block's registers, the 44 spare flops
-included. ``make integration-figures`` measured it read-only on run 29's
-final database, one session per corner, with sign-off's Liberty files,
-sign-off's extracted SPEF of that database and sign-off's constraints of mode
-``func`` at that corner. Each register's latency is taken midway between its
-early and late arrival, as sign-off does, so the means equal sign-off's mean
-arrivals, and the early minimum and late maximum include the 5% derates.
-Sign-off's mean arrivals are the same in mode ``shift``. The BUFx2 driver
-that the constraints put on each clock pin shapes its slew, and its own delay
-is not part of the figures. In the poison revision (run 34) no clock wire
-changed (sign-off's ``frozen`` check), no clock pin's arrival at SS moved by
-more than 0.48 ps (0.30 ps at a bank clock pin), and every figure of the
-table is within 0.3 ps of the base's.
+delay from each clock pin to the base revision's registers, the 44 spare
+flops included. ``make integration-figures`` measured it read-only on run
+48's final databases, one session per corner, with sign-off's Liberty files,
+sign-off's extracted SPEF of each database and sign-off's constraints of mode
+``func`` at that corner. These were taken from the release sign-offs (runs 51
+and 52), whose SPEF equals that of run 48's own sign-off. Each register's
+latency is taken midway between its early and late arrival, as sign-off does,
+so the means equal sign-off's mean arrivals, and the early minimum and late
+maximum include the 5% derates. Sign-off's mean arrivals are the same in mode
+``shift``. The BUFx2 driver that the constraints put on each clock pin shapes
+its slew, and its own delay is not part of the figures. In the poison
+revision (run 48) no clock wire changed (sign-off's ``frozen`` check), no
+clock pin's arrival at SS moved by more than 3.25 ps (0.05 ps at a bank clock
+pin), and every figure of the table is within 0.7 ps of the base's.
 
 .. list-table::
    :header-rows: 1
@@ -323,80 +329,84 @@ table is within 0.3 ps of the base's.
      - Max (ps)
      - Late max (ps)
      - Run
-   * - ``core_clk``, 7,612 registers
+   * - ``core_clk``, 7,860 registers
      - SS
-     - 353.9
-     - 381.8
-     - 416.2
-     - 461.9
-     - 493.8
-     - run 29
+     - 329.1
+     - 354.8
+     - 386.7
+     - 412.5
+     - 442.1
+     - run 48
    * -
      - TT
-     - 265.3
-     - 285.9
-     - 308.3
-     - 337.7
-     - 360.5
-     - run 29
+     - 247.0
+     - 266.0
+     - 286.5
+     - 304.7
+     - 326.6
+     - run 48
    * -
      - FF
-     - 214.5
-     - 229.9
-     - 246.7
-     - 267.3
-     - 284.8
-     - run 29
+     - 198.0
+     - 212.1
+     - 229.8
+     - 248.6
+     - 266.2
+     - run 48
    * - ``ring_clk``, 313 registers
      - SS
-     - 137.5
-     - 150.4
-     - 177.1
-     - 189.0
-     - 205.6
-     - run 29
+     - 139.4
+     - 152.4
+     - 186.0
+     - 201.9
+     - 219.2
+     - run 48
    * -
      - TT
-     - 99.3
-     - 108.0
-     - 128.3
-     - 137.4
-     - 148.8
-     - run 29
+     - 100.4
+     - 109.1
+     - 134.2
+     - 146.6
+     - 158.6
+     - run 48
    * -
      - FF
-     - 77.9
-     - 84.4
-     - 101.0
-     - 108.8
-     - 117.5
-     - run 29
+     - 78.5
+     - 85.1
+     - 105.4
+     - 116.0
+     - 125.1
+     - run 48
    * - ``core_clk``, 18 bank clock pins
      - SS
-     - 331.6
-     - 354.1
-     - 379.8
-     - 415.3
-     - 440.7
-     - run 29
+     - 310.5
+     - 332.0
+     - 349.1
+     - 405.1
+     - 429.8
+     - run 48
    * -
      - TT
-     - 248.7
-     - 265.6
-     - 281.3
-     - 302.6
-     - 320.9
-     - run 29
+     - 229.4
+     - 245.2
+     - 258.3
+     - 296.3
+     - 314.2
+     - run 48
    * -
      - FF
-     - 201.3
-     - 214.2
-     - 224.8
-     - 238.1
-     - 252.1
-     - run 29
+     - 183.8
+     - 196.3
+     - 206.8
+     - 233.9
+     - 247.8
+     - run 48
 
 The bank clock pins are early on purpose (see the specification, Clock tree).
+The mean ``core_clk`` arrival at SS is 29.5 ps earlier than in release 1.1
+(416.2 ps, run 29) and the mean ``ring_clk`` arrival 8.9 ps later (177.1 ps).
+A chip clock tree balanced to release 1.1's means must be balanced to these,
+or the difference comes off the port budgets (below).
 
 Every port budget counts from the mean arrival. The constraints set each
 input and output delay with ``at_mean_arrival``, which makes the clock pin of
@@ -423,27 +433,26 @@ each clock.
      - SS
      - Run
    * - ``core_clk`` (at most 47.15 ps)
-     - 269
-     - 45.7 ps
-     - run 29
+     - 271
+     - 26.2 ps
+     - run 48
    * - ``ring_clk`` (at most 200 ps)
-     - 96
-     - 26.7 ps
-     - run 29
+     - 97
+     - 33.6 ps
+     - run 48
 
-The furthest ``core_clk`` port register, ``u_ingress.slot_key[32]``, is
-clocked 45.7 ps after the mean at SS in run 29, 1.5 ps inside sign-off's
-bound, and also 45.7 ps after it in the poison revision (run 34). In release
-1.0 the furthest was 25.1 ps from the mean (run 17).
+The furthest ``core_clk`` port register, ``u_result.epoch_r[3]``, is clocked
+26.2 ps before the mean at SS in run 48, 20.9 ps inside sign-off's bound, and
+26.3 ps before it in the poison revision. In release 1.1 the furthest was
+45.7 ps from the mean (run 29).
 
-The least hold slack inside the block is 0.03 ps at FF in the base revision
-(run 29) and 0.08 ps in the poison revision (run 34), both from
-``u_result.word_t[17]`` into ``wd_in[17]`` of result bank 1, against 5.0 ps
-in release 1.0 (run 17). Flat timing at the chip, with the chip's own clock
-tree and crosstalk around the block, can read a few picoseconds less, so the
-block must be timed flat with its SPEF at the chip's hold sign-off rather
-than only through the Liberty model. That path has no margin for it in runs
-29 and 34.
+The least hold slack inside the block is +3.8 ps at FF in both revisions
+(run 48), from ``u_result.word_t[35]`` into ``wd_in[35]`` of result bank 1,
+against +0.03 ps on bit 17 of the same path in release 1.1 (run 29). Flat
+timing at the chip, with the chip's own clock tree and crosstalk around the
+block, can read a few picoseconds less, so the block must be timed flat with
+its SPEF at the chip's hold sign-off rather than only through the Liberty
+model. That path keeps only 3.8 ps for it in run 48.
 
 Port budgets
 ------------
@@ -535,8 +544,10 @@ cells 10%.
 
 The time left inside the block is the period less the budget and the setup
 uncertainty (see the specification, Timing budget). Sign-off's worst setup
-slack at SS was +42.5 ps in run 29 and +39.3 ps in run 34, in both from
-``scan_in[0]`` to the first flop of its chain.
+slack at SS was +63.7 ps in the base revision of run 48, from ``up_valid``
+into the enable of the update unit's command clock gate, and +44.8 ps in the
+poison revision, from the core reset synchronizer into
+``u_ring.accumulator[0][93]``.
 
 Resets
 ------
@@ -583,7 +594,7 @@ clock branch like any other flop, with D tied low in the base revision. The
 poison revision uses 22 of them (21 on ``core_clk`` and 1 on ``ring_clk``)
 and changes no cell, so its chains are the base revision's. The counts below
 follow each chain from ``scan_in`` through the SI pins to ``scan_out`` in the
-final database.
+final databases of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -594,26 +605,26 @@ final database.
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Run
-   * - 0, 4, 8, 12
+   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - ``core_clk``
-     - 475
+     - 491
      - inverted
-     - runs 29 and 34
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - run 48
+   * - 3, 7, 11, 15
      - ``core_clk``
-     - 476
+     - 492
      - not inverted
-     - runs 29 and 34
+     - run 48
    * - 16
      - ``ring_clk``
      - 313
      - inverted
-     - runs 29 and 34
+     - run 48
    * - All seventeen
      -
-     - 7,925 in all, none left out
+     - 8,173 in all, none left out
      -
-     - runs 29 and 34
+     - run 48
 
 The SDFH has only a QN output, and each flop's scan input takes the QN of the
 flop before it. Every flop of a chain therefore holds the complement of its
@@ -624,36 +635,39 @@ generated from the final netlist, which gives each flop's polarity.
 The tester must:
 
 - hold ``scan_en`` high and run both clocks at 100 MHz (mode ``shift``), with
-  476 shift cycles to load the longest chain of either revision (runs 29 and
-  34);
+  492 shift cycles to load the longest chain of either revision (run 48);
 - change ``scan_en`` only while both clocks meet its budget of 0 to 4 ns after
   the mean arrival. With both clocks in phase at the block's pins, the window
   opens at the latest mean arrival, that of ``core_clk`` at SS, and closes
   4 ns after the earliest, that of ``ring_clk`` at FF. From sign-off's mean
-  arrivals this is 417 to 4,101 ps after the common rising edge in both
-  revisions (run 29: 416.2 and 101.0 ps, run 34: 416.3 and 101.1 ps),
-  against 434 to 4,100 ps in release 1.0 (run 20);
+  arrivals this is 387 to 4,105 ps after the common rising edge in both
+  revisions (run 48: 386.7 and 105.4 ps in the base revision, 386.7 and
+  105.7 ps in the poison revision), against 417 to 4,101 ps in release 1.1
+  (run 29);
 - keep ``scan_en`` low in functional operation, where sign-off holds it at
   zero and does not time it at 943 ps;
 - drive both clocks in phase from one source in mode ``shift``. The
   constraints of that mode (from c3f3393) time the paths between the clocks
   for setup as synchronous at 10 ns, and not for hold, because the ring
-  registers are clocked about 250 ps ahead of the core ones (run 12);
+  registers are clocked about 200 ps ahead of the core ones (run 48: 186.0
+  against 386.7 ps at SS);
 - capture at 100 MHz. Mode ``shift`` times capture at the test clock, and
   at-speed capture is not timed. Captures across the ring unit's crossing
   land in synchronizers and must be masked unless the clocks are pulsed one
   at a time.
 
 The shift through all seventeen chains of the final netlist passed for both
-revisions in runs 29 and 34 (732 cycles, none of the 4,519 checked bits
-wrong). That simulation held both resets low and ran ``ring_clk`` 2 ns behind
+revisions in run 48 (748 cycles, none of the 4,543 checked bits wrong).
+That simulation held both resets low and ran ``ring_clk`` 2 ns behind
 ``core_clk``.
 
 Run 11 missed hold on two scan inputs against the 0 ps minimum, by 5.8 ps at
 SS and 2.5 ps at TT and FF (``scan_in[4]`` and ``scan_in[13]``), because the
-first flop of each of those chains is clocked 30 ps or more after the mean
-arrival. The flow now repairs the scan inputs with 25 ps of extra margin, and
-run 12 has +46.9 ps at SS, +36.6 at TT and +22.1 at FF on them, so the chip
+first flop of each of those chains was clocked 30 ps or more after the mean
+arrival. The flow has since repaired the scan inputs with 25 ps of extra
+margin. In run 48 the paths from the scan inputs hold at least +37.7 ps at
+SS, +33.9 at TT and +31.9 at FF in both modes (+38.5, +33.4 and +32.3 ps in
+the poison revision, from sign-off's table of endpoint slacks), so the chip
 may change every ``scan_in`` at the mean arrival.
 
 Revisions
@@ -662,10 +676,10 @@ Revisions
 The block ships in two revisions, base and poison, with their own views. The
 poison revision is a metal-only change of the base revision's final database.
 It rewires 123 spare cells and the entry gates' tied inputs, which changes the
-pins of 318 nets. Those are routed again with 3 held nets that the router had
-to free, 321 in all, and every other wire is held (run 34). It keeps every
+pins of 321 nets. Those are routed again with 3 held nets that the router had
+to free, 324 in all, and every other wire is held (run 48). It keeps every
 cell and its place, the ports, pin shapes, pin order, outline, clock tree and
-the grid on M8 and M9 (sign-off's ``frozen`` check, run 34). A chip
+the grid on M8 and M9 (sign-off's ``frozen`` check, runs 48 and 52). A chip
 floorplan made for one takes the other, but its timing must be closed against
 the Liberty of the revision that it instantiates.
 
@@ -688,40 +702,43 @@ the Liberty of the revision that it instantiates.
      - set by a poisoned read, cleared by a W1C, at the same ring edge as
        ``STATUS[1]`` and ``NODE_FAILED``
    * - Flops
-     - 7,925 (run 29): 7,612 on ``core_clk`` and 313 on ``ring_clk``, 44 of
+     - 8,173 (run 48): 7,860 on ``core_clk`` and 313 on ``ring_clk``, 44 of
        them spare with D tied low
-     - the same cells (run 34): 22 spares in use, 21 on ``core_clk`` and 1
+     - the same cells (run 48): 22 spares in use, 21 on ``core_clk`` and 1
        on ``ring_clk``
    * - Scan chains
-     - 16 of 475 or 476 flops on ``core_clk``, 313 on ``ring_clk``; 732
-       shift cycles (run 29)
-     - the same (run 34)
+     - 16 of 491 or 492 flops on ``core_clk``, 313 on ``ring_clk``; 748
+       shift cycles (run 48)
+     - the same (run 48)
    * - Setup, func, SS / TT / FF
-     - +42.5 / +165.8 / +218.9 ps (run 29)
-     - +39.3 / +165.8 / +219.8 ps (run 34)
+     - +63.7 / +183.2 / +222.7 ps (run 48)
+     - +44.8 / +183.4 / +222.0 ps (run 48)
    * - Hold, SS / TT / FF
-     - +17.3 / +10.1 / +0.03 ps (run 29)
-     - +17.3 / +10.1 / +0.08 ps (run 34)
+     - +25.1 / +14.4 / +3.8 ps (run 48)
+     - +25.1 / +14.3 / +3.8 ps (run 48)
    * - Port registers from the mean, ``core_clk`` at SS
-     - 45.7 ps (run 29)
-     - 45.7 ps (run 34)
+     - 26.2 ps (run 48)
+     - 26.3 ps (run 48)
    * - Power, static drop VDD / VSS
-     - 136.7 mW, 1.10% / 1.15% (run 29)
-     - 136.8 mW, 1.11% / 1.15% (run 34)
+     - 136.4 mW, 1.02% / 1.15% (run 48)
+     - 136.5 mW, 1.02% / 1.15% (run 48)
    * - Sign-off
-     - passed, every one of the 27 checks that apply (run 29)
      - passed, every one of the 30 checks that apply, in the release sign-off
-       of run 34's database (run 36). Run 34's own run failed only the pending
-       item of ``routing``.
+       of run 48's database (run 51). Run 48's own run failed only
+       ``crossings``, whose configuration did not yet list the payload's
+       error flags.
+     - passed, every one of the 30 checks that apply, in the release sign-off
+       of run 48's poison database (run 52). Run 48's own run failed only
+       ``crossings``, for the same reason.
    * - Views
      - ``build/handoff/base/``
      - ``build/handoff/poison/``
 
-Sign-off's mean clock arrival at SS is 416.2 ps for ``core_clk`` and 177.1 ps
-for ``ring_clk`` in the base revision (run 29), and 416.3 and 177.3 ps in the
-poison revision (run 34), so a chip clock tree balanced to one serves the
-other within 1 ps. Both revisions have almost no hold margin at FF, and the
-advice on flat timing above applies to both.
+Sign-off's mean clock arrival at SS is 386.7 ps for ``core_clk`` and 186.0 ps
+for ``ring_clk`` in the base revision, and 386.7 and 186.6 ps in the poison
+revision (run 48), so a chip clock tree balanced to one serves the other
+within 1 ps. Both revisions have only 3.8 ps of hold at FF, and the advice on
+flat timing above applies to both.
 
 Firmware runs unchanged on both revisions, and no register names the
 revision. With either revision:
@@ -954,7 +971,8 @@ Hand-off views
 
 ``make handoff`` writes the views of a revision's final database into
 ``build/handoff/<revision>/``, for ``base`` and ``poison``, and reads each
-view back. The views are not committed. ``make signoff`` builds both.
+view back. The views are not committed. ``make signoff`` builds both, and
+run 48 wrote and read back the views of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -978,6 +996,6 @@ view back. The views are not committed. ``make signoff`` builds both.
        (tap, fill and decap)
    * - SPEF at SS, TT and FF
      - Sign-off's own extraction. ASAP7 has one set of RC rules, so the three
-       are the same extraction (byte for byte in runs 11 and 20).
+       are the same extraction (byte for byte in runs 11, 20 and 48).
    * - SDC, modes ``func`` and ``shift``
      - The constraints as sign-off reads them
