@@ -9,6 +9,8 @@ POISON_METAL_DIR := $(BUILD)/poison_metal
 POISON_METAL_CONFIG := $(POISON_CONFIG)
 # The router's result depends on its thread count, which is therefore fixed.
 POISON_METAL_THREADS := 8
+# Spare buffers in front of the payload flop's D (see flow/scripts/poison_metal_eco.tcl), for the grade's hold
+POISON_PAYLOAD_DELAY ?= $(if $(GRADE),ring_HB1xp67_0 ring_BUFx2_0 ring_AND2x2_1,)
 # Each routing session meets some held nets that the one before did not (run 33: 86, 9, 2, 1 near nets; run 34, with
 # the router's patches measured too: 123, 31 and more).
 POISON_METAL_ROUNDS := 8
@@ -47,7 +49,7 @@ poison-metal-eco: | flow-home
 	mkdir -p $(POISON_METAL_DIR) $(POISON_METAL_RESULTS)
 	ECO_BASE_ODB=$(POISON_START)/6_final.odb ECO_CHANGED_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
 	  ECO_PATCHED_ODB=$(POISON_METAL_DIR)/patched.odb ECO_PATCHED_DEF=$(POISON_METAL_DIR)/patched.def \
-	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
+	  POISON_PAYLOAD_DELAY='$(POISON_PAYLOAD_DELAY)' openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
 	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
 	$(ECO_ROUTE_ENV) ECO_HOLD=special ECO_RELEASE_IN= $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_first.log 2>&1 \
@@ -138,7 +140,7 @@ poison-metal-trial: | flow-home
 	mkdir -p $(POISON_METAL_DIR) $(POISON_TRIAL_RESULTS)
 	ECO_BASE_ODB=$(POISON_START)/6_final.odb ECO_CHANGED_NETS=$(POISON_METAL_DIR)/changed_nets.txt \
 	  ECO_PATCHED_ODB=$(POISON_METAL_DIR)/patched.odb ECO_PATCHED_DEF=$(POISON_METAL_DIR)/patched.def \
-	  openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
+	  POISON_PAYLOAD_DELAY='$(POISON_PAYLOAD_DELAY)' openroad -no_init -no_splash -exit flow/scripts/poison_metal_eco.tcl > $(POISON_METAL_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(POISON_METAL_DIR)/eco.log; exit 1; }
 	grep '^Poison ECO:' $(POISON_METAL_DIR)/eco.log | tail -n 3
 	$(ECO_ROUTE_ENV) ECO_HOLD=special ECO_RELEASE_IN= $(ECO_ROUTE) > $(POISON_METAL_DIR)/route_first.log 2>&1 \

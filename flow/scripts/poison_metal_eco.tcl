@@ -222,8 +222,25 @@ set start [named_net u_ring.start]
 set accumulated_n [gate $first [list [output_of $pending] $event_n] ring_poison_accumulated_n]
 move_input $pending D [gate [spare ring_NOR3x1_0] [list $reset $start $accumulated_n] ring_poison_pending]
 set start_n [gate [spare ring_INVx1_0] [list $start] ring_start_n]
-move_input $payload D [gate [spare ring_AOI22x1_0] [list $start $accumulated_n $start_n [output_of $payload]] \
+set payload_next [gate [spare ring_AOI22x1_0] [list $start $accumulated_n $start_n [output_of $payload]] \
   ring_payload_poison]
+
+# The payload flop sits behind the payload clock gate, up to 59 ps after the accumulator leaf at FF in the 1.2 GHz
+# grade (run 53: -11.8 ps of hold from the pending flop). POISON_PAYLOAD_DELAY names the cluster's spare buffers that
+# go in series in front of its D there; a gate of several inputs takes the signal on all of them.
+set stage 0
+if { [info exists ::env(POISON_PAYLOAD_DELAY)] } {
+  foreach name $::env(POISON_PAYLOAD_DELAY) {
+    set cell [spare $name]
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+      if { [$iterm isInputSignal] } { lappend inputs $payload_next }
+    }
+    set payload_next [gate $cell $inputs ring_payload_poison_delay_$stage]
+    incr stage
+  }
+}
+move_input $payload D $payload_next
 
 # RING UNIT, RING SIDE
 # The status address is 0x01: in_addr[0] high and bits 1 to 7 low, read from the inverted register outputs.
