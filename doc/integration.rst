@@ -14,8 +14,8 @@ pins, outline and supply grid of release 1.1, which sign-off's ``frozen``
 check compares with the pin file written from release 1.1's final base
 database. The figures of the 1.06 GHz grade are release 1.3's, from run 48
 and the release sign-offs of runs 51 and 52. The section Speed grade 1.2 GHz
-is for release 1.2, whose RTL is that of release 1.1, until the grade's
-release 1.3 layout is entered.
+gives the figures of the 1.2 GHz grade's release 1.3, from run 53 and the
+release sign-offs of runs 54 and 55.
 
 The base revision carries 361 spare cells in 19 clusters, among them 44 scan
 flops that are stitched into the chains, and keeps 185 tap nets and 128 entry
@@ -763,22 +763,26 @@ The rules are those of the interface note, section Poison revision.
 Speed grade 1.2 GHz
 -------------------
 
-Release 1.2 adds a second speed grade of the same block, ``papeete_lpm_1200``,
-with ``core_clk`` at 833 ps in mode ``func``. Its RTL, spare cells, tap nets
-and entry gates are those of release 1.1, and its synthesized netlist equals
-release 1.1's byte for byte (run 39). Mode ``shift`` (10 ns) and ``ring_clk``
-(4 ns) do not change, nor do the uncertainties (28 ps setup and 8 ps hold on
-``core_clk``) or the derates. Everything in these notes holds for the grade
-except the figures below, which are the grade's own. The grade has the same two
-revisions, base and poison, and its poison revision is the same metal-only
-change on the grade's base database.
+The second speed grade of the block, ``papeete_lpm_1200``, runs ``core_clk``
+at 833 ps in mode ``func``. It was added in release 1.2, and the figures below
+are those of its release 1.3. The grade has the RTL of release 1.3 (the 32-bit
+event counts) and the spare cells, tap nets and entry gates of the 1.06 GHz
+grade. Its synthesized netlist, of 30,467 cells, equals that of the 1.06 GHz
+grade byte for byte (runs 48 and 53). The grade's final base database holds
+35,250 placed cells (run 53), against 35,181 at 1.06 GHz (run 48). Mode
+``shift`` (10 ns) and ``ring_clk`` (4 ns) do not change, nor do the
+uncertainties (28 ps setup and 8 ps hold on ``core_clk``) or the derates.
+Everything in these notes holds for the grade except the figures below, which
+are the grade's own. The grade has the same two revisions, base and poison,
+and its poison revision is the same metal-only change on the grade's base
+database.
 
-Its pins, outline, notch and the supply grid on M8 and M9 are release 1.1's: the
+Its pins, outline, notch and the supply grid on M8 and M9 are release 1.1's. The
 grade places its pins from the pin file written once from release 1.1's final
 base database (384 pins and 408 rectangles, equal to release 1.1's hand-off
 LEF), and sign-off's ``frozen`` check compares the grade's final database
-with that file (ports, pins, pin order, outline, M8, V8 and M9). A chip
-floorplan made for release 1.1 takes either grade.
+with that file (ports, pins, pin order, outline, M8, V8 and M9). It found no
+change in run 53. A chip floorplan made for release 1.1 takes either grade.
 
 The port budgets keep their shares of the period (see the specification,
 Speed grade 1.2 GHz):
@@ -804,12 +808,25 @@ Speed grade 1.2 GHz):
 The ring ports keep 1,800 ps of 4 ns, and every bound between the clocks and
 from the resets is 833 ps.
 
-The figures of the grade's base revision below are run 44's: ``make signoff
-GRADE=1200`` from an empty build folder, and the release sign-off of its final
-base database (SIGNOFF PASS, 30 passed). ``make integration-figures
-GRADE=1200`` measured them from that database and the release run's sign-off
-folder, as it does for release 1.1. They equal run 41's, whose database run 44
-repeated but for one threshold-voltage swap.
+The grade's release 1.3 was built by run 53, a ``make signoff GRADE=1200`` of
+050127e in a clean clone from an empty build folder. Its first sign-off of the
+base revision missed the grade's hold goal of 6 ps (+1.4 ps at FF, from
+``lk_key[16]`` into ``u_ingress.slot_key[16]``), so the run was taken up again
+at the post-route repair with the repair of 22d918f. Its later rounds extract
+the routed design again and add cells wherever hold is under 7 ps. The base
+sign-off that followed passed (SIGNOFF PASS ``papeete_lpm_1200``, 28 passed,
+with ``lock`` and ``record`` not applicable in a clone), and every own check
+passed. The first poison change on that base failed hold at one endpoint
+(see below). With three spare cells more in its path (99090e4), the same run
+made the poison change in 126 spare cells and routed its 321 changed nets
+again, with no cell added, removed, resized or moved (sign-off's ``frozen``
+check, 9 of 9), and its sign-off passed (SIGNOFF PASS
+``papeete_lpm_1200_poison``, 28 passed). Every own check of both revisions
+passed, and the views of both were written and read back. The release
+sign-offs of run 53's databases passed every one of the 30 checks that apply
+(run 54 for the base revision, run 55 for the poison revision). ``make
+integration-figures GRADE=1200`` measured the figures below from run 53's
+final database of each revision and the folder of its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -823,83 +840,99 @@ repeated but for one threshold-voltage swap.
      - Max (ps)
      - Late max (ps)
      - Run
-   * - ``core_clk``, 7,612 registers
+   * - ``core_clk``, 7,860 registers
      - SS
-     - 286.5
-     - 306.8
-     - 420.3
-     - 450.9
-     - 483.0
-     - run 44
+     - 326.3
+     - 350.1
+     - 397.0
+     - 427.9
+     - 458.2
+     - run 53
    * -
      - TT
-     - 216.2
-     - 231.5
-     - 311.4
-     - 330.4
-     - 353.2
-     - run 44
+     - 248.6
+     - 266.4
+     - 294.6
+     - 315.3
+     - 337.1
+     - run 53
    * -
      - FF
-     - 175.8
-     - 188.0
-     - 249.2
-     - 262.6
-     - 280.5
-     - run 44
+     - 204.3
+     - 218.7
+     - 236.5
+     - 254.6
+     - 272.2
+     - run 53
    * - ``core_clk``, 18 bank clock pins
      - SS
-     - 337.5
-     - 360.3
-     - 379.4
-     - 427.6
-     - 453.3
-     - run 44
+     - 313.8
+     - 335.2
+     - 355.9
+     - 390.9
+     - 414.9
+     - run 53
    * -
      - TT
-     - 249.4
-     - 265.9
-     - 281.4
-     - 312.6
-     - 331.2
-     - run 44
+     - 231.7
+     - 247.4
+     - 263.7
+     - 287.6
+     - 305.0
+     - run 53
    * -
      - FF
-     - 198.7
-     - 211.6
-     - 225.3
-     - 246.2
-     - 260.5
-     - run 44
+     - 185.4
+     - 197.7
+     - 211.3
+     - 228.0
+     - 241.6
+     - run 53
    * - ``ring_clk``, 313 registers
      - SS
-     - 137.2
-     - 150.2
-     - 176.2
-     - 188.5
-     - 204.9
-     - run 44
+     - 136.8
+     - 149.7
+     - 184.8
+     - 201.5
+     - 218.5
+     - run 53
    * -
      - TT
-     - 99.0
-     - 107.8
-     - 127.5
-     - 136.9
-     - 148.2
-     - run 44
+     - 98.7
+     - 107.4
+     - 133.5
+     - 146.2
+     - 158.0
+     - run 53
    * -
      - FF
-     - 77.6
-     - 84.2
-     - 100.3
-     - 108.3
-     - 116.8
-     - run 44
+     - 77.4
+     - 83.9
+     - 105.0
+     - 115.5
+     - 124.4
+     - run 53
 
-The port registers of ``core_clk`` lie within 29.5 ps of the mean at SS, against
-41.65 ps at the grade (45.7 ps in release 1.1 against 47.15). The tree is 4 ps
-longer than release 1.1's at SS (420.3 against 416.2 ps mean), so a chip tree
-balanced to release 1.1 takes the grade within that.
+The table gives the base revision. In the poison revision (run 53) no clock
+wire changed (sign-off's ``frozen`` check), no clock pin's arrival at SS moved
+by more than 1.51 ps (0.32 ps at a bank clock pin), and every figure of the
+table is within 0.4 ps of the base's.
+
+The mean ``core_clk`` arrival at SS is 10.3 ps later than in the 1.06 GHz
+grade's release 1.3 (386.7 ps, run 48), 8.1 ps later at TT and 6.7 ps later
+at FF. The mean ``ring_clk`` arrival at SS is 1.2 ps earlier (186.0 ps). A
+chip clock tree balanced to the 1.06 GHz grade therefore takes this grade
+within 10.3 ps, and the difference comes off the port budgets unless the tree
+is balanced to the means above. Against release 1.1 (416.2 ps, run 29) and the
+grade's release 1.2 (420.3 ps, run 44), the mean ``core_clk`` arrival at SS is
+19.2 and 23.3 ps earlier.
+
+The port registers of ``core_clk`` lie within 29.6 ps of the mean at SS,
+against 41.65 ps at the grade. The furthest is ``u_update.command[7]``,
+clocked 29.6 ps after the mean (run 53). In the grade's release 1.2 the
+furthest was 29.5 ps from the mean (run 44), and in the 1.06 GHz grade's
+release 1.3 it is 26.2 ps against 47.15 ps (run 48). The port registers of
+``ring_clk`` lie within 35.1 ps of the mean at SS, against 200 ps (run 53).
 
 .. list-table::
    :header-rows: 1
@@ -909,48 +942,77 @@ balanced to release 1.1 takes the grade within that.
      - Base
      - Poison
    * - Setup, func, SS / TT / FF
-     - +44.4 / +159.0 / +195.0 ps (run 44)
-     - +47.7 / +160.4 / +195.9 ps (run 44)
+     - +35.6 / +157.9 / +191.2 ps (run 53)
+     - +35.7 / +157.2 / +190.1 ps (run 53)
    * - Setup, shift, SS / TT / FF
-     - +744.6 / +773.0 / +787.9 ps (run 44)
-     - +744.6 / +773.0 / +787.9 ps (run 44)
+     - +740.5 / +770.3 / +786.0 ps (run 53)
+     - +740.5 / +770.3 / +786.0 ps (run 53)
    * - Hold, SS / TT / FF (both modes)
-     - +14.7 / +14.7 / +9.0 ps (run 44)
-     - +14.4 / +14.0 / +9.0 ps (run 44)
+     - +15.3 / +13.8 / +8.8 ps (run 53)
+     - +15.2 / +14.3 / +9.0 ps (run 53)
    * - Port registers from the mean, ``core_clk`` at SS
-     - 29.5 ps (run 44)
-     - 29.6 ps (run 44)
+     - 29.6 ps (run 53)
+     - 29.6 ps (run 53)
+   * - Clock slew at the register clock pins, TT (sign-off's 60 ps)
+     - 40.3 ps (run 53)
+     - 40.3 ps (run 53)
    * - Block power, of which the banks (SS)
-     - 154.4 mW, 126.6 mW (run 44)
-     - 154.0 mW (run 44)
+     - 154.2 mW, 126.7 mW (run 53)
+     - 153.9 mW, 126.6 mW (run 53)
    * - Static drop inside the block, ``VDD`` / ``VSS``
-     - 1.14% (7.19 mV) / 1.30% (8.20 mV) (run 44)
-     - 1.14% (7.18 mV) / 1.30% (8.19 mV) (run 44)
+     - 1.74% (11.00 mV) / 1.55% (9.76 mV) (run 53)
+     - 1.74% (11.00 mV) / 1.55% (9.76 mV) (run 53)
    * - Left for the chip grid to the block's pins, ``VDD`` / ``VSS``, derived
-     - 1.86% / 1.70% (run 44)
-     - 1.86% / 1.70% (derived from run 44)
+     - 1.26% / 1.45% (derived from run 53)
+     - 1.26% / 1.45% (derived from run 53)
    * - Block current at 0.63 V, derived
-     - 244.9 mA (run 44)
-     - 244.5 mA (derived from run 44)
+     - 244.7 mA (derived from run 53)
+     - 244.2 mA (derived from run 53)
    * - Sign-off
-     - SIGNOFF PASS, 30 passed in the release sign-off (run 44)
-     - SIGNOFF PASS, 30 passed in the release sign-off (run 44)
+     - SIGNOFF PASS, 30 passed in the release sign-off (run 54)
+     - SIGNOFF PASS, 30 passed in the release sign-off (run 55)
    * - Views
      - ``build/grade1200/handoff/base/``
      - ``build/grade1200/handoff/poison/``
 
-The grade keeps at least 6 ps of hold at every corner in both revisions (a goal
-of its limits), for the 4 to 6 ps by which flat chip timing has read a block's
-hold worse than the block alone. Its hold at FF is +9.0 ps in both
-revisions (run 44).
+The least setup slack at SS, +35.6 ps in the base revision and +35.7 ps in
+the poison revision (run 53), is on the path from the read data of result
+bank 0 into ``u_result.parity_c``, so it rests on the bank's typical-only
+Liberty view (see Estimates).
 
-``scan_en`` may change from 421 to 4,101 ps after the common rising edge
-(derived from run 44's mean arrivals, 420.3 ps for ``core_clk`` at SS and
-100.3 ps for ``ring_clk`` at FF), against 417 to 4,101 ps in release 1.1. The
-chains, their lengths and polarities are release 1.1's (16 of 475 or 476 flops
-on ``core_clk``, 313 on ``ring_clk``, 476 shift cycles; run 44). The scan
-inputs may change at the mean arrival: the path from ``scan_in[11]`` holds
-+49.7 ps at FF, and the least of the scan inputs +14.4 ps (``scan_in[5]``).
+The grade's limits set a goal of at least 6 ps of hold at every corner, for
+the 4 to 6 ps by which flat chip timing has read a block's hold worse than the
+block alone. Both revisions meet it. The base revision's least hold is +8.8 ps
+at FF (run 53), on the path from ``lk_key[27]`` into ``u_ingress.slot_key[27]``,
+and the poison revision's +9.0 ps, into ``wd_in[20]`` of level 5's bank.
+That path starts at a port, so its margin also assumes that the chip holds
+``lk_key`` until the mean arrival (see Port budgets).
+
+The first poison change of run 53 missed hold at one endpoint, the D pin of
+``spare_ring_payload_flop``, from ``spare_ring_core_flop`` through two spare
+gates, by 4.3 ps at SS, 7.1 ps at TT and 11.8 ps at FF. The path exists only
+in the poison revision, because the base ties the flop's D low. The capturing
+flop sits behind the ring unit's payload clock gate and is clocked 59 ps after
+the launching flop at FF. At this grade the change therefore passes the
+signal through the ring cluster's spare HB1, buffer and second AND2, and the
+path holds +70.9 ps at SS, +45.0 ps at TT and +27.2 ps at FF (run 53).
+
+``scan_en`` may change from 397 to 4,105 ps after the common rising edge in
+both revisions (derived from run 53's mean arrivals, 397.0 ps for
+``core_clk`` at SS and 105.0 ps for ``ring_clk`` at FF in the base revision,
+397.1 and 105.1 ps in the poison revision), against 421 to 4,101 ps in the
+grade's release 1.2 (run 44) and 387 to 4,105 ps in the 1.06 GHz grade's
+release 1.3 (run 48). The chains, their lengths and polarities are those of
+the section Scan (16 of 491 or 492 flops on ``core_clk``, 313 on
+``ring_clk``, 492 shift cycles; run 53). The shift through all seventeen
+chains of the grade's final netlist passed for both revisions in run 53
+(748 cycles, none of the 4,543 checked bits wrong).
+
+The scan inputs may change at the mean arrival. In the base revision the
+paths from them hold at least +15.3 ps at SS, +13.8 at TT and +9.2 at FF in
+both modes, and in the poison revision +15.2, +14.3 and +10.1 ps (run 53, from
+sign-off's table of endpoint slacks). At SS and TT these are the least hold
+slacks of the base revision (``scan_in[7]`` and ``scan_in[13]``).
 
 Estimates
 ---------
