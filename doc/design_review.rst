@@ -613,8 +613,8 @@ Release 1.3
 
 Release 1.3 mends the counting of core events while the ring takes no
 transfer, and makes CI simulate both revisions of both grades. The rows
-below were found after release 1.2, by a case built from the interface note
-and by reading the CI targets.
+below were found after release 1.2, by a case built from the interface note,
+by reading the CI targets and by the 1.2 GHz grade's sign-off in run 53.
 
 .. list-table::
    :header-rows: 1
@@ -637,15 +637,14 @@ and by reading the CI targets.
        error kind has a flag that sets its status bit, so the status bit is
        set also when a count wraps to zero. The poison flag follows the same
        rule. The interface note, the specification and the integration notes
-       state the rule. The 1.06 GHz grade was laid out and signed off
-       again; the 1.2 GHz grade's new layout is open.
+       state the rule. Both grades were laid out and signed off again.
      - ``+test=reset_crossing`` ends with two long ring resets (256 and 300
        lookups) and the poison bench's ``+test=poison`` with 256 poisoned
        lookups in one (``NODE_FAILED`` 256, ``STATUS`` 12h); all three failed
        on the 8-bit RTL at both grades and pass on the mended RTL.
        Run 48 laid out and signed off the 1.06 GHz grade with the mend
-       (release sign-offs of runs 51 and 52). The 1.2 GHz grade's layout of it
-       (run 49) failed the port-register spread and is open.
+       (release sign-offs of runs 51 and 52), and run 53 the 1.2 GHz grade
+       (release sign-offs of runs 54 and 55).
    * - R2
      - CI ran the functional checks of the 1.06 GHz base revision alone, so a
        change that broke the poison patches or either revision at 833 ps
@@ -669,3 +668,29 @@ and by reading the CI targets.
        read against ``lpm_ring.sv``, and ``scan_in`` against the scan flops'
        select; the list of ignored command fields was not traced through
        the RTL here.
+   * - R4
+     - The 1.2 GHz grade's post-route repair ended with a pass of swaps
+       alone that acted only on negative hold, after the routing of its own
+       hold buffers had moved other endpoints. In run 53 that left
+       ``u_ingress.slot_key[16]`` at +1.4 ps at FF, under the grade's 6 ps
+       goal, and the base sign-off failed ``goals``.
+     - high
+     - Every later round extracts again and repairs with cells wherever hold
+       is under 7 ps, until a round changes no wire (22d918f).
+     - Run 53, taken up again at the repair: round 2 added one buffer,
+       round 3 changed nothing, and the base sign-off passed with +8.8 ps
+       at FF (release sign-off run 54).
+   * - R5
+     - A metal-only change makes paths that the base never times, since a
+       spare flop's D is tied low there. At the 1.2 GHz grade the poison
+       change's path from the pending flop into the payload flop missed hold
+       by 11.8 ps at FF, because the payload flop's leaf behind the payload
+       clock gate is 59 ps later. The base repair's extra-margin table cannot
+       name such a path.
+     - high
+     - At the grade the change puts the ring cluster's spare HB1, buffer and
+       second AND2 in series in front of that D, still metal only.
+     - Run 53's poison part, made again: the path holds +27.2 ps at FF,
+       the revision +9.0 ps, with 321 nets routed again (bound 325), and its
+       release sign-off passed (run 55). The 1.06 GHz grade's path holds
+       +19.8 ps at FF without the cells (run 48).

@@ -471,8 +471,16 @@ more (run 41). Endpoints listed in ``REPAIR_HOLD_EXTRA`` are repaired to the
 margin plus the hold that the metal-only poison change took from them on a
 candidate base: at the grade, a scan hop in level 4 lost 6.3 ps when the
 change rerouted a net that ran beside it (run 42), and it is taken 7 ps above
-the margin. A second pass then extracts the result and repairs it by swaps
-alone. Its result is the variant ``postroute``, which sign-off reads.
+the margin. Later rounds then extract the result again and repair it in the
+same way, with cells, wherever hold is under 7 ps, until a round changes no
+wire. Its result is the variant ``postroute``, which sign-off reads. The
+threshold of the later rounds lies 1 ps above the grade's 6 ps goal, because
+sign-off read the worst hold of run 53 0.3 ps below the session, and it lies
+under the 9 ps margin so that each round's routing, which moves other
+endpoints by a few ps, does not call for yet another. In run 53 the routing of
+the first pass's 13 hold buffers took ``u_ingress.slot_key[16]`` from over
+9 ps to +1.4 ps at FF, and a second round of one swap and one hold buffer
+brought it back.
 
 Scan chains
 -----------
@@ -763,6 +771,14 @@ setup +44.4 ps at SS and hold +9.0 ps at FF. With the poison change's hold
 loss on one scan hop added to the repair's margin there, ``make signoff
 GRADE=1200`` from an empty build folder (run 44) signed off both revisions:
 setup +44.4 and +47.7 ps at SS, hold +9.0 ps at FF in both.
+
+Release 1.3's RTL (run 53) took two more steps at the grade. The post-route
+repair works in rounds, as described under Repair on the routed design,
+since the routing of its first round's hold buffers left one input path at
++1.4 ps at FF. The poison change puts three spare cells of the ring cluster
+in series in front of the payload flop's D, since that flop sits behind the
+payload clock gate, 59 ps after the pending flop at FF. The base revision was signed off
+with setup +35.6 ps at SS and hold +8.8 ps at FF.
 
 Clock tree at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1310,6 +1326,8 @@ in core reset.
 - ``poison_pending = NOR3(R, start, accumulated_n)`` on the accumulator leaf
 - ``payload_poison = AOI22(start, accumulated_n, INV(start),
   payload_poison_n)`` on ``payload_clock``
+- at the 1.2 GHz grade the AOI22 reaches the flop's D through the cluster's
+  HB1, BUF and second AND2 (both inputs joined) in series, for hold
 
 One ``ring_clk`` flop on ``register_clock`` and thirteen gates decode address
 0x01, set, clear and read ``STATUS[4]``. A set wins over a W1C at the same
@@ -1323,7 +1341,8 @@ covers every edge at which the bit changes.
 - D of ``ring_out_data[4]``: ``OR2(D, NOR3(INV(read_here), status_n,
   status4_n))``
 
-The ECO script holds this list exactly, 123 spare cells in all.
+The ECO script holds this list exactly, 123 spare cells in all, and 126 at the
+1.2 GHz grade.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

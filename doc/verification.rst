@@ -685,6 +685,17 @@ on the RTL and at gate level, lines and branches were covered 100% (420 and
 110), and the mutants 29 of 30 and 20 of 20, the survivor being mutant 18. These are sign-off's figures; no run
 of the bench at 833 ps was compared with its run at 943 ps.
 
+With release 1.3's RTL, the grade's base sign-offs (run 53 and its release
+sign-off, run 54) passed the eleven runs on the RTL (``bench`` 15 of 15, the
+two long ring resets of ``+test=reset_crossing`` among them) and ``gatesim``
+22 of 22, with lines 413 of 413 and branches 112 of 112 covered and the
+mutants 30 of 30 and 20 of 20.
+In the poison revision's sign-offs (run 53 and its release sign-off, run
+55) the twelve runs, ``+test=poison`` with its long ring reset among them,
+passed on the RTL (``bench`` 16 of 16) and at gate level (``gatesim`` 24 of
+24), lines 423 of 423 and branches 112 of 112 were covered, and the mutants
+30 of 30 and 20 of 20 were caught.
+
 Not covered
 -----------
 

@@ -18,35 +18,35 @@ papeete_lpm,wire_length_um,215777
 papeete_lpm_1200,bench_least_bank_reads,3669
 papeete_lpm_1200,bench_lost_lookup_slots,0
 papeete_lpm_1200,bench_result_latency_cycles,53
-papeete_lpm_1200,cell_area_um2,5470.75
+papeete_lpm_1200,cell_area_um2,5767.79
 papeete_lpm_1200,core_area_um2,56255.9
 papeete_lpm_1200,die_area_um2,58342.4
-papeete_lpm_1200,excepted_endpoints,8079
+papeete_lpm_1200,excepted_endpoints,8327
 papeete_lpm_1200,exceptions,11
-papeete_lpm_1200,hold_slack_ns,0.009032
+papeete_lpm_1200,hold_slack_ns,0.008837
 papeete_lpm_1200,max_delays_ns,0.833
 papeete_lpm_1200,period_ns,0.833
-papeete_lpm_1200,power_mw,154.362
-papeete_lpm_1200,setup_slack_ns,0.044396
-papeete_lpm_1200,synth_cells,27958
-papeete_lpm_1200,timed_endpoints,42667
-papeete_lpm_1200,wire_length_um,206141
+papeete_lpm_1200,power_mw,154.205
+papeete_lpm_1200,setup_slack_ns,0.035636
+papeete_lpm_1200,synth_cells,30467
+papeete_lpm_1200,timed_endpoints,43907
+papeete_lpm_1200,wire_length_um,214975
 papeete_lpm_1200_poison,bench_least_bank_reads,3356
 papeete_lpm_1200_poison,bench_lost_lookup_slots,0
 papeete_lpm_1200_poison,bench_result_latency_cycles,53
-papeete_lpm_1200_poison,cell_area_um2,5470.75
+papeete_lpm_1200_poison,cell_area_um2,5767.79
 papeete_lpm_1200_poison,core_area_um2,56255.9
 papeete_lpm_1200_poison,die_area_um2,58342.4
-papeete_lpm_1200_poison,excepted_endpoints,8081
+papeete_lpm_1200_poison,excepted_endpoints,8329
 papeete_lpm_1200_poison,exceptions,11
-papeete_lpm_1200_poison,hold_slack_ns,0.009032
+papeete_lpm_1200_poison,hold_slack_ns,0.009039
 papeete_lpm_1200_poison,max_delays_ns,0.833
 papeete_lpm_1200_poison,period_ns,0.833
-papeete_lpm_1200_poison,power_mw,154.014
-papeete_lpm_1200_poison,setup_slack_ns,0.047736
-papeete_lpm_1200_poison,synth_cells,27894
-papeete_lpm_1200_poison,timed_endpoints,42711
-papeete_lpm_1200_poison,wire_length_um,208096
+papeete_lpm_1200_poison,power_mw,153.866
+papeete_lpm_1200_poison,setup_slack_ns,0.035658
+papeete_lpm_1200_poison,synth_cells,30580
+papeete_lpm_1200_poison,timed_endpoints,43951
+papeete_lpm_1200_poison,wire_length_um,217096
 papeete_lpm_poison,bench_least_bank_reads,3780
 papeete_lpm_poison,bench_lost_lookup_slots,0
 papeete_lpm_poison,bench_result_latency_cycles,53

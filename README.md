@@ -13,22 +13,19 @@ also at 833 ps (1.2 GHz) in the same footprint.
 The picture shows the final base database of the 1.06 GHz grade in run 48: node banks and result banks in grey,
 flops in orange, other cells in blue. The notch is empty on every layer.
 
-## Release 1.3 (open)
+## Release 1.3
 
 Release 1.3 mends the counting of core events. Each event count that the core hands to the ring is now 32 bits,
 as wide as its counter, with a flag per error kind that sets its status bit, so every event made while the ring takes
 no transfer (a ring reset of any length) is counted exactly once and no status bit is lost (see the interface note,
-Events from the core). The 1.06 GHz grade is laid out and signed off with it. The 1.2 GHz grade is not: its one
-layout of the new RTL (run 49) missed the port-register spread, and the fix has been tried only through the clock
-tree and global route (run 50). Until the grade is built again, release 1.2 (below) is the grade's last signed-off layout, of the RTL
-before the mend.
+Events from the core). Both grades are laid out again with it, and both revisions of each are signed off.
 
 | Level | What it is | Built and signed off | Release sign-off |
 |---|---|---|---|
 | `papeete_lpm` | the 1.06 GHz base revision with the 32-bit event counts; pins from the pin file of release 1.1 | run 48, `make signoff` of f4f7f24 in a clean clone from an empty build folder: every check passed but `crossings` (27 passed), whose configuration did not yet list the payload's new error flags; every own check passed, views read back | run 51: `signoff run --release` with the corrected configuration on run 48's database, `SIGNOFF PASS papeete_lpm` (30 passed) |
 | `papeete_lpm_poison` | the poison change in spare cells of that base, metal only | run 48, the same `make signoff`: every check passed but `crossings` (27 passed), for the same reason; 123 spare cells rewired, 324 nets routed again (321 connected, 3 released); every own check passed, clock arrivals compared, views read back | run 52: `signoff run --release` with the corrected configuration on run 48's poison database, `SIGNOFF PASS papeete_lpm_poison` (30 passed) |
-| `papeete_lpm_1200` | the same RTL at 833 ps | not signed off: run 49 (da37be4) failed the port-register spread at SS (`u_result.rs_valid_q` 48.6 ps before the mean, against 41.65 ps) and `crossings` (the same configuration gap); the tree hook now gives an early port register a clock buffer of its own, which run 50 tried through the tree and global route on run 49's placement (port registers 394.8 to 441.8 ps at SS against a mean of 418.7 ps at the tree; global route without overflow once the grade's repairs swap no pins) | not run |
-| `papeete_lpm_1200_poison` | the poison change on the grade's base | not built: run 49 was stopped after its base sign-off | not run |
+| `papeete_lpm_1200` | the same RTL at 833 ps, whose post-route repair now repairs hold again after routing its own cells | run 53, `make signoff GRADE=1200` of 050127e in a clean clone from an empty build folder, taken up again from the post-route repair at 22d918f after its first base sign-off missed the hold goal (+1.4 ps at FF): `SIGNOFF PASS papeete_lpm_1200` (28 passed), every own check passed, views read back | run 54: `signoff run --release` on run 53's database, `SIGNOFF PASS papeete_lpm_1200` (30 passed) |
+| `papeete_lpm_1200_poison` | the poison change on the grade's base, metal only, with three spare cells in series in front of the payload flop's D | run 53, the poison part again at 99090e4 (`make signoff-revisions GRADE=1200`) on the same base, after the change without them missed hold there (−11.8 ps at FF): `SIGNOFF PASS papeete_lpm_1200_poison` (28 passed); 126 spare cells rewired, 321 nets routed again, none released; every own check passed, clock arrivals compared, views read back | run 55: `signoff run --release` on run 53's poison database, `SIGNOFF PASS papeete_lpm_1200_poison` (30 passed) |
 
 ### Targets of the 1.06 GHz grade
 
@@ -60,6 +57,37 @@ are from run 48's sign-off and the release sign-offs of runs 51 and 52.
 | Equivalence with the RTL | proved against the synthesized RTL (8,163 registers, 116 outputs) | proved against the resynthesized changed RTL (8,169 registers, 116 outputs) |
 | Bench, coverage, mutants | 11 bench runs pass on RTL (`bench` 15 of 15) and `gatesim` 22 of 22 at gate level; lines 413 of 413 and branches 112 of 112; mutants 30 of 30 in run 48 and 29 of 30 in run 51 (mutant 17 proved equivalent in one and not in the other), 20 of 20 in control logic | 12 bench runs pass on RTL, `poison` among them (`bench` 16 of 16), and `gatesim` 24 of 24; lines 423 of 423 and branches 112 of 112; mutants 30 of 30 and 20 of 20 (runs 48 and 52) |
 
+### Targets of the 1.2 GHz grade
+
+Every target of the requirements at the grade's period, every bar of `signoff` and the grade's locked limits are met
+by both revisions of the 1.2 GHz grade. Figures are from run 53's sign-offs and the release sign-offs of runs 54 and
+55.
+
+| Target (from the requirements and the grade's limits, and sign-off's own bars) | Base (run 53) | Poison (run 53) |
+|---|---|---|
+| Core clock 833 ps, setup at SS with 5% OCV, mode func | +35.6 ps at SS, +157.9 at TT, +191.2 at FF | +35.7 ps at SS, +157.2 at TT, +190.1 at FF |
+| Scan shift at 100 MHz, setup, mode shift | +740.5 ps at SS, +770.3 at TT, +786.0 at FF | the same |
+| Hold at every corner, both modes, goal at least +6 ps | +15.3 ps at SS, +13.8 at TT, +8.8 at FF | +15.2 ps at SS, +14.3 at TT, +9.0 at FF; the payload flop's D +27.2 ps at FF |
+| Ring clock 4 ns, setup uncertainty 120 ps | in the setup figures above | in the setup figures above |
+| Port budgets in the same shares of the period: lookup input 376 ps, result output 336 ps, update and completion 416 ps, ring 1.8 ns each way; every bound 833 ps | the constraints of both modes; `sdc` passed and every path meets them | the same |
+| Port registers near the mean clock arrival, sign-off's 41.65 ps for `core_clk` | 29.6 ps at SS, none of 271 over | 29.6 ps at SS, none of 271 over |
+| Latency 53 cycles request to result | 53 | 53 |
+| One lookup per clock less one slot per node write | 0 lost slots | 0 lost slots |
+| Workload reads every bank | at least 3,669 reads per bank | at least 3,356 reads per bank |
+| Events during a ring reset of any length counted exactly once | `+test=reset_crossing` at 833 ps: 256 and 300 lookups in one long ring reset, every counter exact and `STATUS` 05h | the same, and `+test=poison`: 256 poisoned lookups in one, `NODE_FAILED` 256 and `STATUS` 12h |
+| SLVT at most 32% of cells | 5.7% of 35,250 cells | the same cells |
+| Outline L, about 1.3:1, frozen box | 275.616 x 211.680 um (1.30:1), die area 58,342 um²; `frozen` against the pin file: 0 changes to ports, pins, pin order, outline, M8, V8 and M9 | the same (`frozen` against the base: 0 changes) |
+| Pins on their edges, notch empty | all 382 pins on their edges, nothing in the notch; the pins of release 1.1 | the same |
+| Signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | the same |
+| Static IR drop at most 3% per rail | 1.74% on VDD (11.0 mV), 1.55% on VSS (9.76 mV), at 154.2 mW | 1.74% on VDD (11.0 mV), 1.55% on VSS (9.76 mV), at 153.9 mW |
+| DRC | 0 router violations; the deck found no error beyond a stock block's in its sample | the same |
+| LVS | passed | passed |
+| Clock edges at register and bank clock pins, sign-off's 60 ps at TT | 40.3 ps | 40.3 ps |
+| Size about 50,000 cells | 30,467 cells at synthesis; 35,250 placed | the base's cells |
+| Metal-only change: no cell added, removed, resized or moved; `base_layers` and clock tree kept | - | 0 of each; 321 nets rerouted (at most 325); `frozen` 9 of 9, clock tree kept; clock arrivals moved at most 1.51 ps (0.32 ps at a bank) |
+| Equivalence with the RTL | proved against the synthesized RTL (8,166 registers, 116 outputs) | proved against the resynthesized changed RTL (8,170 registers, 116 outputs) |
+| Bench at 833 ps, coverage, mutants | 11 bench runs pass on RTL (`bench` 15 of 15) and `gatesim` 22 of 22 at gate level; lines 413 of 413 and branches 112 of 112; mutants 30 of 30 and 20 of 20 (runs 53 and 54) | 12 bench runs pass on RTL, `poison` among them (`bench` 16 of 16), and `gatesim` 24 of 24; lines 423 of 423 and branches 112 of 112; mutants 30 of 30 and 20 of 20 (runs 53 and 55) |
+
 ### What changed from 1.2
 
 - The ring unit's event counts are 32 bits with an error flag per kind, and the poison flag follows the same rule
@@ -75,26 +103,36 @@ are from run 48's sign-off and the release sign-offs of runs 51 and 52.
 - The new layout of the 1.06 GHz grade has +3.8 ps of hold at FF (release 1.2: +0.03 ps) and a port-register
   spread of 26.2 ps at SS (45.7 ps), with setup at +63.7 ps at SS (+42.5 ps).
 - CI simulates both revisions of both grades at RTL (see Use).
+- The 1.2 GHz grade's tree hook gives a port register that arrives more than 26 ps before the mean a clock buffer of
+  its own (run 49 had `u_result.rs_valid_q` 48.6 ps early; run 53 has 29.6 ps at most), and the grade's repairs swap
+  no pins (`SKIP_PIN_SWAP`), since a pin swap on a `dont_touch` tap net stopped global route with ODB-0372 in run 50,
+  a known issue of the tool.
+- The grade's post-route repair works in rounds. After the first round's cells are routed, each later round extracts
+  the design again and adds cells wherever hold is under 7 ps, until a round changes no wire (run 53: the routing of
+  the first round's hold buffers had left `u_ingress.slot_key[16]` at +1.4 ps at FF). `make signoff-revisions` takes
+  a run up again from the repaired base.
+- At the grade, the poison change puts the ring cluster's spare HB1, buffer and second AND2 in series in front of the
+  payload flop's D (`POISON_PAYLOAD_DELAY`), because that flop is clocked up to 59 ps after the pending flop at FF.
+  The 1.06 GHz grade's change does not use them.
+- The integration notes give release 1.3's figures of both grades.
 
 ### Open in release 1.3
 
-- The 1.2 GHz grade has no signed-off layout of the 32-bit event counts (`signoff/pending`: the port-register spread
-  of run 49). Its next `make signoff GRADE=1200` has to show the tree hook's delayed port register through routing,
-  and the poison change on that base.
-- The grade's repairs swap no pins (`SKIP_PIN_SWAP`): in run 50 a pin swap on a `dont_touch` tap net stopped global
-  route with ODB-0372, a known issue of the tool. The 1.06 GHz grade's repairs still swap pins; its flow made no such
-  move in run 48, but nothing keeps it from one in a later flow of changed inputs.
-- Without pin swaps, run 50's repair after global route ended 19.2 ps short of its 30 ps margin on the 32-bit counts'
-  carry paths from the core reset (run 49, with pin swaps: 8.7 ps short). Whether the grade's routed layout keeps
-  setup there is not known until it is built.
+- The 1.06 GHz grade's repairs still swap pins. Its flow made no such move in run 48, but nothing keeps it from the
+  ODB-0372 stop in a later flow of changed inputs.
+- At the 1.2 GHz grade the repair after global route still ends 19.2 ps short of its 30 ps setup margin on the 32-bit
+  counts' carry paths from the core reset (runs 50 and 53). The routed layout keeps +35.6 ps at SS (run 53), and the
+  worst setup path at sign-off is a result bank's read data, whose timing view is typical only.
+- Run 53 is not one `make signoff` from an empty build folder. Its flow up to the first post-route round ran from
+  050127e; the later repair rounds ran at 22d918f and the poison change at 99090e4, on the same databases. The flow
+  inputs of the earlier stages did not change between those commits.
 - Run 48's own `signoff run` of both revisions failed `crossings`, because the configuration at f4f7f24 did not list
   the payload's error flags; the release sign-offs of runs 51 and 52 ran with the corrected configuration on run 48's
   databases. No `make signoff` of the 1.06 GHz grade from the corrected configuration has run.
-- The integration notes give the figures of releases 1.1 and 1.2; release 1.3's figures of the 1.06 GHz grade are in
-  this README and the run records, and its hand-off views were written and read back in run 48.
 - `flow/scripts/pins.tcl`, the 1.06 GHz grade's pin hook up to release 1.2, is read by no stage; it ran last at
   bf2f790. The grade's `flow/postroute/papeete_lpm_1200_hold_extra.tsv` is still read by the grade's post-route
-  repair but was made from the sign-off tables of runs 41 and 42, of release 1.2's layout.
+  repair but was made from the sign-off tables of runs 41 and 42, of release 1.2's layout. It cannot name the poison
+  change's new paths into spare flops, whose D is tied low in the base, such as the one that failed in run 53.
 - The DRC deck ran on sign-off's sample of windows only.
 
 ## Release 1.2
@@ -370,10 +408,10 @@ which is the project's sign-off.
 | `make four-state` | A four-state Icarus run of the synthesized netlist: no control output unknown after reset |
 | `make check-vt` | The SLVT share of the placed database |
 | `make route` | The flow from synthesis to GDS in `build/flow` (variant `base`) |
-| `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
+| `make postroute-repair` | Timing repair on the routed `base` design: `signoff run --only parasitics` extracts it, `flow/scripts/postroute_repair.tcl` swaps threshold voltages where sign-off's parasitics show a hold miss or a slow clock edge (and, with `REPAIR_ADD_CELLS=1`, adds or resizes cells and routes their nets again, then extracts and repairs the result in further rounds, with cells, wherever hold is under 7 ps, until a round changes no wire), and the flow writes the final report and GDS of the variant `postroute`, which is the design that sign-off reads |
 | `make hold-extra GRADE=1200` | Writes `flow/postroute/papeete_lpm_1200_hold_extra.tsv` with `scripts/poison_hold_losses.py` from the sign-off folders of a base revision and its poison revision (`HOLD_EXTRA_BASE`, `HOLD_EXTRA_POISON`, `HOLD_EXTRA_NOTE`): each endpoint that the poison change leaves under 9 ps of hold and the ps that it lost, which the base revision's post-route repair adds to its margin there |
 | `make hold-extra-test` | `tests/postroute/hold_losses_test.py`: the generator of `make hold-extra` on small tables that the test writes (it must list the one endpoint that lost hold under the aim, with its loss rounded up, and fail on a missing table, a table without hold rows and an endpoint timed only in the poison revision), and the format of the grade's committed table; CI runs it with the grade. With the loss rounded to the nearest ps instead, it failed |
-| `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan, spares and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison revision as a metal-only change on that database (`make poison-metal-eco`), its sign-off, own checks, clock-arrival comparison and views. Stages that do not read each other run side by side (the poison synthesis beside the base flow; the base sign-off, checks and views beside the ECO's routing sessions on `SIGNOFF_BESIDE_CORES`, 6; the poison sign-off on `SIGNOFF_ALONE_CORES`, 13, with its own checks beside it), with logs in `build/signoff-logs`; the flow and the routing sessions keep their fixed eight threads |
+| `make signoff` | Both revisions from an empty `build/flow`: the base revision to GDS, the post-route repair, the whole `signoff run` (with `--record`), the own checks on the final database (floorplan, spares and scan, placed and final; SLVT share; scan shift and four-state reset on the final netlist; each with its run on a broken input) and the hand-off views; then the poison revision as a metal-only change on that database (`make poison-metal-eco`), its sign-off, own checks, clock-arrival comparison and views. Stages that do not read each other run side by side (the poison synthesis beside the base flow; the base sign-off, checks and views beside the ECO's routing sessions on `SIGNOFF_BESIDE_CORES`, 6; the poison sign-off on `SIGNOFF_ALONE_CORES`, 13, with its own checks beside it), with logs in `build/signoff-logs`; the flow and the routing sessions keep their fixed eight threads. `make signoff-revisions` runs the part from the repaired base onwards, to take a run up again once only its later stages changed |
 | `make poison-src` | The poison revision's sources: a copy of `rtl`, `model`, `tb`, `tests` and `design.json` in `build/poison/src` with the patches of `eco/` applied |
 | `make poison-test` | The poison revision's functional checks, part of CI at each grade: `make poison-src`, then `signoff run signoff/papeete_lpm_poison.toml --only lock,design,bench,coverage,mutants` |
 | `make poison-synth` | Synthesis of the changed RTL (variant `poison`), the netlist that equivalence compares the poison revision with |
